@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the
+plan alone, in three independent passes (ordinary traffic, limits with
+errors and mode changes, and the budgets). A second reading of the plan
+added S1 and S2. Each row gives the failing case as it was worked through,
+its severity, the fix taken into the specification, and the testbench run
+or layout run that covers it. Testbench runs are named by their
+``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - A PRIM of 32 components at edge 0 and its first VERT at edge 6 to 8.
+       The VERT waited for the whole delta pass, and its first result came
+       23 to 24 cycles after it.
+     - Serious
+     - A formed flag per plane row. A VERT reads formed rows and waits only
+       for unformed ones, and a VERT whose first row is unformed restarts
+       the delta unit on its primitive at component 0, with a0, d1 and d2
+       passed straight to the lanes.
+     - ``latency`` (VERT 1, 4, 6 and 8 cycles after its PRIM, 16 and 32
+       components, ``first_result_latency``)
+   * - R2
+     - The kit's SRAM models OR each write into the old word, so slot 0
+       holding 1.0 and then written with 2.0 reads +inf.
+     - Serious
+     - Overwrite models of both macros, used in every RTL and netlist
+       simulation and named as the macros' models in the sign-off
+       configuration.
+     - ``triangles`` (every slot and tag reused at least twice)
+   * - R3
+     - A plane read launched at the edge where the stall rises was lost,
+       because the wrapper register was gated in the next cycle.
+     - Serious
+     - The wrappers capture every launched read whatever the stall.
+     - ``backpressure`` (``res_ready`` low for 1 to 50 cycles)
+   * - R4
+     - With the FIFO head and the credit path behind the stall's clock
+       gates, a beat was delivered twice and credits taken in a stall were
+       lost.
+     - Serious
+     - The stall freezes only the lanes, scheduler issue and the delta
+       unit's output. The FIFO read side, slot counts, credit port and
+       parent-write path never stall.
+     - ``backpressure`` (credits and parent writes during the stall)
+   * - R5
+     - A 76-column window truncated the smaller product when the products
+       were three binades apart (a0 = 0, u = 1.0, d1 = 1.0, v = 1.5,
+       d2 = 0x3E000003 gave 0x3F980000 for 0x3F980001).
+     - Serious
+     - A 100-column window (26 columns above the larger product, its 48,
+       26 below). The remaining deviations are listed in *Lane and delta
+       arithmetic*.
+     - ``fp`` (this case), the model's deviation count
+   * - R6
+     - The next line's write beats took every parent bank for four cycles
+       while delta reads outranked a0 reads, and a wide line took 25 to 30
+       cycles.
+     - Serious
+     - Writes first, then scheduler a0 reads, then delta reads. The a0
+       reserve lowers ``pw_ready``. Prefetch queues sized from the read
+       latency and the write burst.
+     - ``workload`` (``wide_line_cycles``, a locked goal)
+   * - R7
+     - ``rst_n`` falls mid-cycle while ``desc_ready`` is a synchronously
+       reset flop, so a PRIM is taken at the next edge and lost.
+     - Serious
+     - Each handshake output is ANDed with its domain's synchronized
+       reset (see S2 for how that reset is asserted).
+     - ``reset_core``, ``reset_apb``
+   * - R8
+     - Limit 2, then PRIM t0, t1, t2 and VERTs t0, t1, t2. PRIM t2 waits at
+       the head and the VERTs that would close t0 and t1 are behind it.
+     - Serious
+     - The open-primitive limit bounds how far the delta unit forms ahead,
+       never acceptance.
+     - ``limits`` (limit 1 and 2, PRIMs ahead of VERTs, a change in
+       mid-traffic)
+   * - R9
+     - The first lane split put exponent arithmetic and alignment in one
+       stage, about 300 ps short at SS and far off balance.
+     - Serious
+     - The re-cut split with Booth encoding ahead of the operand register.
+     - Placed timing at SS reported per lane stage
+   * - R10
+     - Four lanes would need 20 plane accesses and 72 parent accesses in a
+       16-cycle line.
+     - Serious
+     - Four lanes need an operand buffer for the open primitive, counted
+       before the lane count is chosen.
+     - The first synthesis's cell count and the recorded choice of
+       ``LANES``
+   * - R11
+     - Reference counts could wrap when many PRIMs name one slot.
+     - Minor
+     - 8-bit counts, and a PRIM that would take one above 255 waits.
+     - ``errors`` (a fan with credits held back)
+   * - R12
+     - ``cr_data[7:6]`` of 0 had no meaning.
+     - Minor
+     - Dropped with ``STATUS.CREDIT``.
+     - ``errors``
+   * - R13
+     - A one-entry parent input register lost a beat that waited for a held
+       slot when the next beat arrived.
+     - Minor
+     - A two-entry skid buffer.
+     - ``errors`` (a held slot followed by back-to-back beats)
+   * - R14
+     - a0 = 1, d1 = d2 = 2^100, u = 0.5, v = -0.5 gives 0, not 1, because
+       the products cancel below the window.
+     - Minor
+     - None in the hardware. The specification names the case and its
+       output.
+     - ``fp`` (this case)
+   * - R15
+     - The latency table put the first parent read one edge before the
+       read rule allowed.
+     - Minor
+     - The table is counted from VERT acceptance with the rule applied.
+     - ``latency``
+   * - R16
+     - A PRIM naming one slot twice doubled the delta reads into one bank.
+     - Minor
+     - Identical reads are merged.
+     - ``workload`` (lines with a repeated slot), ``triangles``
+   * - R17
+     - The flush bank column blocks M1 to M4 along 168 um of the west edge,
+       where 383 pins must go.
+     - Minor
+     - West pins on M6.
+     - The floorplan check of pin sides and layers, global route
+   * - R18
+     - Each aligned multiplicand bit drives 26 Booth inputs, above the
+       24-load rule.
+     - Minor
+     - Those registers are cloned with the Booth selects and the stall.
+     - The flop fan-out check after cloning
+   * - S1
+     - Tag 5 holds a 4-component primitive whose only VERT takes the
+       bypass, so its operands reach the lanes while row 40 still waits in
+       the plane write buffer behind scheduler reads. A new PRIM for tag 5
+       clears the formed flags, the old row then drains and sets its flag,
+       and the new primitive's VERT reads the old d1 and d2.
+     - Serious
+     - A tag stays in use until its last VERT has read its operands and
+       the delta unit holds no difference of that tag in its subtractors
+       or its write buffer.
+     - ``triangles`` (tag reuse right after a bypassed primitive)
+   * - S2
+     - ``desc_ready`` ANDed with an asynchronously asserted reset falls at
+       an arbitrary time, inside the setup window of position setup's
+       flops, which can see the transfer both taken and refused. The same
+       holds for ``res_valid`` at the rasterizer. Timing has no launch edge
+       for it.
+     - Serious
+     - Both domains synchronize reset assertion as well as release, and
+       the synchronized reset drives the port gating and every flop's
+       reset. A handshake output then changes only after a clock edge and
+       is timed as an ordinary output path.
+     - ``reset_core``, ``reset_apb``, output timing of the handshake ports

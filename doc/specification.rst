@@ -1,0 +1,245 @@
+Fowey-ASU specification
+=======================
+
+Fowey-ASU is the attribute extrapolation stage of the GPU setup unit. When
+a line is widened or a triangle is dilated, the expanded primitive keeps
+its parent vertices and adds synthetic vertices, and Fowey-ASU computes
+every attribute of those synthetic vertices as
+
+    ``a = a0 + u * (a1 - a0) + v * (a2 - a0)``
+
+in FP32, where a0, a1 and a2 are components of the three parent vertices
+and u and v come from position setup. u and v may lie outside the
+triangle. The block is one flat level, ``fowey_asu``, in ASAP7 at 1.0 GHz
+(SS, 0.63 V, 100 C), with six SRAM macros. The GPU holds eight copies,
+one for each raster engine.
+
+The ports, formats and registers are given in *Fowey-ASU interface*, and
+the result of every word in *Lane and delta arithmetic*. This page gives
+the organisation, clocking, floorplan and budgets.
+
+Data flow
+---------
+
+Primitive assembly writes parent vertices into 64 slots of the parent
+buffer. Position setup then sends a PRIM descriptor, which opens one of 32
+tags and names three parent slots and a component count, and one VERT
+descriptor for each synthetic vertex. The delta unit reads a0, a1 and a2
+once per PRIM and writes d1 = a1 - a0 and d2 = a2 - a0 into the plane
+banks. The expansion scheduler turns each VERT into component requests,
+reads a0 from the parent banks and d1 and d2 from the plane banks, and
+issues up to ``LANES`` components per cycle to the lanes. The lanes run in
+lockstep, and one result beat leaves for each issued cycle. The rasterizer
+returns slot references on the credit port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Unit
+     - Module
+     - Function
+   * - Parent buffer
+     - ``asu_parent_buffer``
+     - Write port with a two-entry skid, four bank wrappers, slot
+       reference counts, credit port
+   * - Delta unit
+     - ``asu_delta``
+     - Two FP32 subtractors per component, two components per cycle
+   * - Plane banks
+     - ``asu_plane_buffer``
+     - Two bank wrappers, d1 and d2 of 32 tags, formed flags, write buffer
+   * - Expansion scheduler
+     - ``asu_scheduler``
+     - Descriptor queue, tag table, bank requests, prefetch, operand
+       staging, Booth encoding, issue
+   * - Extrapolation lanes
+     - ``asu_lane`` (``LANES`` copies)
+     - Fused a0 + u*d1 + v*d2 in five stages
+   * - Output
+     - ``asu_output``
+     - Result FIFO, global stall
+   * - Control
+     - ``asu_regs``
+     - APB slave, registers, crossing to the core
+
+``LANES`` is 3. The sustained rate is ``LANES`` components per cycle, so a
+wide line (four synthetic vertices of 16 components) takes 22 cycles.
+
+Memories
+--------
+
+Every macro sits behind a wrapper that registers its read data in the
+cycle after each launched read, whatever the stall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Instances
+     - Macro
+     - Contents and mapping
+   * - ``u_parent_bank0`` to ``u_parent_bank3``
+     - ``fakeram_256x64``
+     - 64 slots of 32 components. Component pair p of slot s lies in bank
+       (p + s) mod 4, row 4s + p div 4. A write beat writes one row in
+       every bank.
+   * - ``u_plane_d1``, ``u_plane_d2``
+     - ``fakeram_256x128``
+     - d1 and d2 of 32 tags. Components 4r to 4r + 3 of tag t lie in row
+       8t + r.
+
+Every bank is single-ported. At the parent banks a write beat wins, then
+the scheduler's a0 reads, then the delta unit's reads. At the plane banks
+the scheduler's reads win, and the delta unit's writes wait in a buffer of
+two rows per bank. The kit's simulation models OR a write into the old
+word, so the project's own overwrite models in ``tb/models/`` are used in
+every simulation. The macros have a typical timing view only, so every
+timing figure through a macro pin is an estimate and carries a 10%
+derate.
+
+The queue depths, priorities and the latency path edge by edge are given
+in *Fowey-ASU microarchitecture*.
+
+Lanes
+-----
+
+Each lane evaluates both products and the addend as one fused sum, in the
+manner of the Booth multiply-accumulate with the accumulator folded into
+the compressor tree described in *A Strong 32-bit Multiply-Accumulate*.
+u and v are the radix-4 Booth multipliers (13 digits each), encoded in the
+scheduler ahead of the operand register. The smaller product's
+multiplicand is shifted right before partial product selection, so both
+products and the aligned addend meet in one compressor tree, followed by
+one carry-propagate add, normalization and one rounding. A lane takes
+exactly five cycles from its operand register to the result register in
+the output FIFO. The stage split as built and its timing are given in
+*Lane pipeline*.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - Everything but the APB registers
+   * - ``pclk``
+     - 5.0 ns
+     - 10 ns
+     - APB slave and register copies
+
+The clocks are asynchronous. Register values cross to the core through a
+request and acknowledge handshake with the data held stable, and status
+comes back the same way (see *Registers and crossing*).
+
+Each domain's reset is synchronized for assertion and for release by a
+two-flop synchronizer in that domain, and every other flop resets
+synchronously from it. A domain therefore enters and leaves reset at its
+own clock edges, and its handshake outputs, ANDed with that reset, change
+only after a clock edge. An asynchronous assertion would drop
+``desc_ready`` or ``res_valid`` at an arbitrary time inside a neighbour's
+setup window. In ``test_mode`` the synchronizers are bypassed.
+
+Test
+----
+
+Every flop except the reset and crossing synchronizers is a scan flop on
+one of 16 chains, and no chain mixes ``clk`` and ``pclk``, so no lockup
+latch is needed. Flops are swapped to their scan twins after the
+floorplan and stitched by location after the first global placement.
+Clock gates are integrated clock gate cells behind ``asu_clock_gate``,
+with their test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.0 ns, ``pclk`` 5.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+
+Port budgets
+------------
+
+The neighbours' budgets are counted from the mean clock arrival at this
+block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - Input and output delay
+     - Side
+   * - Descriptors ``desc_*``
+     - 350 ps
+     - The notch's west and south edges
+   * - Parent writes ``pw_*``
+     - 450 ps
+     - West
+   * - Results ``res_*``
+     - 500 ps
+     - South
+   * - Credits ``cr_*``
+     - 550 ps
+     - South, west end
+   * - APB ``apb_*``
+     - 2.5 ns (half of ``pclk``)
+     - West
+
+With a 1.0 ns period, 30 ps of setup uncertainty and about 50 ps of
+clock-to-output, a 550 ps credit budget leaves about 370 ps inside the
+block, so every port goes straight into a register or comes straight out
+of one.
+
+Floorplan
+---------
+
+The outline is an L. Position setup sits in a notch at the northeast
+corner, a third of the width and half of the height, and data flows from
+west to east and from north to south. The four parent banks stand in a
+column flush with the west edge, pins facing east, and the two plane
+banks in a second column, pins facing east toward the scheduler and the
+lanes. The delta unit, bank write logic, APB registers and slot counts
+fill the channel between the columns. The scheduler sits at the L's inner
+corner, where the descriptor pins on both notch edges meet. The lanes
+stand side by side in the southern band, operands entering from the north
+and results leaving to the south. The sizes are derived in *Layout flow*
+from the synthesized netlist with scan flops at 54% starting utilization
+over the L's area.
+
+Signals use M1 to M7, and power uses M8 and M9 over followpin rails on M1
+and M2, with M5 straps over the SRAMs to reach their M4 supply pins.
+
+Power
+-----
+
+Static drop is at most 3% of the supply on each rail, with 2.5 mW for
+each ``fakeram_256x64`` and 4 mW for each ``fakeram_256x128`` added to the
+cells' power from the workload. In the GPU's hierarchy the drop of this
+block adds to that of the levels above, so the 3% is this block's share.
+
+Verification
+------------
+
+The Python model in ``model/`` is the reference for every bit, and the
+testbench in ``tb/`` is written from this specification and *Fowey-ASU
+interface*. Its runs are listed in ``tb/README.rst``, and each review item
+names the run that covers it in *Design review*.
