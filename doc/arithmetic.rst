@@ -38,7 +38,8 @@ binary32 subtraction with round to nearest even, with these changes:
   difference.
 * Every NaN result is 0x7FC00000. ``inf - inf`` of equal signs gives it.
 * An exact zero difference of nonzero operands is +0. The sign of a zero
-  result from two zero operands follows IEEE 754 (``-0 - +0 = -0``).
+  result from two zero operands follows IEEE 754 (``-0 - +0 = -0``), and a
+  flushed denormal counts as a zero of its own sign there.
 * Overflow gives a signed infinity.
 
 Lane result
@@ -55,8 +56,8 @@ this order:
 1. Any NaN among a0, u, d1, v, d2 gives 0x7FC00000.
 2. A product of an infinity and a zero (a flushed denormal counts as
    zero) gives 0x7FC00000.
-3. A product with an infinite factor and a nonzero other factor is an
-   infinite term with the sign ``s_u xor s_d``. An infinite a0 is an
+3. A product with an infinite factor and a nonzero other factor (an
+   infinity included) is an infinite term with the sign ``s_u xor s_d``. An infinite a0 is an
    infinite term. If the infinite terms have both signs the result is
    0x7FC00000, otherwise it is the infinity of their sign.
 4. Otherwise every term is finite and the procedure below applies.
@@ -137,7 +138,10 @@ flushed) value of ``a0 + u*d1 + v*d2`` except in these cases:
   ``M`` end exactly on a halfway point, so the sticky rounds away from
   zero where the exact sum is just below the halfway point.
 * The larger terms cancel and the result's last place falls inside the
-  window's bottom, so dropped bits would have counted. The extreme case
+  window's bottom, so dropped bits would have counted. When ``n <= 24``
+  the dropped bits are lost without rounding. Combined with the
+  truncation of the first case, the difference can then reach many units
+  in the last place (up to 105 in the model's statistics). The extreme case
   is a0 = 1.0, d1 = d2 = 2^100, u = 0.5, v = -0.5: the products cancel
   exactly, the addend lies wholly below the window, ``Z = 0`` and the
   result is +0 where the exact sum is 1.0.
