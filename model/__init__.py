@@ -1,0 +1,1 @@
+"""Fowey-ASU reference model"""
