@@ -1,0 +1,271 @@
+// Extrapolation lane
+
+module asu_lane #(
+  parameter int TAG_WIDTH = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    advance,
+  input  logic                    scan_en,
+  input  logic                    in_valid,
+  input  asu_pkg::lane_operands_t in_operands,
+  input  logic [TAG_WIDTH-1:0]    in_tag,
+  output logic                    out_valid,
+  output logic [31:0]             out_result,
+  output logic [TAG_WIDTH-1:0]    out_tag
+);
+
+  // Clock every lane register through one gate. Reset also opens it, so the
+  // valid bits clear while the pipeline is stalled.
+  logic clock_enable;
+  logic gated_clk;
+
+  assign clock_enable = advance | rst;
+
+  asu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // valid and tag through the stages
+  logic                 s0_valid;
+  logic                 s1_valid;
+  logic                 s2_valid;
+  logic                 s3_valid;
+  logic                 s4_valid;
+  logic [TAG_WIDTH-1:0] s0_tag;
+  logic [TAG_WIDTH-1:0] s1_tag;
+  logic [TAG_WIDTH-1:0] s2_tag;
+  logic [TAG_WIDTH-1:0] s3_tag;
+  logic [TAG_WIDTH-1:0] s4_tag;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      s0_valid <= 1'b0;
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+    end else begin
+      s0_valid <= in_valid;
+      s1_valid <= s0_valid;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    s0_tag <= in_tag;
+    s1_tag <= s0_tag;
+    s2_tag <= s1_tag;
+    s3_tag <= s2_tag;
+    s4_tag <= s3_tag;
+  end
+
+  // stage 0: operand register
+  asu_pkg::lane_operands_t s0_operands;
+
+  always_ff @(posedge gated_clk)
+    s0_operands <= in_operands;
+
+  // stage 1: classification, exponents, product swap and multiplicand alignment
+  logic [12:0] prepare_big_neg;
+  logic [12:0] prepare_big_one;
+  logic [12:0] prepare_big_two;
+  logic [23:0] prepare_big_multiplicand;
+  logic [12:0] prepare_small_neg;
+  logic [12:0] prepare_small_one;
+  logic [12:0] prepare_small_two;
+  logic [49:0] prepare_small_multiplicand;
+  logic        prepare_small_sticky;
+  logic [23:0] prepare_addend_significand;
+  logic        prepare_addend_sign;
+  logic [6:0]  prepare_addend_shift;
+  logic        prepare_addend_lost;
+  logic [9:0]  prepare_exponent_base;
+  logic        prepare_bypass;
+  logic [31:0] prepare_bypass_result;
+
+  asu_lane_prepare u_prepare (
+    .operands           (s0_operands),
+    .big_neg            (prepare_big_neg),
+    .big_one            (prepare_big_one),
+    .big_two            (prepare_big_two),
+    .big_multiplicand   (prepare_big_multiplicand),
+    .small_neg          (prepare_small_neg),
+    .small_one          (prepare_small_one),
+    .small_two          (prepare_small_two),
+    .small_multiplicand (prepare_small_multiplicand),
+    .small_sticky       (prepare_small_sticky),
+    .addend_significand (prepare_addend_significand),
+    .addend_sign        (prepare_addend_sign),
+    .addend_shift       (prepare_addend_shift),
+    .addend_lost        (prepare_addend_lost),
+    .exponent_base      (prepare_exponent_base),
+    .bypass             (prepare_bypass),
+    .bypass_result      (prepare_bypass_result)
+  );
+
+  logic [12:0] s1_big_neg;
+  logic [12:0] s1_big_one;
+  logic [12:0] s1_big_two;
+  logic [23:0] s1_big_multiplicand;
+  logic [12:0] s1_small_neg;
+  logic [12:0] s1_small_one;
+  logic [12:0] s1_small_two;
+  logic [49:0] s1_small_multiplicand;
+  logic        s1_small_sticky;
+  logic [23:0] s1_addend_significand;
+  logic        s1_addend_sign;
+  logic [6:0]  s1_addend_shift;
+  logic        s1_addend_lost;
+  logic [9:0]  s1_exponent_base;
+  logic        s1_bypass;
+  logic [31:0] s1_bypass_result;
+
+  always_ff @(posedge gated_clk) begin
+    s1_big_neg <= prepare_big_neg;
+    s1_big_one <= prepare_big_one;
+    s1_big_two <= prepare_big_two;
+    s1_big_multiplicand <= prepare_big_multiplicand;
+    s1_small_neg <= prepare_small_neg;
+    s1_small_one <= prepare_small_one;
+    s1_small_two <= prepare_small_two;
+    s1_small_multiplicand <= prepare_small_multiplicand;
+    s1_small_sticky <= prepare_small_sticky;
+    s1_addend_significand <= prepare_addend_significand;
+    s1_addend_sign <= prepare_addend_sign;
+    s1_addend_shift <= prepare_addend_shift;
+    s1_addend_lost <= prepare_addend_lost;
+    s1_exponent_base <= prepare_exponent_base;
+    s1_bypass <= prepare_bypass;
+    s1_bypass_result <= prepare_bypass_result;
+  end
+
+  // stage 2: addend alignment, partial products and three compressor levels
+  logic [123:0]      addend_wide;
+  logic [101:0]      addend_row;
+  logic              addend_sticky;
+  logic [3:0][101:0] tree_rows;
+
+  // align the addend, its dropped bits go to the sticky bit
+  assign addend_wide = {100'd0, s1_addend_significand} << s1_addend_shift;
+  assign addend_row = {2'b00, addend_wide[123:24]} ^ {102{s1_addend_sign}};
+  assign addend_sticky = s1_addend_lost | |addend_wide[23:0];
+
+  asu_lane_tree u_tree (
+    .big_neg            (s1_big_neg),
+    .big_one            (s1_big_one),
+    .big_two            (s1_big_two),
+    .big_multiplicand   (s1_big_multiplicand),
+    .small_neg          (s1_small_neg),
+    .small_one          (s1_small_one),
+    .small_two          (s1_small_two),
+    .small_multiplicand (s1_small_multiplicand),
+    .addend_row         (addend_row),
+    .addend_negative    (s1_addend_sign),
+    .rows               (tree_rows)
+  );
+
+  // The first row pair holds only product rows, which end at bit 73, so
+  // its bits above 75 are always zero and are not registered.
+  logic [1:0][75:0]  s2_product_rows;
+  logic [1:0][101:0] s2_mixed_rows;
+  logic              s2_sticky;
+  logic [9:0]        s2_exponent_base;
+  logic              s2_bypass;
+  logic [31:0]       s2_bypass_result;
+
+  always_ff @(posedge gated_clk) begin
+    s2_product_rows[0] <= tree_rows[0][75:0];
+    s2_product_rows[1] <= tree_rows[1][75:0];
+    s2_mixed_rows[0] <= tree_rows[2];
+    s2_mixed_rows[1] <= tree_rows[3];
+    s2_sticky <= s1_small_sticky | addend_sticky;
+    s2_exponent_base <= s1_exponent_base;
+    s2_bypass <= s1_bypass;
+    s2_bypass_result <= s1_bypass_result;
+  end
+
+  // stage 3: last compressor level and carry-propagate add
+  logic [101:0] final_sum;
+  logic [101:0] final_carry;
+  logic [101:0] total;
+
+  asu_lane_compress42 u_final (
+    .in0   ({26'd0, s2_product_rows[0]}),
+    .in1   ({26'd0, s2_product_rows[1]}),
+    .in2   (s2_mixed_rows[0]),
+    .in3   (s2_mixed_rows[1]),
+    .sum   (final_sum),
+    .carry (final_carry)
+  );
+
+  assign total = final_sum + final_carry;
+
+  logic [101:0] s3_total;
+  logic         s3_sticky;
+  logic [9:0]   s3_exponent_base;
+  logic         s3_bypass;
+  logic [31:0]  s3_bypass_result;
+
+  always_ff @(posedge gated_clk) begin
+    s3_total <= total;
+    s3_sticky <= s2_sticky;
+    s3_exponent_base <= s2_exponent_base;
+    s3_bypass <= s2_bypass;
+    s3_bypass_result <= s2_bypass_result;
+  end
+
+  // stage 4: leading-digit count and coarse normalizing shift
+  logic         normalize_uniform;
+  logic [6:0]   normalize_count;
+  logic [100:0] normalize_coarse;
+
+  asu_lane_normalize u_normalize (
+    .total   (s3_total),
+    .uniform (normalize_uniform),
+    .count   (normalize_count),
+    .coarse  (normalize_coarse)
+  );
+
+  logic [100:0] s4_coarse;
+  logic [2:0]   s4_fine_shift;
+  logic         s4_negative;
+  logic         s4_sticky;
+  logic [9:0]   s4_exponent;
+  logic         s4_zero;
+  logic         s4_bypass;
+  logic [31:0]  s4_bypass_result;
+
+  always_ff @(posedge gated_clk) begin
+    s4_coarse <= normalize_coarse;
+    s4_fine_shift <= normalize_count[2:0];
+    s4_negative <= s3_total[101];
+    s4_sticky <= s3_sticky;
+    s4_exponent <= s3_exponent_base - {3'd0, normalize_count};
+    s4_zero <= normalize_uniform & ~s3_total[101];
+    s4_bypass <= s3_bypass;
+    s4_bypass_result <= s3_bypass_result;
+  end
+
+  // stage 5: fine normalizing shift, rounding and result, registered outside the lane
+  asu_lane_round u_round (
+    .coarse        (s4_coarse),
+    .fine_shift    (s4_fine_shift),
+    .negative      (s4_negative),
+    .sticky        (s4_sticky),
+    .exponent      (s4_exponent),
+    .zero          (s4_zero),
+    .bypass        (s4_bypass),
+    .bypass_result (s4_bypass_result),
+    .result        (out_result)
+  );
+
+  assign out_valid = s4_valid;
+  assign out_tag = s4_tag;
+
+endmodule
