@@ -172,8 +172,10 @@ Registers
 
 APB transfers follow AMBA APB with one wait state: ``apb_pready`` is high
 in the second cycle of the access phase. Registers are 32 bits wide at
-word addresses. A read of an unmapped address returns 0 and an access to
-it sets ``apb_pslverr``. An access to any register other than ID while
+word addresses, and an address that is not a multiple of 4 is unmapped.
+A read of an unmapped address returns 0 and an access to it sets
+``apb_pslverr``. A write to a read-only register is ignored without an
+error. An access to any register other than ID while
 the core is in reset (``STATUS.CORE_RESET``) sets ``apb_pslverr``, and a
 write is then ignored.
 
@@ -253,8 +255,10 @@ Resets
 Each domain has its own reset. ``rst_n`` and ``presetn`` are sampled by
 two-flop synchronizers in their own domains, for assertion and for
 release, so each domain enters and leaves reset at its own clock edges
-and its handshake outputs change only after a clock edge. The clock of a
-domain must run while its reset is low.
+and its handshake outputs change only after a clock edge. Hold each
+reset low for at least five ``pclk`` periods, with both clocks running,
+also at power-up, because a reset must outlast one round trip of the
+register handshake between the domains.
 
 Counting ``clk`` edges from the first edge at which ``rst_n`` is low:
 
