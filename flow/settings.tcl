@@ -1,0 +1,80 @@
+# Fowey-ASU flow settings
+
+# kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef]
+set liberty_files {}
+foreach group {SEQ_LVT INVBUF_LVT SIMPLE_LVT AO_LVT OA_LVT INVBUF_SLVT SIMPLE_SLVT AO_SLVT OA_SLVT} {
+  lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_SS_nldm_*.lib*]
+}
+lappend liberty_files $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_256x128.lib
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG*}
+
+# floorplan
+set utilization 0.54
+set notch_width_share [expr {1.0 / 3}]
+set notch_height_share 0.5
+set macro_stack_gap 1.08
+set macro_edge_margin 2.16
+set plane_channel_share 0.20
+set pin_channel 5.0
+set pin_channel_density 40
+set macro_row_halo 1.08
+set tap_distance 25
+set parent_macro fakeram_256x64
+set plane_macro fakeram_256x128
+set parent_pattern {*u_parent_buffer*u_parent_bank*u_sram}
+set plane_pattern {*u_plane_buffer*u_plane_d*u_sram}
+set macro_orient MY
+
+# pins
+set horizontal_pin_layer M6
+set vertical_pin_layer M5
+set west_ports {pw_* apb_* pclk presetn scan_en test_mode scan_in* scan_out*}
+set south_ports {cr_* clk rst_n res_*}
+set notch_ports {desc_*}
+set clock_pin_x_share [expr {1.0 / 3}]
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_width 1.6
+set strap_pitch 21.6
+set link_strap_width 0.12
+set link_strap_pitch 10.8
+set macro_strap_width 0.12
+set macro_strap_pitch 2.4
+set macro_halo 1.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.66
+
+# scan
+set scan_chains 16
+set scan_apb_chains 1
+set scan_flop_masters {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_exclude {*_sync.* *u_sync*}
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# cloning
+set max_flop_fanout 24
+
+# lane stages, first to last, as register name patterns; the fifth stage writes the output FIFO
+set lane_stages {
+  stage1 {*u_lane.s1_*}
+  stage2 {*u_lane.s2_*}
+  stage3 {*u_lane.s3_*}
+  stage4 {*u_lane.s4_*}
+  stage5 {u_output.*_beat*}
+}
