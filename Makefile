@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+$(shell mkdir -p build/flow)
+
 TOP := fowey_asu
 BUILD := build/flow
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -91,6 +93,27 @@ clean-flow:
 
 FORCE:
 
-# ---------------------------------------------------------------------------
-# tests
-# ---------------------------------------------------------------------------
+# model checks
+.PHONY: check test-model test-units test-bench
+
+test-model:
+	python3 -m model.gen_cases --check
+	python3 -m pytest -q tests/test_model.py
+
+# unit testbenches of the lane, parent buffer and registers
+test-units:
+	$(call unit_sim,tests/lane/files.f,asu_lane_unit_tb,) | tee build/unit_lane.log | tail -3
+	grep -q ' 0 failed' build/unit_lane.log
+	$(call unit_sim,tests/parent_buffer/files.f,parent_buffer_tb,) | tee build/unit_parent_buffer.log | tail -3
+	grep -q ' 0 failed' build/unit_parent_buffer.log
+	$(call unit_sim,tests/regs/files.f,asu_regs_tb,) | tee build/unit_regs.log | tail -3
+	grep -q ' 0 failed' build/unit_regs.log
+
+# sign-off's lock, design, bench and mutant checks on the RTL
+SIGNOFF := signoff run
+
+test-bench:
+	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/$(TOP).rtl
+
+# everything that continuous integration runs
+check: test-model test-units test-bench place check-floorplan equiv early
