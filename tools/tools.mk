@@ -53,3 +53,6 @@ comma := ,
 # netlist copy without the scan outputs, which the reference lacks
 strip_scan_outputs = sed -z -e 's/\n\(\s*\)output \[15:0\] scan_out;/\n\1wire [15:0] scan_out;/' \
   -e 's/,\s*scan_out\s*)/)/' -e 's/\bscan_out,\s*//' $(1) > $(2)
+
+# unit testbench run: $(call unit_sim,FILE_LIST,TOP,PLUSARGS)
+unit_sim = $(SIM) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads 2 --build-threads 2 $(3)
