@@ -56,3 +56,13 @@ strip_scan_outputs = sed -z -e 's/\n\(\s*\)output \[15:0\] scan_out;/\n\1wire [1
 
 # unit testbench run: $(call unit_sim,FILE_LIST,TOP,PLUSARGS)
 unit_sim = $(SIM) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads 2 --build-threads 2 $(3)
+
+# own checks, pinned to four threads
+CHECK_THREADS := 4
+PNR_CHECK = laypnr -threads $(CHECK_THREADS) -no_splash -exit
+
+# check testbench run: $(call check_sim,FILE_LIST,TOP,MORE)
+check_sim = $(SIM) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(3)
+
+# the same on a netlist with the kit's cell models, their timing checks and delays off
+check_gate_sim = $(call check_sim,$(1),$(2),-nospecify $(3))
