@@ -1,0 +1,149 @@
+Own checks
+==========
+
+Fowey-ASU is signed off by the sign-off command and by five checks that the project runs itself, one for each target that the command does not measure.
+Each check reads the newest layout database or netlist, prints its progress, ends with a line that holds ``PASS`` or ``FAIL`` and the figure, and exits with an error on a miss.
+Each is also run once on a bad input inside its own make target, which must fail, so that you can see that the check can fail.
+The floorplan and scan structure are held by the floorplan check, described in *Implementation flow*.
+
+Running the checks
+------------------
+
+You run the checks from the repository root:
+
+==============================  ==================================================================
+Command                         Check
+==============================  ==================================================================
+``make check-scan``             scan shift through every chain of the netlist
+``make check-unknown``          no unknown control output after reset, on the RTL and the netlist
+``make check-vt``               share of SLVT cells
+``make check-fanout``           register fan-out after cloning, with its equivalence proof
+``make check-lane-balance``     worst setup slack of the five lane stages
+``make -k own-checks``          all five, going on past a failure
+==============================  ==================================================================
+
+The checks read the files that these make variables name:
+
+=================  ====================================  ================================================
+Variable           Default                               Meaning
+=================  ====================================  ================================================
+``CHECK_DB``       ``build/flow/detail_place.odb``       layout database
+``CHECK_NETLIST``  ``build/flow/fowey_asu.v``            netlist written from that database
+``CHECK_SPEF``     empty                                 parasitics, estimated from placement when empty
+``CHECK_EQUIV``    ``build/flow/equiv/pass``             stamp that ``make equiv`` leaves on a proof, by its real path
+``CHECK_CHAINS``   ``build/flow/scan_chains.txt``        chain list of the scan stitching step
+=================  ====================================  ================================================
+
+Once the routing stages write their database, netlist and SPEF, point the variables at those files.
+A check target depends on ``CHECK_DB``, so make rebuilds the layout first when its inputs have changed.
+To check the database that is there without rebuilding it, add ``-o build/flow/detail_place.odb``, and ``-o "$(realpath build)/flow/equiv/pass"`` to skip the equivalence run (make knows the stamp by its real path).
+Logs and scratch files go to ``build/checks/``.
+The simulations and layout sessions run on four threads.
+
+Scan shift
+----------
+
+``tests/scan/scan_shift_tb.sv`` runs the netlist in shift mode (``scan_en`` and ``test_mode`` at 1, both resets released) with ``clk`` and ``pclk`` at 10 ns.
+The cells are the kit's Verilog models, copied to ``build/checks/cells/`` under the LVT and SLVT names, with their timing checks and delays off.
+The testbench reads the chain list, shifts a PRBS-31 pattern of its own into every ``scan_in``, and compares 64 bits at every ``scan_out`` from the edge that equals the chain's length.
+A chain of L flops must return the bit driven L edges earlier, inverted when L is odd, because every SDFH inverts.
+The simulation starts from unknown flops, so a chain that is too short or too long, broken, or inverted once more fails.
+
+The demonstration runs a copy of the netlist in which ``scripts/check_scan_fault.py`` has rewired the SI of the middle flop of chain 7 to the SI of the flop before it, so that the chain is one flop short.
+
+Note that the clones of a register share its SI through a buffer and are on no chain, so their scan capture is not seen at ``scan_out``.
+The floorplan check, not this one, counts chains and flops against the design.
+
+Unknown outputs after reset
+---------------------------
+
+``tests/xcheck/unknown_outputs_tb.sv`` runs the design in four states in functional mode (``scan_en`` and ``test_mode`` at 0).
+It holds ``rst_n`` and ``presetn`` low for five ``pclk`` periods with ``clk`` at 1.0 ns and ``pclk`` at 5.0 ns, as *Fowey-ASU interface* (Resets) requires, and releases them.
+It then runs 300 idle ``clk`` cycles with every valid low and ``res_ready`` high, and checks these outputs at every cycle:
+
+``desc_ready``, ``pw_ready``, ``cr_ready``, ``res_valid``, ``res_mask``, ``res_first``, ``res_last``, ``apb_pready``, ``apb_pslverr`` and ``scan_out``.
+
+Any X or Z bit fails.
+The RTL runs with the project's SRAM and clock gate models from ``tb/models/``, and the netlist with the kit's cell models and the project's SRAM models.
+The demonstration runs the RTL with ``rst_n`` undriven (``+float_reset``).
+
+Vt mix
+------
+
+``scripts/check_vt.tcl`` counts the cells of the database by their library suffix (``_L`` for LVT, ``_SL`` for SLVT).
+Tap, filler and decap cells have no logic function and are left out of the share, as are the macros.
+Clock tree and repair buffers count like any other cell.
+The limit is the specification's Vt mix target, SLVT at most 32% of cells.
+The check also prints the share with the physical cells counted.
+
+The demonstration swaps every LVT logic cell that has an SLVT twin for it in memory (``scripts/check_vt_fault.tcl``), leaving flops and clock gates LVT.
+
+Register fan-out
+----------------
+
+``scripts/check_fanout.tcl`` counts the loads of every flip-flop in the database, scan flops, their clones and the synchronizer flops alike.
+It counts them as the cloning step does (``logical_loads`` in ``flow/lib.tcl``): every input pin on the output net is one load, a buffer counts as the loads behind it, and an output port is one load.
+The SI buffer that feeds a register's clones counts as one load.
+The limit is the specification's 24 loads for any flop.
+
+Cloning must keep the function, so the check also requires the proof of ``make equiv`` for the same netlist.
+It fails when the stamp ``CHECK_EQUIV`` is missing or older than ``CHECK_NETLIST``.
+The make target depends on the stamp, so make runs the equivalence check first.
+
+The demonstration runs the same count against a limit of 10.
+
+Lane stage balance
+------------------
+
+``scripts/check_lane_balance.tcl`` times the database at SS (0.63 V, 100 C) with ``constraints/func.sdc``, which sets 5% early and late derates and 30 ps of setup uncertainty.
+Clocks are ideal until the clock ports drive a tree, and propagated after.
+Parasitics come from ``CHECK_SPEF``, or are estimated from placement.
+The stages end at these registers, as *Lane pipeline* (Stages) and ``lane_stages`` in ``flow/settings.tcl`` give them:
+
+=====  ======================================================
+Stage  Registers at the end of the stage
+=====  ======================================================
+1      ``s1_*`` of each lane
+2      ``s2_*`` of each lane
+3      ``s3_*`` of each lane
+4      ``s4_*`` of each lane
+5      the output FIFO beat registers (``u_output.*_beat*``)
+=====  ======================================================
+
+The script writes the worst setup slack at the D pins of each stage, and of each lane, to ``build/checks/lane_balance.txt``, and fails if a stage matches no register.
+``scripts/check_lane_balance.py`` then judges the report.
+The spread between the best and the worst stage must be at most 60 ps, the specification's lane balance target.
+
+The demonstration judges two copies of the report: one with every stage at 20 ps, which must pass, and one with stage 3 moved to 61 ps below the rest, which must fail.
+
+Port register skew
+------------------
+
+Skew and insertion delay at the registers on port paths are judged by the sign-off command's clock check, on the routed design.
+The project has no check of its own for them.
+
+Results on the placed design
+----------------------------
+
+The figures below come from the placed database ``build/flow/detail_place.odb`` and its netlist, with
+
+.. code-block:: sh
+
+   make -k -o build/flow/detail_place.odb -o "$(realpath build)/flow/equiv/pass" own-checks
+
+======================  ===================================================  ======================================  ======
+Check                   Figure                                               Limit                                   Result
+======================  ===================================================  ======================================  ======
+Scan shift              16 of 16 chains exact, 14,031 flops                  every chain                             pass
+Unknown outputs, RTL    0 of 10 outputs unknown in 300 cycles                none                                    pass
+Unknown outputs, gates  ``scan_out[13:1]`` unknown in every cycle            none                                    fail
+Vt mix                  SLVT 11.0% (7,793 of 70,945 logic cells)             32%                                     pass
+Register fan-out        largest 24 loads, no equivalence proof               24 loads, with proof                    fail
+Lane stage balance      130.7 ps (stage 3 at -58.6 ps, stage 4 at 72.1 ps)   60 ps                                   fail
+======================  ===================================================  ======================================  ======
+
+Every demonstration failed as it must.
+The per-stage slacks were 12.7, 54.5, -58.6, 72.1 and 42.7 ps for stages 1 to 5.
+
+Chains 1 to 13 end on registers without a reset (SRAM read data, parent write skid entries, delta operands), so their ``scan_out`` stays unknown until data passes through them.
+The fan-out figure has no proof because no run of ``make equiv`` has passed on this netlist.
