@@ -209,6 +209,45 @@ clock-to-output, a 550 ps credit budget leaves about 370 ps inside the
 block, so every port goes straight into a register or comes straight out
 of one.
 
+Implementation targets
+----------------------
+
+Besides timing closure at every corner and mode, the layout must meet
+these targets. The ones that the sign-off command does not measure are
+held by the project's own checks (see *Own checks*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Target
+     - Limit
+     - Reason
+   * - SLVT cells
+     - at most 32% of cells
+     - Leakage at SS, 100 C
+   * - Loads of any flop after cloning
+     - at most 24
+     - u, v, the Booth selects, the aligned multiplicands and the stall
+       fan out across full mantissa rows in every lane
+   * - Spread of the lane stages' worst setup slack
+     - within 60 ps
+     - The five-cycle lane has no spare stage, so every stage must carry
+       its share
+   * - Lane latency
+     - exactly 5 cycles
+     - The interpolator pairs results with position setup's output at a
+       fixed offset
+   * - First result after VERT acceptance
+     - at most 12 cycles
+     - Latency to the interpolator
+   * - Wide line (64 results)
+     - at most 22 cycles at three lanes
+     - Sustained rate of three components per cycle
+   * - Static drop per rail
+     - at most 3%
+     - This block's share of the hierarchy's drop
+
 Floorplan
 ---------
 
