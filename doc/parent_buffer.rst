@@ -29,7 +29,7 @@ Port                      Dir    Function
 ``cr_data``               in     Slot in bits 5:0, references in bits 7:6
 ``prim_slots``            in     Slots a0, a1 and a2 of the PRIM being considered
 ``prim_blocked_count``    out    The PRIM would take a count above 255 (combinational)
-``prim_blocked_beat``     out    The skid holds a beat for a slot of the PRIM (combinational)
+``prim_blocked_beat``     out    The skid holds a waiting beat for a slot of the PRIM (combinational)
 ``prim_open``             in     Add the PRIM's references
 ``a_request``, ``a_row``  in     Scheduler read request and row, one per bank
 ``a_grant``               out    Scheduler read granted (combinational)
@@ -119,7 +119,10 @@ slots above 255. It includes the references of the PRIM opened in the previous
 cycle, which have not reached the count yet, but not a credit that is still on
 its way, so a credit releases a blocked PRIM two cycles after its acceptance.
 ``prim_blocked_beat`` is high when either skid entry holds a beat for one of
-``prim_slots``. The scheduler must not assert ``prim_open`` while either is
+``prim_slots``, except the head beat that is being written in this cycle,
+because the PRIM's first read comes two cycles later and sees the new row.
+A PRIM that follows its parents' last beat therefore does not wait and does
+not set ``STATUS.PRIM_WAIT``. The scheduler must not assert ``prim_open`` while either is
 high, because the buffer does not check it again.
 
 The timing of each event, for a transfer or request in cycle c:

@@ -150,11 +150,13 @@ module asu_parent_buffer (
   end
 
   // check waiting beats against the PRIM
+  // The head beat being written in this cycle does not block, because the
+  // PRIM's first read starts two cycles later and sees the new row.
   always_comb begin
     prim_blocked_beat = 1'b0;
     for (int e = 0; e < 2; e++)
       for (int j = 0; j < 3; j++)
-        if (entry_valid[e] && entry_slot[e] == prim_slots[j])
+        if (entry_valid[e] && entry_slot[e] == prim_slots[j] && !(writing && e == int'(read_pointer)))
           prim_blocked_beat = 1'b1;
   end
 

@@ -162,7 +162,7 @@ module parent_buffer_tb;
       if (total > 255)
         expect_blocked_count = 1'b1;
       for (int e = 0; e < skid_size; e++)
-        if (skid_slot[e] == prim_slots[i])
+        if (skid_slot[e] == prim_slots[i] && !(writing && e == 0))
           expect_blocked_beat = 1'b1;
     end
   endfunction
