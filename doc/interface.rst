@@ -219,7 +219,9 @@ Writing 1 to a STATUS bit 5:0 clears it. An error that arrives in the same
 Register values reach the core through a request and acknowledge
 handshake, and status and counters come back the same way. A MODE or
 LIMITS write takes effect in the core at most 8 ``pclk`` cycles after its
-access ends. A new ``MODE.ACTIVE_LANES`` applies from the next beat, a new
+access ends. A new ``MODE.ACTIVE_LANES`` applies to the beats that are
+issued to the lanes after it arrives, and up to 10 beats issued before it
+(in the lanes and the result FIFO) still leave with the old width. A new
 ``LIMITS.OPEN_PRIMS`` from the next primitive the delta unit starts, and a
 new ``LIMITS.MAX_COUNT`` to PRIMs processed after it arrives. An error
 event reaches STATUS, and counters reach their registers, at most 8

@@ -1,0 +1,198 @@
+Fowey-ASU microarchitecture
+===========================
+
+A descriptor enters a four-entry queue and is processed in order, one per
+cycle. A PRIM opens its tag in the tag table and starts the delta unit, and
+a VERT moves into the vertex queue. Two fetch engines walk the vertex queue
+ahead of issue: the plane fetch reads d1 and d2 rows from the plane banks,
+and the a0 fetch reads a0 pairs from the parent banks. The rows land in a
+group queue, where one entry holds four components of one vertex. Issue
+takes up to ``MODE.ACTIVE_LANES`` components per cycle from the group queue,
+encodes u and v, and loads the lane operand registers. The lanes hand their
+results to the result FIFO, whose head register drives ``res_*``. The port
+behaviour is given in *Fowey-ASU interface* and the arithmetic in *Lane and
+delta arithmetic*. This page explains how the block meets them, so that you
+can read the RTL and its waveforms.
+
+Queues and their depths
+-----------------------
+
+All sizes assume the three lanes of the default build. A component needs
+one a0 word and one d1 and d2 word, so a wide line (four vertices of 16
+components) issues 16 groups in its 22 cycles, which is 0.75 groups per
+cycle.
+
+=======================  =======  ==============================================
+Queue                    Depth    Sized by
+=======================  =======  ==============================================
+Descriptor queue         4        Descriptors wait here only while the head
+                                  waits, so four cover the PRIM and VERTs that
+                                  position setup sends in a burst.
+Vertex queue             8        Two wide lines. The PRIM of the next line is
+                                  processed, and formed by the delta unit, a
+                                  whole line before its first VERT issues.
+Group queue              8        The a0 reserve of 6 plus two groups in
+                                  flight, rounded to a power of two.
+a0 reserve (threshold)   6 groups A parent write takes every parent bank. With
+                                  the hold register, the registered
+                                  ``pw_ready`` and two skid beats, up to four
+                                  writes follow the decision to hold, and a
+                                  row launched after them is staged three
+                                  cycles later. Issue spends 7 x 0.75 = 5.25
+                                  groups meanwhile.
+Delta operand slots      4        Rows return two cycles after their grant, and
+                                  the delta unit starts one pair per cycle.
+Plane write buffer       2 rows   Rows wait only while the plane fetch reads.
+Result FIFO              4 beats  The head register and three entries behind it.
+=======================  =======  ==============================================
+
+With four vertex queue entries the next PRIM reached the delta unit only
+about 11 cycles before its rows were needed, and the wide line took 22.6
+cycles. With eight it takes 22.0.
+
+The group queue holds 16 a0 rows and 8 rows of each plane bank, more than
+the 12 and 4 of the first estimate. The two halves of an entry share one
+index, so the plane fetch can run up to 8 groups ahead of issue. The a0
+fetch never passes the plane fetch, but it can launch a group in the same
+cycle as the plane fetch. A vertex sent down the bypass therefore never has
+a0 rows in the queue.
+
+Bank priorities
+---------------
+
+================  =============================================================
+Banks             Order
+================  =============================================================
+Parent banks      An accepted write beat takes all four banks, then the a0
+                  fetch, then the delta unit.
+Plane banks       The plane fetch, then the write buffer, then a row arriving
+                  from the delta unit, which is written straight through when
+                  the buffer is empty.
+================  =============================================================
+
+The a0 fetch requests the two banks of one group per cycle. The delta unit
+requests, for the pair it is reading, every bank that still owes an operand,
+one read per bank, and keeps the grants it gets. A slot named twice is read
+once and fills both operands. Two different slots in one bank take two
+cycles.
+
+``write_hold`` is raised while the a0 fetch has a launched plane row to
+follow and fewer than 6 groups of a0 are launched ahead of issue. A
+threshold of 4 left two bubbles in 96 lines when the writes came in bursts
+of four beats. While the
+a0 fetch waits for the plane fetch, a write costs it nothing, so writes are
+not held then.
+
+Tags and formed flags
+---------------------
+
+The plane banks keep a formed flag for each row. A flag is cleared one
+cycle after a PRIM opens its tag, and set in the cycle its row is written
+to the banks. The plane fetch reads a row only when its flag is set.
+
+A tag is open from the processing of its PRIM until the processing of its
+VERT with ``last`` set. It stays in use until that VERT has read all its
+operands and the delta unit holds no difference of the tag. A VERT has read
+its operands when the plane fetch has launched its last row, or when its
+bypass has taken its last pair. The delta unit reports the tags it holds in
+its current and suspended passes, a waiting restart request, its operand
+slots, the subtractors, the half row and the plane write buffer. Without
+the second condition a difference of the old primitive could be written
+after the tag opened again and mark a row of the new primitive as formed.
+
+The delta unit forms primitives in tag order, starting after the tag it
+started last. A primitive counts as formed ahead from its start until its
+tag leaves use, and no primitive is started while ``LIMITS.OPEN_PRIMS`` of
+them are counted. A PRIM that finds the delta unit idle is started in the
+cycle after it is processed.
+
+The bypass
+----------
+
+When the vertex at the head of issue has no formed first row and nothing
+fetched, the plane fetch decides in that cycle:
+
+* If pair 0 of the primitive is still ahead of the subtractor output (not
+  yet read, in an operand slot or in the first two subtractor stages), the
+  vertex joins the pairs the delta unit is already producing. A short
+  primitive can have all its reads done and still join.
+* If the delta unit holds differences of the primitive, the vertex waits
+  for its first row to be formed.
+* Otherwise it requests a restart. The delta unit suspends a natural pass
+  at the next row boundary, forms the requested primitive from component 0
+  and then resumes the suspended pass.
+
+A vertex in the bypass takes each pair (two components) of its primitive as
+it leaves the subtractor output, together with the pair's a0, and the rows
+are written to the plane banks as usual. At one active lane the delta
+output is held for a cycle so that each pair issues as two beats. A bypass
+beat never holds a second vertex. The delta unit changes passes only at row
+boundaries, so the two pairs of a row leave the subtractors back to back.
+
+First result latency
+--------------------
+
+Edges are counted from the edge that accepts the VERT into an idle block.
+
+====  ===========================================  ===========================================
+Edge  Plane path (rows formed)                     Bypass (PRIM accepted at edge -1)
+====  ===========================================  ===========================================
+-1                                                 PRIM taken into the descriptor queue
+0     VERT taken                                   Open event register, VERT taken
+1     VERT in the vertex queue                     First parent read at the bank pins
+2     Plane row and a0 pair at the bank pins       Row in the bank register
+3     Rows in the bank registers                   Subtractor stage 1
+4     Rows staged in the group queue               Subtractor stage 2
+5     Lane operand register                        Subtractor output
+6                                                  Lane operand register
+10    Result in the FIFO head, ``res_valid`` high
+11                                                 Result in the FIFO head
+====  ===========================================  ===========================================
+
+The slowest case is a VERT that arrives just as pair 0 of its primitive
+reaches the subtractor output. It waits for the row to be written and
+then takes the plane path, which gives 12. The smoke testbench measured
+these latencies from an idle block:
+
+=========================  ===  ===  ===  ===  ===  ===  ===  ===  ===
+VERT after its PRIM        1    2    3    4    5    6    7    8    9
+=========================  ===  ===  ===  ===  ===  ===  ===  ===  ===
+16 and 32 components       11   10   9    8    12   11   10   10   10
+=========================  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The stall
+---------
+
+The global stall is a register in the output unit. It is set when the
+FIFO will be full at the next edge, counting the beat the lanes hand over
+and the beat the port gives up in the current cycle. The stall freezes
+the lanes, issue and the delta unit's subtractors through their clock gate
+enables. Nothing else stops. The FIFO read side, the bank wrapper
+registers, the group queue staging, the delta operand slots, the slot
+counts, the credit port and the parent write path keep running. A beat is
+past the stall only in the cycle the lanes hand it over, so the threshold
+is the full FIFO.
+
+Events
+------
+
+``CONFLICT_CYCLES`` counts cycles in which issue has a vertex but no data,
+is not stalled and not in the bypass, after an a0 request was refused since
+the last issued beat. ``STALL_CYCLES`` counts cycles with the stall
+register set.
+
+Measured rate
+-------------
+
+The smoke testbench runs wide lines of two parents (PRIM slots a0, a1, a0).
+The parent writes of each line start once the previous PRIM has been sent,
+and the credits of each line are returned as its last result leaves.
+From the third line on, successive lines start 22 cycles apart. The
+testbench's workload run, whose writes come in bursts of four beats,
+measures 22.00 cycles a line. Lines of
+three different parents (six write beats a line) also ran at 22.0 cycles a
+line, but trial runs in which the write pacing moved by a cycle gave up to
+22.5, because the parent banks are then busy for 80 of every 88 bank
+cycles. A PRIM that arrives less than about 12 cycles before its first
+VERT is due cannot reach the rate, because the delta unit has not yet
+formed its rows.
