@@ -52,8 +52,8 @@ Port               Dir    Width  Function
 Every handshake output (``desc_ready``, ``pw_ready``, ``cr_ready``,
 ``res_valid`` and ``apb_pready``) and every data output is driven by a
 register, gated only by its domain's synchronized reset. No input reaches
-an output through logic. With ``LANES`` at 3, ``res_data[127:96]``,
-``res_mask[3]`` and ``res_first[3]`` are always 0.
+an output through logic. ``LANES`` is 2, so ``res_data[127:64]``,
+``res_mask[3:2]`` and ``res_first[3:2]`` are always 0.
 
 Descriptors
 -----------
@@ -135,7 +135,7 @@ Results
 
 Results leave in VERT processing order, components in ascending order.
 A beat holds up to ``MODE.ACTIVE_LANES`` results in words 0 upward with no
-gaps, so ``res_mask`` is 0001, 0011 or 0111 at three lanes. A beat can
+gaps, so ``res_mask`` is 0001 or 0011 at two lanes. A beat can
 hold the end of one vertex and the start of the next vertex of the same
 primitive, and ``res_first`` marks the word of each component 0. A beat
 never holds results of two primitives. ``res_last`` is set on the beat
@@ -153,9 +153,10 @@ with its first result at most 12 edges later (``first_result_latency``).
 This holds when its PRIM was accepted just before it and when the delta
 unit has already started on its primitive. Once started, a vertex
 delivers ``MODE.ACTIVE_LANES`` results per cycle while ``res_ready`` is
-high. A wide line (a PRIM of 16 components and four VERTs) takes 22
-cycles at three lanes, with parent writes and credits running, unless the
-bank conflicts of the next line's writes cost cycles.
+high. A wide line (a PRIM of 16 components and four VERTs, 64 results)
+takes 64 / ``LANES`` cycles (32 at two lanes), with parent writes and
+credits running, unless the bank conflicts of the next line's writes cost
+cycles.
 
 Credits
 -------
@@ -182,8 +183,8 @@ write is then ignored.
 =======  ================  ======  ==========================================
 Address  Register          Access  Reset
 =======  ================  ======  ==========================================
-0x000    ID                RO      0xA5A0_0103 (bits 7:0 are ``LANES``)
-0x004    MODE              RW      0x0000_0031
+0x000    ID                RO      0xA5A0_0102 (bits 7:0 are ``LANES``)
+0x004    MODE              RW      0x0000_0021
 0x008    LIMITS            RW      0x0000_2020
 0x00C    STATUS            RW1C    0x0000_0000
 0x010    RESULTS           RO      0x0000_0000
@@ -195,7 +196,7 @@ Address  Register          Access  Reset
 Field              Bits    Meaning
 =================  ======  ====================================================
 MODE.ENABLE        0       Accept descriptors
-MODE.ACTIVE_LANES  5:4     Results per beat, 1 to ``LANES`` (0 acts as ``LANES``)
+MODE.ACTIVE_LANES  5:4     Results per beat, 1 to ``LANES`` (0 and 3 act as ``LANES``)
 LIMITS.OPEN_PRIMS  5:0     Primitives the delta unit forms ahead of their VERTs, 1 to 32
 LIMITS.MAX_COUNT   13:8    Largest component count of a PRIM, 1 to 32
 STATUS.BAD_DESC    0       Descriptor of kind 00 or 11 dropped

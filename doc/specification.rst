@@ -63,8 +63,10 @@ returns slot references on the credit port.
      - ``asu_regs``
      - APB slave, registers, crossing to the core
 
-``LANES`` is 3. The sustained rate is ``LANES`` components per cycle, so a
-wide line (four synthetic vertices of 16 components) takes 22 cycles.
+``LANES`` is 2, chosen after the first synthesis because it brings the
+block nearest its planned 50,000 cells (see *Run records*). The sustained
+rate is ``LANES`` components per cycle, so a wide line (four synthetic
+vertices of 16 components) takes 32 cycles.
 
 Memories
 --------
@@ -242,8 +244,8 @@ held by the project's own checks (see *Own checks*).
      - at most 12 cycles
      - Latency to the interpolator
    * - Wide line (64 results)
-     - at most 22 cycles at three lanes
-     - Sustained rate of three components per cycle
+     - at most 64 / ``LANES`` + 0.67 cycles
+     - Sustained rate of ``LANES`` components per cycle
    * - Static drop per rail
      - at most 3%
      - This block's share of the hierarchy's drop

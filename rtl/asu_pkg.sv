@@ -3,7 +3,7 @@
 package asu_pkg;
 
   // sizes
-  localparam int LANES = 3;
+  localparam int LANES = 2;
   localparam int SLOTS = 64;
   localparam int TAGS = 32;
   localparam int COMPONENTS = 32;
