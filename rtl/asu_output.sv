@@ -101,8 +101,23 @@ module asu_output #(
 
   // head register, with its flags reset so the port is known after reset
   logic [BEAT-1:0] head_next;
+  logic [BEAT-1:0] ring_head;
 
-  assign head_next = ring_pop ? ring_beat[ring_read] : beat_in;
+  // select the oldest ring entry
+  // The read index never reaches 3, and the default arm keeps that code
+  // from reading past the ring, which simulation would show as unknown.
+  always_comb begin
+    case (ring_read)
+      2'd1:
+        ring_head = ring_beat[1];
+      2'd2:
+        ring_head = ring_beat[2];
+      default:
+        ring_head = ring_beat[0];
+    endcase
+  end
+
+  assign head_next = ring_pop ? ring_head : beat_in;
 
   asu_clock_gate u_head_gate (
     .clk         (clk),
