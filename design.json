@@ -49,9 +49,36 @@
       "sync": false
     }
   ],
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "fowey_asu_tb",
+    "files": [
+      "tb/fowey_asu_ref_pkg.sv",
+      "tb/fowey_asu_tb_pkg.sv",
+      "tb/fowey_asu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=triangles",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=limits",
+      "+test=errors",
+      "+test=fp",
+      "+test=apb",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fp32.py",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128"
