@@ -299,4 +299,6 @@ both are 1, both clocks run at 100 MHz, and every flop except the reset
 and crossing synchronizers lies on one of 16 chains from ``scan_in[i]``
 to ``scan_out[i]``. The scan flops have inverting outputs, so a chain
 inverts the data shifted through it an odd or even number of times, as
-listed in the layout reports. In the RTL ``scan_out`` is 0.
+listed in the layout reports. Each chain's end is gated by ``scan_en``,
+so ``scan_out`` is 0 whenever ``scan_en`` is 0, in the RTL and in the
+netlist.

@@ -48,9 +48,20 @@ foreach chain $chains {
       $output connect $previous
     }
   }
+  # gate the chain's end with scan_en
+  # The output then stays 0 in functional mode, as in the RTL, instead of
+  # showing the last flop of the chain to the neighbour.
   set port [[block] findBTerm "scan_out\[$index\]"]
   set tied [$port getNet]
-  $port connect $previous
+  set gate [odb::dbInst_create [block] [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$index"]
+  set gated [odb::dbNet_create [block] "scan_out_gated_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[block] findNet scan_en]
+  [$gate findITerm Y] connect $gated
+  lassign [centre [lindex $chain end]] last_x last_y
+  $gate setLocation [dbu $last_x] [dbu $last_y]
+  $gate setPlacementStatus PLACED
+  $port connect $gated
   if {[llength [$tied getBTerms]] == 0 && [sink_count $tied] == 0} {
     set driver [$tied getFirstOutput]
     if {$driver ne "NULL"} {

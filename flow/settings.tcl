@@ -66,6 +66,7 @@ set scan_flop_masters {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75
 set scan_exclude {*_sync.* *u_sync*}
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L
 
 # cloning
 set max_flop_fanout 24
@@ -76,5 +77,30 @@ set lane_stages {
   stage2 {*u_lane.s2_*}
   stage3 {*u_lane.s3_*}
   stage4 {*u_lane.s4_*}
-  stage5 {u_output.*_beat*}
+  stage5 {u_output.*beat*}
 }
+
+# timing corners of the back end, slow first
+set timing_corners {ss ff}
+set corner_tags {ss SS tt TT ff FF}
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 60
+set macro_clock_pin clk
+set port_buffer BUFx2_ASAP7_75t_L
+
+# repair after the tree
+set setup_margin 0
+set hold_margin 5
+# Aim hold a little past zero on the routed design, because sign-off reads hold at FF up to 4 ps worse than the flow.
+set eco_hold_margin 8
+
+# routing
+set route_wns_floor -150
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
