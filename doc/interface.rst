@@ -151,7 +151,10 @@ Latency and rate
 A VERT accepted at a ``clk`` edge by an idle block gives ``res_valid``
 with its first result at most 12 edges later (``first_result_latency``).
 This holds when its PRIM was accepted just before it and when the delta
-unit has already started on its primitive. Once started, a vertex
+unit has already started on its primitive, as long as the three parents'
+first rows lie in different parent banks. Slots that are equal modulo 4
+put their rows in one bank, and each further read of a shared bank adds
+one edge (13 edges for two parents in one bank, 14 for three). Once started, a vertex
 delivers ``MODE.ACTIVE_LANES`` results per cycle while ``res_ready`` is
 high. A wide line (a PRIM of 16 components and four VERTs, 64 results)
 takes 64 / ``LANES`` cycles (32 at two lanes), with parent writes and

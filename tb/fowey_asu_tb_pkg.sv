@@ -348,6 +348,9 @@ package fowey_asu_tb_pkg;
     longint prim_first_cycle [MAX_PRIMS];
     int     latencies[$];
 
+    // beats that start a vertex above word 0
+    int     shared_beats = 0;
+
     // density probe
     logic   probe_active = 1'b0;
     longint probe_cycles[$];
@@ -607,6 +610,8 @@ package fowey_asu_tb_pkg;
           prim_first_cycle[word.prim] = appeared;
         if (word.first)
           latencies.push_back(int'(appeared - word.accepted));
+        if (word.first && w > 0)
+          shared_beats++;
       end
       for (int w = n; w < 4; w++)
         check(first[w] === 1'b0, $sformatf("res_first[%0d] set outside res_mask %b", w, mask));
@@ -745,6 +750,14 @@ package fowey_asu_tb_pkg;
         if (plan_refs[s] == 0 && !exclude[s] && (best < 0 || plan_slot_stamp[s] < plan_slot_stamp[best]))
           best = s;
       return best;
+    endfunction
+
+    // the same among slots whose component pair 0 lies in the given bank
+    function int alloc_bank_slot(input int bank, input logic [63:0] exclude);
+      logic [63:0] others;
+      for (int s = 0; s < SLOTS; s++)
+        others[s] = (s % 4 != bank);
+      return alloc_slot(exclude | others);
     endfunction
 
     function int alloc_tag();
@@ -1300,7 +1313,8 @@ package fowey_asu_tb_pkg;
     // -------------------------------------------------------------------------
     // latency: first result after a VERT accepted by an idle block
 
-    task latency_case(input int count, input int distance, input logic density, output int latency);
+    task latency_case(input int count, input int distance, input logic density, input int tag_choice,
+                      output int latency);
       int     tag;
       int     slots [3];
       int     first_desc;
@@ -1310,10 +1324,10 @@ package fowey_asu_tb_pkg;
       logic [31:0] u;
       logic [31:0] v;
       wait_idle(4);
-      tag = alloc_tag();
+      tag = (tag_choice < 0) ? alloc_tag() : tag_choice;
       slots[0] = alloc_slot('0);
-      slots[1] = alloc_slot(64'd1 << slots[0]);
-      slots[2] = alloc_slot((64'd1 << slots[0]) | (64'd1 << slots[1]));
+      slots[1] = alloc_bank_slot((slots[0] + 1) % 4, '0);
+      slots[2] = alloc_bank_slot((slots[0] + 2) % 4, '0);
       for (int i = 0; i < 3; i++)
         plan_write_slot(slots[i], count);
       wait_idle(24);
@@ -1340,12 +1354,18 @@ package fowey_asu_tb_pkg;
         note($sformatf("latency: formed primitive of %0d, first result %0d edges after the VERT", count,
                        result_latency));
         check_density(count, "formed primitive");
+        check(result_latency == 10,
+              $sformatf("formed primitive: first result %0d edges after the VERT, expected 10", result_latency));
       end else begin
         note($sformatf("latency: %0d components, VERT %0d cycles after its PRIM, first result %0d edges after it",
                        count, vert_accept - prim_accept, result_latency));
         check(vert_accept - prim_accept == longint'(distance),
               $sformatf("VERT accepted %0d cycles after its PRIM, planned %0d", vert_accept - prim_accept,
                         distance));
+        if (distance == 1)
+          check(result_latency == 11,
+                $sformatf("tag %0d: first result %0d edges after a VERT one cycle behind its PRIM, expected 11",
+                          tag, result_latency));
       end
     endtask
 
@@ -1353,41 +1373,46 @@ package fowey_asu_tb_pkg;
       int worst;
       int latency;
       int counts [2];
-      int distances [4];
       counts[0] = 16;
       counts[1] = 32;
-      distances[0] = 1;
-      distances[1] = 4;
-      distances[2] = 6;
-      distances[3] = 8;
-      note("latency: VERT 1, 4, 6 and 8 cycles after its PRIM at 16 and 32 components");
+      note("latency: VERT 1 to 8 cycles after its PRIM at 16 and 32 components");
       ready_mode = READY_ALWAYS;
       set_gaps(0, 0, 0, 0, 0, 0);
       worst = 0;
       foreach (counts[i])
-        foreach (distances[j]) begin
-          latency_case(counts[i], distances[j], 1'b0, latency);
+        for (int distance = 1; distance <= 8; distance++) begin
+          latency_case(counts[i], distance, 1'b0, -1, latency);
           if (latency > worst)
             worst = latency;
         end
-      latency_case(32, 2, 1'b0, latency);
+      latency_case(1, 1, 1'b0, -1, latency);
       if (latency > worst)
         worst = latency;
-      latency_case(1, 1, 1'b0, latency);
+      latency_case(5, 3, 1'b0, -1, latency);
       if (latency > worst)
         worst = latency;
-      latency_case(5, 3, 1'b0, latency);
+
+      // tags away from the delta unit's tag order
+      latency_case(16, 1, 1'b0, (alloc_tag() + 13) % TAGS, latency);
       if (latency > worst)
         worst = latency;
-      latency_case(32, 0, 1'b1, latency);
+      latency_case(3, 1, 1'b0, (alloc_tag() + 22) % TAGS, latency);
       if (latency > worst)
         worst = latency;
-      latency_case(16, 0, 1'b1, latency);
+
+      latency_case(32, 0, 1'b1, -1, latency);
+      if (latency > worst)
+        worst = latency;
+      latency_case(16, 0, 1'b1, -1, latency);
       if (latency > worst)
         worst = latency;
       $display("FIGURE first_result_latency %0d", worst);
       check(worst <= 12, $sformatf("first result %0d edges after the VERT, above 12", worst));
       final_checks("latency");
+
+      // no parent write meets a read here, and res_ready stays high
+      read_expect(ADDR_CONFLICT, 32'h0, '1, "latency: CONFLICT_CYCLES");
+      read_expect(ADDR_STALL, 32'h0, '1, "latency: STALL_CYCLES");
     endtask
 
     // -------------------------------------------------------------------------
@@ -1724,7 +1749,7 @@ package fowey_asu_tb_pkg;
 
     task density_case(input string what);
       int latency;
-      latency_case(16, 0, 1'b1, latency);
+      latency_case(16, 0, 1'b1, -1, latency);
       check(latency <= 12, $sformatf("%s: first result %0d edges after the VERT", what, latency));
     endtask
 
@@ -2104,6 +2129,41 @@ package fowey_asu_tb_pkg;
                       pick_gap(desc_gap_percent, desc_gap_max));
     endtask
 
+    // Give every special value of u and of v to two vertices in a row of a
+    // primitive with an odd count, so that one of them starts in a beat that
+    // ends the vertex before it.
+    task plan_boundary(input int count);
+      logic [31:0] specials [12];
+      logic [31:0] u;
+      logic [31:0] v;
+      logic [31:0] weight;
+      int          slots [3];
+      int          tag;
+      logic [63:0] used;
+      specials = '{32'h7FC0_0000, 32'hFFC0_0001, 32'h7F80_0001, 32'h7FFF_FFFF, 32'h7F80_0000,
+                   32'hFF80_0000, 32'h0000_0000, 32'h8000_0000, 32'h0000_0001, 32'h807F_FFFF,
+                   32'h7F7F_FFFF, 32'h0080_0000};
+      used = '0;
+      for (int i = 0; i < 3; i++) begin
+        slots[i] = alloc_slot(used);
+        used[slots[i]] = 1'b1;
+        plan_write_slot(slots[i], count);
+      end
+      tag = alloc_tag();
+      plan_prim(tag, slots[0], slots[1], slots[2], count);
+      for (int k = 0; k < 2 * $size(specials); k++) begin
+        make_weights(u, v);
+        weight = specials[k / 2];
+        for (int copy = 0; copy < 2; copy++) begin
+          if (k % 2 == 0)
+            u = weight;
+          else
+            v = weight;
+          plan_vert_gap(tag, u, v, k == 2 * $size(specials) - 1 && copy == 1, 0);
+        end
+      end
+    endtask
+
     known_case_t known_cases [12];
 
     function void fill_known_cases();
@@ -2231,6 +2291,14 @@ package fowey_asu_tb_pkg;
       end
       plan_fixed(a0_beat, a1_beat, a2_beat, u_list, v_list, 8);
       wait_idle(4);
+
+      note("fp: special u and v on vertices that share a beat");
+      shared_beats = 0;
+      for (int count = 1; count <= 9; count += 2)
+        plan_boundary(count);
+      wait_idle(4);
+      note($sformatf("fp: %0d beats start a vertex above word 0", shared_beats));
+      check(shared_beats >= 60, $sformatf("only %0d beats start a vertex above word 0", shared_beats));
 
       note("fp: lane vectors through the block");
       exact = 0;
