@@ -17,6 +17,23 @@ module asu_reset_sync (
   end
 
   // bypass the flops in test mode so that scan controls the reset
-  assign rst = test_mode ? ~rst_n_async : ~second_stage;
+  // The bypass is one kit cell because synthesis otherwise merges it into a
+  // mux with a consensus term, through which the raw port still reaches
+  // every register when test_mode is held at 0.
+  logic port_reset;
+  logic held_reset;
+  logic functional;
+
+  assign port_reset = ~rst_n_async;
+  assign held_reset = ~second_stage;
+  assign functional = ~test_mode;
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (port_reset),
+    .B1 (functional),
+    .B2 (held_reset),
+    .Y  (rst)
+  );
 
 endmodule
