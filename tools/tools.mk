@@ -6,7 +6,8 @@ PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # synthesis: $(SYNTH) TOP OUT_DIR SDC SOURCES..
 SYNTH = gatesyn tools/synth.tcl
 
-# place and route: $(PNR) SCRIPT
+# place and route: $(PNR) SCRIPT, with the tool's own commands in hooks
+export FLOW_HOOKS := tools/hooks.tcl
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 # simulator: $(SIM) SOURCES.. --top TOP
