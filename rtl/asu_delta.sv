@@ -110,7 +110,10 @@ module asu_delta (
 
   assign pending = tag_in_use & ~started;
   assign candidate_ok = candidate_valid & pending[candidate_tag] & ahead_ok;
-  assign event_start = open_valid & ~pass_active & ~resume_valid & ~request_valid & ahead_ok & ~(candidate_valid & pending[candidate_tag]);
+  // A just-opened PRIM starts at once only when no earlier primitive was
+  // pending a cycle ago. The registered flag keeps the tag lookup of the
+  // candidate off the read requests and their grants.
+  assign event_start = open_valid & ~pass_active & ~resume_valid & ~request_valid & ahead_ok & ~candidate_valid;
   assign read_active = pass_active | event_start;
   assign read_tag = event_start ? open_tag : pass_tag;
   assign read_slots = event_start ? open_slots : pass_slots;
@@ -434,7 +437,10 @@ module asu_delta (
   assign boundary = ~pass_active | pass_done | (pair_done & pass_pair[0]) | (~pair_done & ~pass_pair[0] & (granted_now == 3'd0));
   assign take_request = request_valid & boundary;
   assign same_tag = pass_active & ~pass_done & (pass_tag == request_tag);
-  assign free_after = ~read_active | pass_done;
+  // A new pass starts only once the unit was idle at the start of the cycle.
+  // Starting in the cycle that ends the last pair would put the bank grants
+  // of that pair in front of every pass register's load.
+  assign free_after = ~read_active;
   assign lookup_tag = candidate_tag;
 
   always_comb begin
@@ -514,6 +520,7 @@ module asu_delta (
         pass_active <= 1'b0;
         pass_granted <= 3'd0;
       end else begin
+        pass_active <= ~pass_done;
         pass_pair <= pair_next;
         pass_granted <= pair_done ? 3'd0 : granted_now;
       end
@@ -546,8 +553,39 @@ module asu_delta (
 
   assign start_onehot = start_valid ? (32'd1 << start_tag) : 32'd0;
   assign started_next = (started & tag_in_use) | start_onehot;
-  assign ahead_count = 6'($countones(started));
-  assign ahead_ok = (ahead_count < cfg_open_prims);
+
+  // decide the limit check from registered compares
+  // The count of the kept tags is compared with the limit beside the start
+  // decision, and the start only picks one of the two registered results in
+  // the next cycle. Only a restart can name a tag that is already counted,
+  // because natural starts take pending tags alone.
+  logic [31:0] kept;
+  logic        kept_below;
+  logic        kept_one_below;
+  logic        start_adds;
+  logic        below_reg;
+  logic        one_below_reg;
+  logic        adds_reg;
+
+  assign kept = started & tag_in_use;
+  assign ahead_count = 6'($countones(kept));
+  assign kept_below = (ahead_count < cfg_open_prims);
+  assign kept_one_below = ((ahead_count + 6'd1) < cfg_open_prims);
+  assign start_adds = start_valid & ~(take_request & kept[request_tag]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      below_reg <= 1'b1;
+      one_below_reg <= 1'b1;
+      adds_reg <= 1'b0;
+    end else begin
+      below_reg <= kept_below;
+      one_below_reg <= kept_one_below;
+      adds_reg <= start_adds;
+    end
+  end
+
+  assign ahead_ok = adds_reg ? one_below_reg : below_reg;
   assign rotated = {pending, pending} >> rotate;
 
   always_comb begin
