@@ -93,6 +93,75 @@ clean-flow:
 
 FORCE:
 
+# back end: clock tree, routing and the routed ECO, each from the database before it
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
+$(eval $(call layout_stage,route,$(BUILD)/cts.odb))
+$(eval $(call layout_stage,eco,$(BUILD)/route.odb))
+
+.PHONY: cts route eco gds views picture signoff
+
+cts: $(BUILD)/cts.odb
+
+route: $(BUILD)/route.odb
+
+eco: $(BUILD)/eco.odb
+
+# GDS from the final DEF and the cells' own layouts; the SRAMs have none and stay black boxes
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+GDS := $(BUILD)/$(TOP).gds
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef
+GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(GDS)
+
+$(BUILD)/gds.sum: $(BUILD)/eco.odb FORCE
+	$(call stamp,$@,$(BUILD)/eco.def flow/gds.py)
+
+$(GDS): $(BUILD)/gds.sum
+	@echo "layout: gds"
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/eco.def --top $(TOP) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --black-box fakeram --out $@ > $(BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/gds.log; false; }
+	@grep '^gds:' $(BUILD)/gds.log
+
+# hand-off views: GDS, abstract, Liberty of each corner from a session of its own, netlist, SPEF and SDC
+VIEWS := build/views
+VIEW_CORNERS := ss tt ff
+
+views: $(VIEWS)/done
+
+$(BUILD)/views.sum: $(BUILD)/eco.odb FORCE
+	$(call stamp,$@,$(BUILD)/eco.odb flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc)
+
+$(VIEWS)/done: $(BUILD)/views.sum $(GDS)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/func_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  echo "views: $$corner"; \
+	  FLOW_BUILD=$(BUILD) FLOW_SDC=$(VIEWS)/func_views.sdc FLOW_CORNER=$$corner FLOW_VIEWS=$(VIEWS) \
+	    $(PNR) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	  cp $(BUILD)/eco.$$corner.spef $(VIEWS)/$(TOP)_$$corner.spef; \
+	done
+	rm $(VIEWS)/func_views.sdc
+	cp $(GDS) constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	touch $@
+
+# layout picture for the documents, without supply straps and fill
+picture: doc/layout.png
+
+doc/layout.png: $(BUILD)/eco.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/eco.def PICTURE_WIDTH=400 PICTURE_PNG=$@ \
+	  openroad -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; false; }
+
+# sign-off of the final layout, built from the checkout as it stands; SIGNOFF_ARGS=--record keeps its figures in runs/
+SIGNOFF_ARGS ?=
+
+signoff: $(GDS) $(VIEWS)/done
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
+
 # model checks
 .PHONY: check test-model test-units test-bench
 
@@ -117,3 +186,86 @@ test-bench:
 
 # everything that continuous integration runs
 check: test-model test-units test-bench place check-floorplan equiv early
+
+# own checks of the targets that sign-off does not measure
+.PHONY: own-checks check-scan check-unknown check-vt check-fanout check-lane-balance
+
+# database and netlist under check, with the parasitics and equivalence proof that go with them
+CHECK_DB := $(BUILD)/detail_place.odb
+CHECK_NETLIST := $(BUILD)/$(TOP).v
+CHECK_SPEF :=
+CHECK_EQUIV := $(EQUIV_DIR)/pass
+CHECK_CHAINS := $(BUILD)/scan_chains.txt
+CHECKS := build/checks
+CHECK_ENV := $(FLOW_ENV) CHECK_DATABASE=$(CHECK_DB) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) CHECK_EQUIV=$(CHECK_EQUIV)
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MEMORY_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
+
+$(shell mkdir -p $(CHECKS))
+
+# Run a check with its log in LOG, showing the lines that start with PREFIX as they come.
+# $(call run_check,LOG,PREFIX,COMMAND)
+run_check = { $(3) 2>&1 | tee $(1) | grep --line-buffered '$(2)'; } || { echo "$(2) see $(1)"; false; }
+
+# Run a check on a bad input, which must fail with its FAIL line.
+# $(call show_failure,LOG,PREFIX,COMMAND,INPUT)
+show_failure = if $(3) > $(1) 2>&1; then echo "$(4) passed the check"; false; \
+  elif grep -h '$(2) FAIL' $(1); then echo "$(4) failed the check, as it must"; \
+  else echo "$(4) did not run, see $(1)"; false; fi
+
+# Run every check even where one fails: make -k own-checks
+own-checks: check-scan check-unknown check-vt check-fanout check-lane-balance
+
+# Copy the kit's cell models under the netlist's names, because the platform has them under the RVT names alone.
+# Sequential cells come from LVT only, as in synthesis and layout.
+$(CHECKS)/cells/cells.f:
+	@mkdir -p $(@D)
+	for model in $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(CELL_MODELS)/empty.v; do \
+	  for vt in L SL; do \
+	    case $$model-$$vt in *SEQ*-SL) continue;; esac; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$$(basename $$model .v)_$$vt.v; \
+	  done; \
+	done
+	ls $(@D)/*.v > $@
+
+# scan shift through every chain of the netlist, and through a copy with one flop bypassed
+check-scan: $(CHECKS)/cells/cells.f $(CHECK_DB)
+	@mkdir -p $(CHECKS)/scan
+	{ cat $<; printf '%s\n' $(MEMORY_MODELS) tests/scan/scan_shift_tb.sv; } > $(CHECKS)/scan/files.f
+	python3 scripts/check_scan_fault.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS)/scan/fault.v
+	$(call show_failure,$(CHECKS)/scan/fault.log,scan:,$(call check_gate_sim,$(CHECKS)/scan/files.f,scan_shift_tb,$(CHECKS)/scan/fault.v +chains=$(CHECK_CHAINS)),check-scan: a chain with one flop bypassed)
+	$(call run_check,$(CHECKS)/scan/scan.log,scan:,$(call check_gate_sim,$(CHECKS)/scan/files.f,scan_shift_tb,$(CHECK_NETLIST) +chains=$(CHECK_CHAINS)))
+
+# control outputs after reset, on the RTL and on the netlist, and on the RTL with rst_n undriven
+check-unknown: $(CHECKS)/cells/cells.f $(CHECK_DB)
+	@mkdir -p $(CHECKS)/unknown
+	printf '%s\n' $(SOURCES) $(MEMORY_MODELS) tb/models/ICGx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v tests/xcheck/unknown_outputs_tb.sv > $(CHECKS)/unknown/rtl.f
+	{ cat $<; printf '%s\n' $(MEMORY_MODELS) $(CHECK_NETLIST) tests/xcheck/unknown_outputs_tb.sv; } > $(CHECKS)/unknown/netlist.f
+	$(call show_failure,$(CHECKS)/unknown/float_reset.log,unknown:,$(call check_sim,$(CHECKS)/unknown/rtl.f,unknown_outputs_tb,+float_reset),check-unknown: the RTL with rst_n undriven)
+	status=0; \
+	echo "unknown: RTL"; \
+	$(call run_check,$(CHECKS)/unknown/rtl.log,unknown:,$(call check_sim,$(CHECKS)/unknown/rtl.f,unknown_outputs_tb,)) || status=1; \
+	echo "unknown: netlist $(CHECK_NETLIST)"; \
+	$(call run_check,$(CHECKS)/unknown/netlist.log,unknown:,$(call check_gate_sim,$(CHECKS)/unknown/netlist.f,unknown_outputs_tb,)) || status=1; \
+	exit $$status
+
+# share of SLVT cells, and the same with every LVT logic cell swapped for SLVT
+check-vt: $(CHECK_DB)
+	$(call show_failure,$(CHECKS)/vt_fault.log,vt:,$(CHECK_ENV) FLOW_CHECK_EXTRA='source scripts/check_vt_fault.tcl' $(PNR_CHECK) scripts/check_vt.tcl,check-vt: the design with its LVT logic swapped for SLVT)
+	$(call run_check,$(CHECKS)/vt.log,vt:,$(CHECK_ENV) $(PNR_CHECK) scripts/check_vt.tcl)
+
+# register fan-out with its equivalence proof, and the same against a limit of 10
+check-fanout: $(CHECK_DB) $(CHECK_EQUIV)
+	$(call show_failure,$(CHECKS)/fanout_fault.log,fanout:,$(CHECK_ENV) FLOW_CHECK_EXTRA='set max_flop_fanout 10' $(PNR_CHECK) scripts/check_fanout.tcl,check-fanout: a fan-out limit of 10)
+	$(call run_check,$(CHECKS)/fanout.log,fanout:,$(CHECK_ENV) $(PNR_CHECK) scripts/check_fanout.tcl)
+
+# lane stage slack at SS, judged on the report, on an even copy and on a copy with one stage 61 ps behind
+check-lane-balance: $(CHECK_DB)
+	$(call run_check,$(CHECKS)/lane_balance.log,lane balance:,$(CHECK_ENV) CHECK_REPORT=$(CHECKS)/lane_balance.txt $(PNR_CHECK) scripts/check_lane_balance.tcl)
+	awk '{ $$2 = "20.0"; print }' $(CHECKS)/lane_balance.txt > $(CHECKS)/lane_balance_even.txt
+	python3 scripts/check_lane_balance.py $(CHECKS)/lane_balance_even.txt > $(CHECKS)/lane_balance_even.log \
+	  && echo "check-lane-balance: an even report passed the check, as it must" \
+	  || { cat $(CHECKS)/lane_balance_even.log; echo "check-lane-balance: an even report failed the check"; false; }
+	awk '$$1 == "stage3" { $$2 = "-41.0" } { print }' $(CHECKS)/lane_balance_even.txt > $(CHECKS)/lane_balance_skewed.txt
+	$(call show_failure,$(CHECKS)/lane_balance_skewed.log,lane balance:,python3 scripts/check_lane_balance.py $(CHECKS)/lane_balance_skewed.txt,check-lane-balance: a report with stage3 61 ps behind)
+	python3 scripts/check_lane_balance.py $(CHECKS)/lane_balance.txt

@@ -121,3 +121,115 @@ Timing at placement
 
 Placement is timed at SS (0.63 V, 100 C) with the functional SDC, so with 5% early and late derates, 30 ps setup uncertainty and ideal clocks, and with parasitics estimated from placement.
 ``STAGE.timing.txt`` records WNS, TNS, the worst setup slack of each lane stage (registers ``s1_`` to ``s4_`` and the output FIFO), the share of SLVT cells and the largest register fan-out.
+
+Back end
+--------
+
+The back end takes ``detail_place.odb`` through the clock tree, routing and a routed ECO to the GDS and the hand-off views.
+Its stages follow the same pattern as the front: each reads the database before it, saves ``STAGE.odb`` and ``STAGE.def``, and reruns only when the hash of its inputs changes.
+They time the design at SS and FF together, with the same functional SDC.
+
+==========================  ==============================================================================
+Command                     Result
+==========================  ==============================================================================
+``make cts``                the clock trees of ``clk`` and ``pclk``, repaired for setup and hold (``cts.odb``)
+``make route``              global and detailed routing, fill, and extracted timing (``route.odb``)
+``make eco``                the routed ECO and the final database (``eco.odb``, ``eco.def``, ``eco.v``)
+``make gds``                ``build/flow/fowey_asu.gds``
+``make views``              the hand-off views in ``build/views``
+``make picture``            ``doc/layout.png`` from ``eco.def``
+``make signoff``            every stage above, then ``signoff run signoff/fowey_asu.toml``
+==========================  ==============================================================================
+
+``make signoff SIGNOFF_ARGS=--record`` also adds the run's figures to ``runs/signoff.csv``.
+Each back-end stage writes ``STAGE.corners.txt`` (WNS, TNS and hold slack for each corner, and the cell area) and ``STAGE.clocks.txt`` (insertion delay and skew).
+
+Clock tree
+~~~~~~~~~~
+
+Before the tree, every port that switches gets a BUFx2 of its own, because sign-off wants a cell between each port and its logic.
+Nets that share their name with an instance (the copies of register cloning, the scan copies and the ``scan_en`` tree) are renamed with a ``_net`` suffix, because a Verilog reader refuses a wire and a cell of one name.
+
+The tree is built from ``clk`` on the south edge and from ``pclk`` on the west edge, in LVT buffers (BUFx4 to BUFx12f, with a BUFx16f at the root).
+Clock wires are estimated with the resistance and capacitance of M5, on which the trunks are routed, because the platform's default of 51 ohm/um is that of the lower layers.
+The skew limit is 40 ps and the slew aim at the register clock pins is 60 ps at SS, which keeps the slew at TT below the same figure.
+
+The SRAM clock pins are taken off ``clk`` before the tree is built.
+Otherwise the tree builder would put the six macros on a tree of their own, clocked ahead of the wrapper registers that talk to them.
+After the tree, each SRAM gets a leaf buffer of its own, a copy of the nearest leaf buffer and fed from the same net, placed in the channel in front of its pins.
+The macro is then clocked with the registers around it, and no register leaf carries the long wire to the macro pin.
+
+Once the tree stands, the SDC is read again with ``clock_tree_built`` set, so that every port budget counts from the register nearest the mean clock arrival.
+Setup is then repaired at SS without gate cloning or pin swaps, as in placement, and hold at SS and FF with a margin of 5 ps.
+Most hold buffers go on the input ports, whose minimum delay of 0 counts from the mean arrival, and on the SRAM data inputs, which need about 50 ps of hold at every corner.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7 and clock nets on M4 to M7, so no signal reaches M8 or M9, which carry the supply.
+The route stage stops after global routing when the router reports overflow, and also when setup at SS misses by more than 150 ps, since neither improves in detailed routing.
+Setup and hold are repaired once more on the global routes before the detailed route.
+Every row is then filled with FILLER and FILLERxp5 cells of both flavours, the taps are kept, and the supply pins are connected again.
+
+The database and the DEF are written before extraction, because ``extract_parasitics`` drops the router's patches.
+ASAP7 has one set of extraction rules (``rcx_patterns.rules``), so the same SPEF is read for every corner.
+M8 and M9 get the extraction rules' resistance (8.4e-3 and 8.9e-3 ohm per square) because the platform leaves them at zero.
+
+Routed ECO
+~~~~~~~~~~
+
+``flow/eco.tcl`` reads the routed database with the route stage's SPEF and repairs what is still missed at either corner.
+It acts when setup misses or hold has less than 8 ps at either corner, because sign-off read hold at FF up to 4 ps worse than the flow.
+It removes the fill, opens an incremental global route, repairs setup and then hold to the 8 ps margin, legalizes, and destroys the wires of every net whose cells are new, resized, moved or reconnected.
+The incremental global route and a detailed route then connect these nets again, and the rows are filled.
+When nothing is missed, the stage only saves the database again, extracts it and writes the final netlist and SPEF.
+
+GDS and views
+~~~~~~~~~~~~~
+
+``flow/gds.py`` streams ``eco.def`` with KLayout and the platform's layer map (``asap7.lyt``), keeps the cells as instances, and merges the LVT and SLVT cell libraries.
+The LEF files are named by full path, because the technology file counts its own from the DEF's folder and the vias would be lost without an error.
+The platform has no GDS for the fakeram macros, so they stay empty cells, and sign-off takes them as black boxes with their LEF pins.
+
+``make views`` writes these files to ``build/views``:
+
+==============================  =========================================================================
+File                            Content
+==============================  =========================================================================
+``fowey_asu.gds``               the layout
+``fowey_asu.lef``               the abstract, every layer in use blocked over the L and the notch left free
+``fowey_asu_ss.lib``            timing view at SS, and likewise ``_tt`` and ``_ff``
+``fowey_asu.v``                 the final netlist
+``fowey_asu_ss.spef``           parasitics, and likewise ``_tt`` and ``_ff`` (one extraction)
+``func.sdc``, ``shift.sdc``     the constraints of both modes
+==============================  =========================================================================
+
+Each Liberty view is written in a session of its own with one corner loaded, because with several the fast view takes the slow corner's clock-to-output.
+The views are written from a copy of ``func.sdc`` without its ``set_driving_cell`` lines, because the timing model would otherwise count the port driver into every arc.
+
+Results
+~~~~~~~
+
+The last full run (``make signoff SIGNOFF_ARGS="--record -j 6"``, on the two-lane netlist of 54,917 cells) gave these figures.
+Flow figures come from the ECO stage's reports after extraction, and sign-off figures from its report.
+
+==================================  ==============================  =================
+Figure                              Flow                            Sign-off
+==================================  ==============================  =================
+Setup WNS at SS                     +27.7 ps                        +32.8 ps
+Setup WNS at FF                     +222.3 ps                       +217.5 ps
+Hold WNS at SS                      +23.6 ps                        +22.7 ps
+Hold WNS at FF                      +8.5 ps                         +7.8 ps
+TNS                                 0                               0
+Clock latency at SS (mean)          217 ps                          218 ps
+Register skew at SS                 42.3 ps                         43.5 ps
+Port registers from the mean (SS)   24.1 ps                         25.2 ps
+Clock slew                          60 ps aim at SS                 49.6 ps at TT
+Global route overflow               0
+Router violations                   263 (see below)                 0
+Cell area                           11,030 um2 with taps            10,916 um2
+==================================  ==============================  =================
+
+The router reports 260 end-of-line and short markers between the descriptor pins on the notch's edges and the notch, which it treats as an obstruction, and three between south-edge M5 pins and the M5 straps of the grid.
+No wire can mend them, and sign-off's own run of the router's checker passes the same layout.
+Timing through the SRAMs rests on their typical-only Liberty with a 10% derate, so those paths are estimates.

@@ -330,3 +330,337 @@ proc clone_registers {limit} {
   puts "clone: $clones copies added"
   return $clones
 }
+
+# Liberty of one corner: the SS list with the corner's tag, and the SRAMs' single view
+proc corner_liberty {corner} {
+  set tag [dict get $::corner_tags $corner]
+  return [lmap file $::liberty_files {string map [list _SS_ _${tag}_] $file}]
+}
+
+# Open a stage with a timing corner for each name, the slow one first.
+proc open_corners {stage corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_liberty $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $::build_dir/$stage.odb
+  read_constraints
+  set_dont_use $::dont_use
+}
+
+# Setup and hold figures of one corner, as {wns tns hold_wns} in ps
+proc corner_slack {corner} {
+  set scene [sta::find_scene $corner]
+  set wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  return [list $wns $tns $hold]
+}
+
+# Take the macros' clock pins off their nets, and return {instance net} for each.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $::macro_clock_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend detached [list [$inst getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+# Nets of a clock tree below a net, through its buffers
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set inner [output_net $inst]
+    if {$inner ne "NULL"} {
+      lappend found {*}[tree_nets $inner]
+    }
+  }
+  return $found
+}
+
+# Give each detached macro clock pin a leaf buffer of its own, a copy of the nearest leaf buffer of its tree fed from the same net,
+# so that the macro is clocked with the registers around it and no leaf carries the long wire to its pin.
+proc attach_macro_clocks {detached} {
+  foreach item $detached {
+    lassign $item name net_name
+    set iterm [[[block] findInst $name] findITerm $::macro_clock_pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best "NULL"
+    set best_distance 1e30
+    foreach net [tree_nets [[block] findNet $net_name]] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      set leaf 0
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK" && ![string match ICG* [[[$sink getInst] getMaster] getName]]} {
+          set leaf 1
+          break
+        }
+      }
+      if {!$leaf} continue
+      set location [[$driver getInst] getLocation]
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best [$driver getInst]
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      error "no leaf of the $net_name tree for $name"
+    }
+    set buffer [odb::dbInst_create [block] [$best getMaster] "${name}_clock"]
+    set leaf_net [odb::dbNet_create [block] "${name}_clock_net"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf_net
+    $iterm connect $leaf_net
+    $buffer setLocation [expr {[$box xMax] + [dbu $::pin_channel]}] [expr {$y - [[$best getMaster] getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clocked by a copy of %s, %.1f um away" $name [$best getName] [microns $best_distance]]
+  }
+}
+
+# Setup and hold of each corner, printed, and written beside the database unless a step within the stage is named
+proc report_corners {stage {step ""}} {
+  set lines {}
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    lassign [corner_slack $corner] wns tns hold
+    set line [format "%s wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" $corner $wns $tns $hold]
+    puts "$stage: [string trim "$step $line"]"
+    lappend lines $line
+  }
+  if {$step eq ""} {
+    set area 0.0
+    foreach inst [[block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set line [format "cell_area_um2 %.0f" $area]
+    puts "$stage: $line"
+    lappend lines $line
+    set file [open $::build_dir/$stage.corners.txt w]
+    puts $file [join $lines \n]
+    close $file
+  }
+}
+
+# Stop on unconstrained endpoints, as check_constrained does, except input ports that drive nothing.
+# Such ports show up once the input delays take a reference pin, and they carry no path.
+proc check_constrained_after_tree {} {
+  with_output_to_variable report {check_setup -verbose -unconstrained_endpoints}
+  set unloaded 0
+  set others {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "*unconstrained*" $name]} continue
+    set port [[block] findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+      incr unloaded
+    } else {
+      lappend others $name
+    }
+  }
+  if {$unloaded} {
+    puts "note: $unloaded input ports drive nothing and carry no path"
+  }
+  if {[llength $others]} {
+    puts $report
+    error "unconstrained endpoints: [lrange $others 0 9]"
+  }
+}
+
+# Rising-edge clock arrival at a register clock pin, midway between early and late, or "" if the clock doesn't reach it
+proc clock_arrival {pin corner clock} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Clock pins of the registers, clock gates and macros left out
+proc register_clock_pins {instances} {
+  set pins {}
+  foreach inst $instances {
+    if {[get_property $inst is_macro] || [string match ICG* [get_property $inst ref_name]]} continue
+    set pin [$inst find_pin CLK]
+    if {$pin ne "NULL" && $pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Insertion delay and skew at every register and at the registers on port paths, by corner and clock
+proc report_clocks {stage} {
+  set inputs [get_fanout -from [all_inputs -no_clocks] -endpoints_only]
+  set outputs [get_fanin -to [all_outputs] -startpoints_only]
+  set port_cells {}
+  foreach pin [concat $inputs $outputs] {
+    set inst [$pin instance]
+    if {[get_full_name $inst] ne ""} {
+      dict set port_cells [get_full_name $inst] $inst
+    }
+  }
+  set port_pins [register_clock_pins [dict values $port_cells]]
+  set all_pins [register_clock_pins [get_cells -hierarchical *]]
+  set file [open $::build_dir/$stage.clocks.txt w]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    foreach clock {clk pclk} {
+      set times {}
+      foreach pin $all_pins {
+        set time [clock_arrival $pin $corner $clock]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set port_count 0
+      set port_offset 0.0
+      foreach pin $port_pins {
+        set time [clock_arrival $pin $corner $clock]
+        if {$time ne ""} {
+          incr port_count
+          set port_offset [expr {max($port_offset, abs($time - $mean))}]
+        }
+      }
+      set line [format "%s %s registers %d latency_ps %.1f mean_ps %.1f max_ps %.1f skew_ps %.1f port_registers %d port_offset_ps %.1f" \
+        $corner $clock [llength $times] $low $mean $high [expr {$high - $low}] $port_count $port_offset]
+      puts "$stage: $line"
+      puts $file $line
+    }
+  }
+  close $file
+}
+
+# Violations in a report of the detailed router
+proc router_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set count 0
+  set handle [open $file r]
+  while {[gets $handle line] >= 0} {
+    if {[string match "*violation type*" $line]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+# Master, place and pins of every instance, to find what an ECO touched
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isSpecial] || [$iterm getNet] eq "NULL"} continue
+      lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $snapshot
+}
+
+# Signal nets on the pins of instances that are new, resized, moved or reconnected since a snapshot
+proc touched_nets {before} {
+  set nets [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isSpecial] || [$iterm getNet] eq "NULL"} continue
+      lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Rectangles that tile the die outline, slab by slab from the south, as {x0 y0 x1 y1} in microns
+proc die_rectangles {} {
+  set points [lmap point [[[block] getDieAreaPolygon] getPoints] {list [microns [lindex $point 0]] [microns [lindex $point 1]]}]
+  set edges {}
+  foreach a $points b [concat [lrange $points 1 end] [lrange $points 0 0]] {
+    if {[lindex $a 0] == [lindex $b 0]} {
+      lappend edges [list [lindex $a 0] [expr {min([lindex $a 1], [lindex $b 1])}] [expr {max([lindex $a 1], [lindex $b 1])}]]
+    }
+  }
+  set ys [lsort -real -unique [lmap point $points {lindex $point 1}]]
+  set rectangles {}
+  foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+    set crossing [lsort -real [lmap edge $edges {
+      if {[lindex $edge 1] <= $y0 && [lindex $edge 2] >= $y1} {lindex $edge 0} else continue
+    }]]
+    foreach {x0 x1} $crossing {
+      lappend rectangles [list $x0 $y0 $x1 $y1]
+    }
+  }
+  return $rectangles
+}
+
+# Cut the obstructions of an abstract that cover the whole bounding box down to the die outline.
+proc obstruct_outline {lef} {
+  set handle [open $lef r]
+  set lines [split [read $handle] \n]
+  close $handle
+  set outline [join [lmap box [die_rectangles] {format "     RECT  %s ;" [join $box " "]}] \n]
+  set inside 0
+  set result {}
+  foreach line $lines {
+    set words [string trim $line]
+    if {$words eq "OBS"} {
+      set inside 1
+    } elseif {$inside && [lindex $words 0] eq "END"} {
+      set inside 0
+    }
+    if {$inside && [lindex $words 0] eq "RECT"} {
+      lappend result $outline
+    } else {
+      lappend result $line
+    }
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $result \n]
+  close $handle
+}
+
+# Rename each net that shares its name with an instance, because a Verilog reader refuses a wire and a cell of one name.
+proc separate_net_names {} {
+  set renamed 0
+  foreach net [[block] getNets] {
+    set name [$net getName]
+    if {[[block] findInst $name] eq "NULL"} continue
+    set number 0
+    set fresh "${name}_net"
+    while {[[block] findNet $fresh] ne "NULL"} {
+      incr number
+      set fresh "${name}_net$number"
+    }
+    $net rename $fresh
+    incr renamed
+  }
+  return $renamed
+}

@@ -92,6 +92,7 @@ set clock_max_skew 40
 set clock_max_slew 60
 set macro_clock_pin clk
 set port_buffer BUFx2_ASAP7_75t_L
+set scan_controls {scan_en test_mode}
 
 # repair after the tree
 set setup_margin 0

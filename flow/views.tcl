@@ -1,0 +1,32 @@
+# Hand-off views
+
+source flow/settings.tcl
+source flow/lib.tcl
+
+set corner $::env(FLOW_CORNER)
+set views_dir $::env(FLOW_VIEWS)
+
+# Load one corner alone, because with several the fast view takes the slow corner's clock-to-output and hides hold misses at the top.
+foreach file [corner_liberty $corner] {
+  read_liberty $file
+}
+read_db $build_dir/eco.odb
+
+# The SDC copy has no set_driving_cell, because the model would count the port's driver into every arc.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $build_dir/eco.$corner.spef
+
+# timing view of this corner
+write_timing_model -library_name fowey_asu_$corner $views_dir/fowey_asu_$corner.lib
+puts "views: wrote fowey_asu_$corner.lib"
+
+# abstract and netlist, once
+if {$corner eq [lindex $timing_corners 0]} {
+  # Block every layer in use over the L alone, so that the notch stays free for the neighbour.
+  write_abstract_lef -bloat_occupied_layers $views_dir/fowey_asu.lef
+  obstruct_outline $views_dir/fowey_asu.lef
+  write_verilog $views_dir/fowey_asu.v
+  puts "views: wrote fowey_asu.lef and fowey_asu.v"
+}

@@ -1,0 +1,22 @@
+Runs
+====
+
+Each run below decided something about the flow or the design, and has a record of its own.
+WNS and TNS are setup figures at SS, and hold is the worst corner's.
+Flow runs give the figures of their last stage after extraction, and their cell area from the detailed placer (movable cells).
+Sign-off runs give sign-off's own figures, its DRC markers, and its cell area (no fill or taps).
+
+========================================  =============  ==========  ===========  ===========  ========  =================  ==============
+Run                                       Stage reached  WNS (ps)    TNS (ps)     Hold (ps)    Overflow  DRC count          Area (um2)
+========================================  =============  ==========  ===========  ===========  ========  =================  ==============
+``cts_macro_clocks.rst``, before          clock tree     -134.2      -9,540       +1.0 (FF)    not run   not routed         12,864
+``cts_macro_clocks.rst``, after           clock tree     -127.0      -10,337      +1.0 (FF)    not run   not routed         12,571
+``route_first.rst``                       route          -123.6      -10,530      -0.5 (FF)    0         261 (router)       12,764
+``signoff_first.rst``                     sign-off       +24.1       0            -3.7 (FF)    0         66 (M6.W.2)        12,453
+``signoff_second.rst``                    sign-off       +27.9       0            +5.8 (FF)    0         64 (M6.W.2)        10,998
+``signoff_third.rst``                     sign-off       +25.5       0            +7.4 (FF)    0         69 (M6.W.2)        10,961
+``signoff_fourth.rst``                    sign-off       +32.8       0            +7.8 (FF)    0         63 (M6.W.2)        10,916
+``route_floor.rst``                       global route   -207.4      -32,425      -14.6 (FF)   0         not routed         10,734
+========================================  =============  ==========  ===========  ===========  ========  =================  ==============
+
+``lanes.rst`` records the choice of the lane count from the first synthesis, which reached no layout.
