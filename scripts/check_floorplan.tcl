@@ -201,6 +201,10 @@ proc chain_end {net port} {
     if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [chain_end [output_net $inst] $port]} {
       return 1
     }
+    # pass the scan_en gate at the chain's end
+    if {[[$inst getMaster] getName] eq $::scan_out_gate && [$iterm getMTerm] eq [[$inst getMaster] findMTerm A] && [chain_end [output_net $inst] $port]} {
+      return 1
+    }
   }
   return 0
 }
