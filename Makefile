@@ -15,7 +15,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON := flow/settings.tcl flow/lib.tcl constraints/func.sdc
 FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_SDC=constraints/func.sdc FLOW_NETLIST=$(NETLIST)
 
-.PHONY: all synth floorplan place early equiv check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place early equiv equiv-synth check-floorplan clean-flow FORCE
 
 all: place
 
@@ -79,6 +79,20 @@ $(EQUIV_DIR)/pass: $(BUILD)/detail_place.odb $(BUILD)/synth.sum
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	$(call equiv_job,$(TOP),$(EQUIV_DIR))
 	cd $(EQUIV_DIR) && $(EQUIV) job.yaml
+	touch $@
+
+# equivalence of the synthesized netlist with the RTL, which continuous integration proves
+EQUIV_SYNTH_DIR := $(realpath build)/flow/equiv_synth
+
+equiv-synth: $(EQUIV_SYNTH_DIR)/pass
+
+$(EQUIV_SYNTH_DIR)/pass: $(NETLIST) $(BUILD)/synth.sum
+	rm -rf $(EQUIV_SYNTH_DIR) && mkdir -p $(EQUIV_SYNTH_DIR)/in
+	$(call equiv_reference,$(TOP),$(EQUIV_SYNTH_DIR)/in/ref.v,$(SOURCES))
+	$(call strip_scan_outputs,$(NETLIST),$(EQUIV_SYNTH_DIR)/in/net.v)
+	cp -r $(BUILD)/synth/stages $(EQUIV_SYNTH_DIR)/in/stages
+	$(call equiv_job,$(TOP),$(EQUIV_SYNTH_DIR))
+	cd $(EQUIV_SYNTH_DIR) && $(EQUIV) job.yaml
 	touch $@
 
 # floorplan and scan targets held against the placed design
@@ -185,7 +199,7 @@ test-bench:
 	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/$(TOP).rtl
 
 # everything that continuous integration runs
-check: test-model test-units test-bench place check-floorplan equiv early
+check: test-model test-units test-bench place check-floorplan equiv-synth early
 
 # own checks of the targets that sign-off does not measure
 .PHONY: own-checks check-scan check-unknown check-vt check-fanout check-lane-balance
