@@ -24,7 +24,8 @@ add_pdn_stripe -grid core -layer M5 -width $link_strap_width -spacing [expr {$li
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Space the cuts of the M6 to M7 level at 0.34 by 0.08 um, because pdngen's default array there breaks the kit's V6 spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Limit the stack to 7 cut rows, because its M6 landing otherwise takes the full 1.6 um of the M8 strap, above the 0.64 um M6 width limit.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_max_rows
 # Space the M8 to M9 cuts at 0.114 um, because pdngen's default arrays break the kit's spacing rule there.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -35,7 +36,7 @@ add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -spacing [expr {$m
   -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 4}]
 add_pdn_connect -grid sram -layers {M4 M5}
 # Space the cuts of the M6 to M7 level at 0.34 by 0.08 um, because pdngen's default array there breaks the kit's V6 spacing.
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_max_rows
 
 pdngen
 

@@ -51,6 +51,7 @@ set link_strap_pitch 10.8
 set macro_strap_width 0.12
 set macro_strap_pitch 2.4
 set macro_halo 1.0
+set stack_max_rows 7
 
 # routing
 set signal_layers M2-M7
@@ -64,7 +65,7 @@ set scan_chains 16
 set scan_apb_chains 1
 set scan_flop_masters {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_exclude {*_sync.* *u_sync*}
-set scan_enable_fanout 24
+set scan_enable_fanout 16
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
 
