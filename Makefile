@@ -174,7 +174,9 @@ doc/layout.png: $(BUILD)/eco.odb flow/picture.tcl
 SIGNOFF_ARGS ?=
 
 signoff: $(GDS) $(VIEWS)/done
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS); verdict=$$?; \
+	  $(MAKE) -k own-checks; checks=$$?; \
+	  test $$verdict -eq 0 -a $$checks -eq 0
 
 # model checks
 .PHONY: check test-model test-units test-bench
@@ -192,11 +194,11 @@ test-units:
 	$(call unit_sim,tests/regs/files.f,asu_regs_tb,) | tee build/unit_regs.log | tail -3
 	grep -q ' 0 failed' build/unit_regs.log
 
-# sign-off's lock, design, bench and mutant checks on the RTL
+# sign-off's lock, design, bench, coverage and mutant checks on the RTL
 SIGNOFF := signoff run
 
 test-bench:
-	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/$(TOP).rtl
+	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).rtl
 
 # everything that continuous integration runs
 check: test-model test-units test-bench place check-floorplan equiv-synth early
@@ -205,9 +207,9 @@ check: test-model test-units test-bench place check-floorplan equiv-synth early
 .PHONY: own-checks check-scan check-unknown check-vt check-fanout check-lane-balance
 
 # database and netlist under check, with the parasitics and equivalence proof that go with them
-CHECK_DB := $(BUILD)/detail_place.odb
-CHECK_NETLIST := $(BUILD)/$(TOP).v
-CHECK_SPEF :=
+CHECK_DB := $(BUILD)/eco.odb
+CHECK_NETLIST := $(BUILD)/eco.v
+CHECK_SPEF := $(BUILD)/eco.ss.spef
 CHECK_EQUIV := $(EQUIV_DIR)/pass
 CHECK_CHAINS := $(BUILD)/scan_chains.txt
 CHECKS := build/checks
