@@ -17,10 +17,11 @@ can read the RTL and its waveforms.
 Queues and their depths
 -----------------------
 
-All sizes assume the three lanes of the default build. A component needs
-one a0 word and one d1 and d2 word, so a wide line (four vertices of 16
-components) issues 16 groups in its 22 cycles, which is 0.75 groups per
-cycle.
+The sizes were derived for three lanes, the count of the first build. The
+block now has two lanes, which need two thirds of that rate, so the same
+depths leave margin. At three lanes a component needs one a0 word and one
+d1 and d2 word, so a wide line (four vertices of 16 components) issues 16
+groups in its 22 cycles, which is 0.75 groups per cycle.
 
 =======================  =======  ==============================================
 Queue                    Depth    Sized by
@@ -103,8 +104,14 @@ after the tag opened again and mark a row of the new primitive as formed.
 The delta unit forms primitives in tag order, starting after the tag it
 started last. A primitive counts as formed ahead from its start until its
 tag leaves use, and no primitive is started while ``LIMITS.OPEN_PRIMS`` of
-them are counted. A PRIM that finds the delta unit idle is started in the
-cycle after it is processed.
+them are counted. A PRIM that finds the delta unit idle, with no other
+primitive pending in the cycle before, is started in the cycle after it is
+processed. Other primitives start only from an idle unit, one cycle after
+the last pair of the previous pass, and the limit check comes from
+registered compares of the formed count. These three rules keep the bank
+grants of the current pass and the tag lookup of the next candidate off
+the pass registers, which missed 1.0 ns at SS when the next pass could
+start in the cycle that ended the last one.
 
 The bypass
 ----------
@@ -183,6 +190,10 @@ register set.
 
 Measured rate
 -------------
+
+The figures of this section were measured at three lanes. At two lanes
+the testbench's workload run measures 32.00 cycles a wide line, the
+64 / 2 that the lane count allows.
 
 The smoke testbench runs wide lines of two parents (PRIM slots a0, a1, a0).
 The parent writes of each line start once the previous PRIM has been sent,
