@@ -27,16 +27,16 @@ The checks read the files that these make variables name:
 =================  ====================================  ================================================
 Variable           Default                               Meaning
 =================  ====================================  ================================================
-``CHECK_DB``       ``build/flow/detail_place.odb``       layout database
-``CHECK_NETLIST``  ``build/flow/fowey_asu.v``            netlist written from that database
-``CHECK_SPEF``     empty                                 parasitics, estimated from placement when empty
+``CHECK_DB``       ``build/flow/eco.odb``                layout database
+``CHECK_NETLIST``  ``build/flow/eco.v``                  netlist written from that database
+``CHECK_SPEF``     ``build/flow/eco.ss.spef``            parasitics, estimated from placement when empty
 ``CHECK_EQUIV``    ``build/flow/equiv/pass``             stamp that ``make equiv`` leaves on a proof, by its real path
 ``CHECK_CHAINS``   ``build/flow/scan_chains.txt``        chain list of the scan stitching step
 =================  ====================================  ================================================
 
-Once the routing stages write their database, netlist and SPEF, point the variables at those files.
+The defaults name the routed database after the ECO stage. ``make signoff`` runs the five checks after the sign-off command.
 A check target depends on ``CHECK_DB``, so make rebuilds the layout first when its inputs have changed.
-To check the database that is there without rebuilding it, add ``-o build/flow/detail_place.odb``, and ``-o "$(realpath build)/flow/equiv/pass"`` to skip the equivalence run (make knows the stamp by its real path).
+To check the database that is there without rebuilding it, add ``-o build/flow/eco.odb``, and ``-o "$(realpath build)/flow/equiv/pass"`` to skip the equivalence run (make knows the stamp by its real path).
 Logs and scratch files go to ``build/checks/``.
 The simulations and layout sessions run on four threads.
 
@@ -122,28 +122,25 @@ Port register skew
 Skew and insertion delay at the registers on port paths are judged by the sign-off command's clock check, on the routed design.
 The project has no check of its own for them.
 
-Results on the placed design
+Results on the routed design
 ----------------------------
 
-The figures below come from the placed database ``build/flow/detail_place.odb`` and its netlist, with
+The figures below come from the routed database ``build/flow/eco.odb``, its netlist and its SS parasitics, as built from commit ``edc5a64`` for the sixth sign-off run, with
 
-.. code-block:: sh
+.. code-block:: text
 
-   make -k -o build/flow/detail_place.odb -o "$(realpath build)/flow/equiv/pass" own-checks
+   make -k -o "$(realpath build)/flow/equiv/pass" own-checks
 
-======================  ===================================================  ======================================  ======
-Check                   Figure                                               Limit                                   Result
-======================  ===================================================  ======================================  ======
-Scan shift              16 of 16 chains exact, 14,031 flops                  every chain                             pass
-Unknown outputs, RTL    0 of 10 outputs unknown in 300 cycles                none                                    pass
-Unknown outputs, gates  ``scan_out[13:1]`` unknown in every cycle            none                                    fail
-Vt mix                  SLVT 11.0% (7,793 of 70,945 logic cells)             32%                                     pass
-Register fan-out        largest 24 loads, no equivalence proof               24 loads, with proof                    fail
-Lane stage balance      130.7 ps (stage 3 at -58.6 ps, stage 4 at 72.1 ps)   60 ps                                   fail
-======================  ===================================================  ======================================  ======
+======================  ===================================================  =====================================  ======
+Check                   Figure                                               Limit                                  Result
+======================  ===================================================  =====================================  ======
+Scan shift              16 of 16 chains exact, 12,777 flops                  every chain                            pass
+Unknown outputs         0 of 10 on the RTL and 0 of 10 on the netlist        none                                   pass
+Vt mix                  SLVT 12.1% of 69,909 logic cells                     32%                                    pass
+Flop fan-out            largest 24, 0 flops over                             24, with an equivalence proof          fail
+Lane stage balance      101.7 ps (stage 3 at -51.3 ps, stage 4 at 50.4 ps)   60 ps                                  fail
+======================  ===================================================  =====================================  ======
 
-Every demonstration failed as it must.
-The per-stage slacks were 12.7, 54.5, -58.6, 72.1 and 42.7 ps for stages 1 to 5.
+The fan-out limit holds, and the check fails because no run of ``make equiv`` has ended on the placed netlist: the equivalence tool was still searching after 12 minutes on each of two tries. The synthesized netlist is proved against the RTL in 29 seconds (``make equiv-synth``), and sign-off's own equivalence check proves the final netlist against the synthesized one, but the check asks for the project's proof of the same netlist.
 
-Chains 1 to 13 end on registers without a reset (SRAM read data, parent write skid entries, delta operands), so their ``scan_out`` stays unknown until data passes through them.
-The fan-out figure has no proof because no run of ``make equiv`` has passed on this netlist.
+Stage 3 holds the last 4:2 compressor level and the whole 102-bit carry-propagate add, and it is the worst stage in every layout so far. Stage 4, the leading-digit count and coarse shift, has 100 ps to spare, so part of the add belongs there.

@@ -17,6 +17,8 @@ Run                                       Stage reached  WNS (ps)    TNS (ps)   
 ``signoff_third.rst``                     sign-off       +25.5       0            +7.4 (FF)    0         69 (M6.W.2)        10,961
 ``signoff_fourth.rst``                    sign-off       +32.8       0            +7.8 (FF)    0         63 (M6.W.2)        10,916
 ``route_floor.rst``                       global route   -207.4      -32,425      -14.6 (FF)   0         not routed         10,734
+``signoff_fifth.rst``                     sign-off       -47.0       -2,002       +6.0         0         61 (M6.W.2)        10,991
+``signoff_sixth.rst``                     sign-off       -45.8       -1,796       +2.0         0         0                  10,940
 ========================================  =============  ==========  ===========  ===========  ========  =================  ==============
 
 ``lanes.rst`` records the choice of the lane count from the first synthesis, which reached no layout.
