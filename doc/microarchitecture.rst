@@ -129,6 +129,17 @@ fetched, the plane fetch decides in that cycle:
   at the next row boundary, forms the requested primitive from component 0
   and then resumes the suspended pass.
 
+A row boundary is decided from registered state alone: the unit is idle, or
+its pass stands at the first pair of a row with no read of that pair
+granted. In the cycle that takes a restart for another primitive, the pass
+requests no reads, so the suspended pass resumes exactly where it stood. A
+restart for the primitive of the current pass restarts it at component 0,
+unless its pair 0 is still ahead of the subtractor output, in which case
+the pass goes on. Deciding the boundary after the grants put the
+scheduler's bank requests, through the grants, in front of the start
+decision, the start and rotate registers and every pass register, which
+kept synthesis 284 ps short of the clock.
+
 A vertex in the bypass takes each pair (two components) of its primitive as
 it leaves the subtractor output, together with the pair's a0, and the rows
 are written to the plane banks as usual. At one active lane the delta

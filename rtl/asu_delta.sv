@@ -134,6 +134,7 @@ module asu_delta (
   logic [2:0]      granted_now;
   logic            pair_done;
   logic            pass_done;
+  logic            hold_reads;
 
   assign slots_used = alloc_pointer - take_pointer;
   assign slot_free = (slots_used != 3'(SLOTS));
@@ -151,7 +152,7 @@ module asu_delta (
   for (genvar j = 0; j < 3; j++) begin : g_operand
     assign bank[j] = read_pair[1:0] + read_slots[j][1:0];
     assign row[j] = {read_slots[j], read_pair[3:2]};
-    assign want[j] = read_active & slot_free & needed[j] & ~read_done[j];
+    assign want[j] = read_active & slot_free & needed[j] & ~read_done[j] & ~hold_reads;
   end
 
   // one read per bank, lower operands first
@@ -434,9 +435,14 @@ module asu_delta (
   logic [3:0]  pair_next;
 
   assign pair_next = read_pair + {3'd0, pair_done};
-  assign boundary = ~pass_active | pass_done | (pair_done & pass_pair[0]) | (~pair_done & ~pass_pair[0] & (granted_now == 3'd0));
+  // The boundary is known from registered state alone: the unit is idle, or
+  // its pass stands at the first pair of a row with no read granted yet. A
+  // request taken there for another tag holds back the pass's reads in that
+  // cycle, so no bank grant reaches the start decision.
+  assign boundary = ~pass_active | (~pass_pair[0] & (pass_granted == 3'd0));
   assign take_request = request_valid & boundary;
-  assign same_tag = pass_active & ~pass_done & (pass_tag == request_tag);
+  assign same_tag = pass_active & (pass_tag == request_tag);
+  assign hold_reads = take_request & ~same_tag;
   // A new pass starts only once the unit was idle at the start of the cycle.
   // Starting in the cycle that ends the last pair would put the bank grants
   // of that pair in front of every pass register's load.
@@ -473,16 +479,18 @@ module asu_delta (
           pass_pair <= 4'd0;
           pass_granted <= 3'd0;
         end else begin
+          pass_active <= ~pass_done;
           pass_pair <= pair_next;
           pass_granted <= pair_done ? 3'd0 : granted_now;
         end
       end else if (take_request) begin
-        if (pass_active & ~pass_done & pass_natural) begin
+        // The held-back reads leave the suspended pass where it stood.
+        if (pass_active & pass_natural) begin
           resume_valid <= 1'b1;
           resume_tag <= pass_tag;
           resume_slots <= pass_slots;
           resume_count <= pass_count;
-          resume_pair <= pair_next;
+          resume_pair <= pass_pair;
         end
         pass_active <= 1'b1;
         pass_natural <= 1'b0;
