@@ -1,6 +1,6 @@
 # Fowey-ASU synthesis
 
-lassign $argv top out_dir sdc
+lassign $argv top out_dir sdc_files
 set sources [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libs $platform/lib/NLDM
@@ -33,11 +33,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $top {*}$sources
-read_sdc -read_dir /opt/signoff $sdc
+foreach sdc $sdc_files {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
+report_estimate -path_count 4 > $out_dir/estimate.rpt
 write_netlist $out_dir/$top.v

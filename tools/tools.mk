@@ -3,7 +3,7 @@
 THREADS := 8
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# synthesis: $(SYNTH) TOP OUT_DIR SDC SOURCES..
+# synthesis: $(SYNTH) TOP OUT_DIR "SDC.." SOURCES..
 SYNTH = gatesyn tools/synth.tcl
 
 # place and route: $(PNR) SCRIPT, with the tool's own commands in hooks
