@@ -27,16 +27,17 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-# synthesis
+# synthesis, with the function mode's constraints and the additions for synthesis alone
+SYNTH_SDC := constraints/func.sdc constraints/synth.sdc
 synth: $(NETLIST)
 
 $(BUILD)/synth.sum: FORCE
-	$(call stamp,$@,design.json $(SOURCES) tools/synth.tcl tools/tools.mk constraints/func.sdc)
+	$(call stamp,$@,design.json $(SOURCES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC))
 
 $(NETLIST): $(BUILD)/synth.sum
 	@mkdir -p $(BUILD)/synth
 	@echo "synthesis: $(TOP) from $(words $(SOURCES)) sources"
-	$(SYNTH) $(TOP) $(BUILD)/synth constraints/func.sdc $(SOURCES) 2>&1 | tee $(BUILD)/synth/synth.log
+	$(SYNTH) $(TOP) $(BUILD)/synth "$(SYNTH_SDC)" $(SOURCES) 2>&1 | tee $(BUILD)/synth/synth.log
 	@grep -m1 '^ *[0-9]* *[0-9.]* cells' $(BUILD)/synth/cells.rpt | sed 's/^/synthesis: /'
 
 # layout stages, each from the saved database of the one before
