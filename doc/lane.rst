@@ -63,12 +63,13 @@ Stage  Work                                                                    R
        product swap, alignment of the smaller product's multiplicand, addend
        position and result exponent base
 2      Addend alignment, Booth partial-product selection, three 4:2 levels             405
-3      Last 4:2 level, 102-bit carry-propagate add                                     151
-4      Leading-digit count, normalizing shift by multiples of 8                        155
+3      Last 4:2 level, low 51 bits of the add, both sums of the high 51 bits           203
+4      Carry select of the add, leading-digit count, normalizing shift by              155
+       multiples of 8
 5      Rest of the normalizing shift, rounding, exponent, special results         (FIFO)
 =====  ======================================================================  =========
 
-The register column counts flip-flops per lane (1148 in all). Stage 5 has
+The register column counts flip-flops per lane (1200 in all). Stage 5 has
 no register of its own, because the output FIFO entry captures it.
 
 Stage 1 compares the exponent sums ``E_1`` and ``E_2`` and swaps the
@@ -86,6 +87,15 @@ free bits of the next row, so the constant row holds the sum of all the
 sign corrections. The group that holds the addend skips the second
 level, which gives the addend shifter one level of extra time. The compressor rows are kept modulo
 2^102, which is exact because ``|Z| < 2^101``.
+
+The 102-bit carry-propagate add is split between stages 3 and 4 as a
+carry-select adder. Stage 3 adds the low 51 bits and registers their sum
+and carry out. It also adds the high 51 bits twice, once without and once
+with a carry in, and registers both sums. Stage 4 selects the high sum
+with the registered carry, which gives exactly the total of a single add.
+The split takes one prefix level of the add out of stage 3, which had the
+worst setup slack of the lane after layout, at the cost of 52 registers
+per lane.
 
 Stage 4 does not complement a negative total. It counts the leading digits
 of the total from the bits that differ from their upper neighbour, which
@@ -150,6 +160,9 @@ the simulator, with the kit's cell models and without timing.
 Timing
 ------
 
+The figures in this section were taken before the add was split, with
+the whole add in stage 3 and 1148 registers per lane.
+
 The lane was synthesized alone at SS (0.63 V, 100 C) with the LVT and
 SLVT cells and the block's synthesis settings (same cell exclusions,
 every register kept). The trial constraints are a 1000 ps clock, 30 ps
@@ -185,8 +198,9 @@ The 1000 ps slacks lie within 33 ps of each other. The stage depths alone
 spread over 131 ps, with stage 1 the deepest. Its exponent difference
 feeds the multiplicand shifter directly, and the shifter must finish
 before the Booth selection of stage 2, the next deepest stage, can start.
-Stages 4 and 5 cannot start before the carry-propagate add ends, so they
-can take no work from the stages before them.
+Stage 4 can take work from stage 3 only at the end of the add, and the
+carry select now sits there. Stage 5 cannot start before the normalizing
+shift ends.
 
 Limits
 ------

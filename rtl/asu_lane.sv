@@ -190,10 +190,13 @@ module asu_lane #(
     s2_bypass_result <= s1_bypass_result;
   end
 
-  // stage 3: last compressor level and carry-propagate add
+  // stage 3: last compressor level and carry-select add
   logic [101:0] final_sum;
   logic [101:0] final_carry;
-  logic [101:0] total;
+  logic [50:0]  low_total;
+  logic         low_carry;
+  logic [50:0]  high_total_carry_zero;
+  logic [50:0]  high_total_carry_one;
 
   asu_lane_compress42 u_final (
     .in0   ({26'd0, s2_product_rows[0]}),
@@ -204,29 +207,48 @@ module asu_lane #(
     .carry (final_carry)
   );
 
-  assign total = final_sum + final_carry;
+  // Split the 102-bit add at bit 51 and leave the carry select to stage 4.
+  // This moves a prefix level of the add out of stage 3, which had the
+  // lane's worst setup slack after layout.
+  assign {low_carry, low_total} = {1'b0, final_sum[50:0]} + {1'b0, final_carry[50:0]};
 
-  logic [101:0] s3_total;
+  // add both high candidates
+  assign high_total_carry_zero = final_sum[101:51] + final_carry[101:51];
+  assign high_total_carry_one = final_sum[101:51] + final_carry[101:51] + 51'd1;
+
+  logic [50:0]  s3_low_total;
+  logic         s3_low_carry;
+  logic [50:0]  s3_high_total_carry_zero;
+  logic [50:0]  s3_high_total_carry_one;
   logic         s3_sticky;
   logic [9:0]   s3_exponent_base;
   logic         s3_bypass;
   logic [31:0]  s3_bypass_result;
 
   always_ff @(posedge gated_clk) begin
-    s3_total <= total;
+    s3_low_total <= low_total;
+    s3_low_carry <= low_carry;
+    s3_high_total_carry_zero <= high_total_carry_zero;
+    s3_high_total_carry_one <= high_total_carry_one;
     s3_sticky <= s2_sticky;
     s3_exponent_base <= s2_exponent_base;
     s3_bypass <= s2_bypass;
     s3_bypass_result <= s2_bypass_result;
   end
 
-  // stage 4: leading-digit count and coarse normalizing shift
+  // stage 4: carry select, leading-digit count and coarse normalizing shift
+  logic [101:0] stage4_total;
+
+  // select the high part by the low carry
+  assign stage4_total = {s3_low_carry ? s3_high_total_carry_one : s3_high_total_carry_zero,
+                         s3_low_total};
+
   logic         normalize_uniform;
   logic [6:0]   normalize_count;
   logic [100:0] normalize_coarse;
 
   asu_lane_normalize u_normalize (
-    .total   (s3_total),
+    .total   (stage4_total),
     .uniform (normalize_uniform),
     .count   (normalize_count),
     .coarse  (normalize_coarse)
@@ -244,10 +266,10 @@ module asu_lane #(
   always_ff @(posedge gated_clk) begin
     s4_coarse <= normalize_coarse;
     s4_fine_shift <= normalize_count[2:0];
-    s4_negative <= s3_total[101];
+    s4_negative <= stage4_total[101];
     s4_sticky <= s3_sticky;
     s4_exponent <= s3_exponent_base - {3'd0, normalize_count};
-    s4_zero <= normalize_uniform & ~s3_total[101];
+    s4_zero <= normalize_uniform & ~stage4_total[101];
     s4_bypass <= s3_bypass;
     s4_bypass_result <= s3_bypass_result;
   end
