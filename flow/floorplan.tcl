@@ -121,6 +121,17 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # pins spread evenly along one edge, on its tracks, reaching inward from it
+set link_strap_layer M5
+proc clear_of_link_straps {x} {
+  set step [expr {$::link_strap_pitch / 2}]
+  set offset [expr {fmod($x - $::link_strap_pitch / 4, $step)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $step}]
+  }
+  set clearance [expr {$::link_strap_width / 2 + 0.15}]
+  return [expr {$offset >= $clearance && $offset <= $step - $clearance}]
+}
+
 proc spread_pins {ports layer_name x0 y0 x1 y1 inward} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [[block] findTrackGrid $layer]
@@ -140,6 +151,10 @@ proc spread_pins {ports layer_name x0 y0 x1 y1 inward} {
     } else {
       lassign [$grid getGridPatternX 0] origin lines step
       set x [microns [expr {$origin + round(([dbu $x] - $origin) / double($step)) * $step}]]
+      # Step the pin off the M5 link straps, which run down to the south rail row.
+      while {$layer_name eq $::link_strap_layer && ![clear_of_link_straps $x]} {
+        set x [microns [expr {[dbu $x] + $step}]]
+      }
       set y [expr {$y0 + $inward * $length / 2}]
       set size [list $width $length]
     }

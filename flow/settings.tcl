@@ -47,7 +47,7 @@ set rail_pitch 0.54
 set strap_width 1.6
 set strap_pitch 21.6
 set link_strap_width 0.12
-set link_strap_pitch 10.8
+set link_strap_pitch 5.4
 set macro_strap_width 0.12
 set macro_strap_pitch 2.4
 set macro_halo 1.0
