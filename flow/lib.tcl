@@ -283,7 +283,8 @@ proc clone_registers {limit} {
     set chained {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      # Scan inputs and the kept SI copy buffers stay on the original.
+      if {[[$iterm getMTerm] getName] eq "SI" || [[$iterm getInst] isDoNotTouch]} {
         lappend chained $iterm
       } else {
         lappend loads [concat [list $iterm] [centre [$iterm getInst]]]
@@ -306,16 +307,18 @@ proc clone_registers {limit} {
         }
       }
       # Feed the copies' SI through one buffer, so that the register ahead in the chain sees a single extra load.
-    if {$scan_copy eq "NULL"} {
-      set scan_copy [odb::dbNet_create [block] "[$inst getName]_scan_copy"]
-      set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_enable_buffer] "[$inst getName]_scan_copy"]
-      [$buffer findITerm A] connect [[$inst findITerm SI] getNet]
-      [$buffer findITerm Y] connect $scan_copy
-      $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
-      $buffer setPlacementStatus PLACED
-    }
-    [$clone findITerm SI] connect $scan_copy
-    set clone_net [odb::dbNet_create [block] $name]
+      if {$scan_copy eq "NULL"} {
+        set scan_copy [odb::dbNet_create [block] "[$inst getName]_scan_copy"]
+        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::scan_enable_buffer] "[$inst getName]_scan_copy"]
+        [$buffer findITerm A] connect [[$inst findITerm SI] getNet]
+        [$buffer findITerm Y] connect $scan_copy
+        $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+        # Keep the buffer from timing repair, which sees no timed path through SI in the function mode and removes it.
+        $buffer setDoNotTouch 1
+      }
+      [$clone findITerm SI] connect $scan_copy
+      set clone_net [odb::dbNet_create [block] $name]
       [$clone findITerm QN] connect $clone_net
       foreach item $group {
         [lindex $item 0] connect $clone_net

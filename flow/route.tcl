@@ -20,7 +20,10 @@ if {$wns < $route_wns_floor} {
 }
 
 # repair on global routes
+# Repair slew with a margin first, because placement estimates had left the top of the scan_en tree within its
+# limit where sign-off's extracted wires put it 3% over.
 global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

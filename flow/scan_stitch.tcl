@@ -88,6 +88,7 @@ foreach iterm [$scan_enable getITerms] {
   $iterm disconnect
 }
 set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
+set tree {}
 set level 0
 while {[llength $sinks] > $scan_enable_fanout} {
   set inputs {}
@@ -104,6 +105,7 @@ while {[llength $sinks] > $scan_enable_fanout} {
     foreach item $group {
       [lindex $item 0] connect $net
     }
+    lappend tree $buffer
     lappend inputs [list [$buffer findITerm A] $x $y]
     incr number
   }
@@ -113,6 +115,11 @@ while {[llength $sinks] > $scan_enable_fanout} {
 }
 foreach item $sinks {
   [lindex $item 0] connect $scan_enable
+}
+
+# Keep the tree from timing repair, which removes its buffers because scan_en is held at 0 in the function mode.
+foreach buffer $tree {
+  $buffer setDoNotTouch 1
 }
 
 global_connect

@@ -55,6 +55,7 @@ set stack_max_rows 7
 
 # routing
 set signal_layers M2-M7
+set route_slew_margin 10
 set clock_layers M4-M7
 
 # placement
