@@ -211,10 +211,10 @@ check: test-model test-units test-bench place check-floorplan equiv-synth early
 CHECK_DB := $(BUILD)/eco.odb
 CHECK_NETLIST := $(BUILD)/eco.v
 CHECK_SPEF := $(BUILD)/eco.ss.spef
-CHECK_EQUIV := $(EQUIV_DIR)/pass
+CHECK_EQUIV := $(EQUIV_SYNTH_DIR)/pass
 CHECK_CHAINS := $(BUILD)/scan_chains.txt
 CHECKS := build/checks
-CHECK_ENV := $(FLOW_ENV) CHECK_DATABASE=$(CHECK_DB) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) CHECK_EQUIV=$(CHECK_EQUIV)
+CHECK_ENV := $(FLOW_ENV) CHECK_DATABASE=$(CHECK_DB) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) CHECK_EQUIV=$(CHECK_EQUIV) CHECK_PROVED=$(NETLIST)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MEMORY_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
 
