@@ -23,29 +23,29 @@ depths leave margin. At three lanes a component needs one a0 word and one
 d1 and d2 word, so a wide line (four vertices of 16 components) issues 16
 groups in its 22 cycles, which is 0.75 groups per cycle.
 
-=======================  =======  ==============================================
-Queue                    Depth    Sized by
-=======================  =======  ==============================================
-Descriptor queue         4        Descriptors wait here only while the head
-                                  waits, so four cover the PRIM and VERTs that
-                                  position setup sends in a burst.
-Vertex queue             8        Two wide lines. The PRIM of the next line is
-                                  processed, and formed by the delta unit, a
-                                  whole line before its first VERT issues.
-Group queue              8        The a0 reserve of 6 plus two groups in
-                                  flight, rounded to a power of two.
-a0 reserve (threshold)   6 groups A parent write takes every parent bank. With
-                                  the hold register, the registered
-                                  ``pw_ready`` and two skid beats, up to four
-                                  writes follow the decision to hold, and a
-                                  row launched after them is staged three
-                                  cycles later. Issue spends 7 x 0.75 = 5.25
-                                  groups meanwhile.
-Delta operand slots      4        Rows return two cycles after their grant, and
-                                  the delta unit starts one pair per cycle.
-Plane write buffer       2 rows   Rows wait only while the plane fetch reads.
-Result FIFO              4 beats  The head register and three entries behind it.
-=======================  =======  ==============================================
+=======================  ========  ==============================================
+Queue                    Depth     Sized by
+=======================  ========  ==============================================
+Descriptor queue         4         Descriptors wait here only while the head
+                                   waits, so four cover the PRIM and VERTs that
+                                   position setup sends in a burst.
+Vertex queue             8         Two wide lines. The PRIM of the next line is
+                                   processed, and formed by the delta unit, a
+                                   whole line before its first VERT issues.
+Group queue              8         The a0 reserve of 6 plus two groups in
+                                   flight, rounded to a power of two.
+a0 reserve (threshold)   6 groups  A parent write takes every parent bank. With
+                                   the hold register, the registered
+                                   ``pw_ready`` and two skid beats, up to four
+                                   writes follow the decision to hold, and a
+                                   row launched after them is staged three
+                                   cycles later. Issue spends 7 x 0.75 = 5.25
+                                   groups meanwhile.
+Delta operand slots      4         Rows return two cycles after their grant, and
+                                   the delta unit starts one pair per cycle.
+Plane write buffer       2 rows    Rows wait only while the plane fetch reads.
+Result FIFO              4 beats   The head register and three entries behind it.
+=======================  ========  ==============================================
 
 With four vertex queue entries the next PRIM reached the delta unit only
 about 11 cycles before its rows were needed, and the wide line took 22.6

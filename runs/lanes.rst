@@ -6,14 +6,14 @@ flops still plain (they are swapped in layout) and every register kept,
 at commit ``e1cb371``. Both runs used the project's synthesis script and
 functional constraints at SS, with only ``LANES`` in ``asu_pkg`` changed.
 
-=======  ===========  =========  ====================  ===========================
-LANES    Cells        Registers  Distance from 50,000  Wide line
-=======  ===========  =========  ====================  ===========================
-2        56,178       12,788     +6,178                32 cycles (64 / 2)
-3        67,434       14,062     +17,434               22 cycles
-4        about 78,700            about +28,700         16 cycles, and an operand
-                                                       buffer of about 3,000 flops
-=======  ===========  =========  ====================  ===========================
+=======  =============  =========  ====================  ===========================
+LANES    Cells          Registers  Distance from 50,000  Wide line
+=======  =============  =========  ====================  ===========================
+2        56,178         12,788     +6,178                32 cycles (64 / 2)
+3        67,434         14,062     +17,434               22 cycles
+4        about 78,700              about +28,700         16 cycles, and an operand
+                                                         buffer of about 3,000 flops
+=======  =============  =========  ====================  ===========================
 
 The four-lane row is estimated from the 11,256 cells that one lane adds,
 without the operand buffer that four lanes need for their rate, so it was
