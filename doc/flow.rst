@@ -13,7 +13,7 @@ You run the stages through make from the repository root.
 ==========================  ==============================================================================
 Command                     Result
 ==========================  ==============================================================================
-``make synth``              ``build/flow/synth/fowey_asu.v`` from the files in ``design.json``, constrained by ``constraints/func.sdc``
+``make synth``              ``build/flow/synth/fowey_asu.v`` from the files in ``design.json``, constrained by ``constraints/func.sdc`` and ``constraints/synth.sdc``
 ``make floorplan``          the L outline, macros, taps and pins (``floorplan.odb``)
 ``make place``              every stage down to ``detail_place.odb``, its DEF and the placed netlist ``build/flow/fowey_asu.v``
 ``make early``              sign-off's early checks of constraints and taps on ``detail_place.def``
@@ -40,6 +40,16 @@ Stage               Work
 
 The flow stops with an error on an SDC query that matches nothing, on an unconstrained endpoint, on a macro outside the L or overlapping another, on an unconnected supply pin or a grid that ``check_power_grid`` finds open, and on a placement that ``check_placement`` rejects.
 
+Synthesis
+---------
+
+Synthesis reads ``constraints/func.sdc`` and then ``constraints/synth.sdc``, which holds additions for synthesis alone.
+Its one line cuts the path from ``rst_n`` through the test input (A2) of the reset synchronizer's bypass cell.
+Function mode holds ``test_mode`` at 0, so that input cannot change the reset, and the timers of layout and sign-off block the arc by the constant on A1.
+Synthesis applies case analysis only at the pin it names, so it timed the port into every reset register, found that path out of reach and relaxed every other path of the clock with it.
+With the path cut, synthesis meets 1.0 GHz by its own layout estimate, and layout starts from adders and shifters sized for the clock.
+Every register of the RTL is kept under its own name, so that sign-off and the equivalence check can pair them.
+
 Floorplan
 ---------
 
@@ -57,16 +67,16 @@ The width comes from the area at 54% utilization over the L, counting the standa
    W = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.54 \cdot \frac{5}{6} H}
 
 The script computes this from the netlist each time and snaps W to three sites, so that W/3 lies on the site grid.
-The first synthesis with scan flops gave the figures below.
+The frozen netlist (55,016 cells from synthesis) gives the figures below.
 
 ==========================  ==============
 Figure                      Value
 ==========================  ==============
-Standard cells (scan)       11,354 um2
+Standard cells (scan)       9,556 um2
 SRAM macros                 5,618 um2
-L outline (W x H)           214.33 x 176.04 um
-Notch corner                (142.88, 88.02) um
-L area                      31,442 um2
+L outline (W x H)           191.65 x 176.04 um
+Notch corner                (127.76, 88.02) um
+L area                      28,115 um2
 Utilization over the L      54.0%
 ==========================  ==============
 
@@ -88,6 +98,7 @@ Notch, west edge             first half of ``desc_*``                           
 Notch, south edge            second half of ``desc_*``                             M5
 ===========================  ====================================================  =====
 
+An M5 pin that would fall within 0.21 um of an M5 link strap (see below) is moved east by whole tracks until it is clear, because the straps run down into the south row.
 The parent banks block M1 to M4 along the west edge, so the west pins are on M6.
 Signals route on M2 to M7, M1 being left to the cells' pins, and power uses M1, M2, M5, M8 and M9.
 
@@ -96,7 +107,8 @@ Power grid
 
 Followpin rails on M1 and M2 carry the rows.
 Straps of 1.6 um on a 21.6 um pitch run on M8 and M9.
-The M2 rails reach M8 through narrow M5 straps (0.12 um on a 10.8 um pitch), because the grid generator cannot stack vias from M2 past an M8 strap of the other net (PDN-0179).
+The M2 rails reach M8 through narrow M5 straps (0.12 um on a 5.4 um pitch), because the grid generator cannot stack vias from M2 past an M8 strap of the other net (PDN-0179).
+The stacks from M5 to M8 are limited to 7 cut rows, which keeps their M6 landings within the kit's M6 width limit, and the pitch of 5.4 um gives the static drop enough stacks.
 Over each SRAM a macro grid of M5 straps (0.12 um, 2.4 um pitch) crosses the M4 supply pins and is stacked up to M8.
 The cuts from M6 to M7 and from M8 to M9 are spaced with ``-cut_pitch``, because the default arrays break the kit's via spacing.
 The supply pins of the block are on M9.
