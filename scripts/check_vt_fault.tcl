@@ -7,6 +7,8 @@ foreach inst [[block] getInsts] {
   if {![string match *_L $name] || [regexp {^(TAPCELL|SDFH|DFF|ICG)} $name]} continue
   set twin [[ord::get_db] findMaster [regsub {_L$} $name _SL]]
   if {$twin ne "NULL"} {
+    # Release the kept scan buffers too, because the swap happens in memory alone.
+    $inst setDoNotTouch 0
     $inst swapMaster $twin
     incr swapped
   }
