@@ -19,6 +19,8 @@ Run                                       Stage reached  WNS (ps)    TNS (ps)   
 ``route_floor.rst``                       global route   -207.4      -32,425      -14.6 (FF)   0         not routed         10,734
 ``signoff_fifth.rst``                     sign-off       -47.0       -2,002       +6.0         0         61 (M6.W.2)        10,991
 ``signoff_sixth.rst``                     sign-off       -45.8       -1,796       +2.0         0         0                  10,940
+``signoff_seventh.rst``                   sign-off       +40.5       0            +6.5         0         0                  10,966
+``signoff_eighth.rst``                    sign-off       +42.0       0            +6.1         0         0                  11,056
 ========================================  =============  ==========  ===========  ===========  ========  =================  ==============
 
 ``lanes.rst`` records the choice of the lane count from the first synthesis, which reached no layout.
