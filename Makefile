@@ -186,7 +186,7 @@ test-model:
 	python3 -m model.gen_cases --check
 	python3 -m pytest -q tests/test_model.py
 
-# unit testbenches of the lane, parent buffer and registers
+# unit testbenches of the lane, parent buffer, registers and delta unit
 test-units:
 	$(call unit_sim,tests/lane/files.f,asu_lane_unit_tb,) | tee build/unit_lane.log | tail -3
 	grep -q ' 0 failed' build/unit_lane.log
@@ -194,6 +194,8 @@ test-units:
 	grep -q ' 0 failed' build/unit_parent_buffer.log
 	$(call unit_sim,tests/regs/files.f,asu_regs_tb,) | tee build/unit_regs.log | tail -3
 	grep -q ' 0 failed' build/unit_regs.log
+	$(call unit_sim,tests/delta/files.f,asu_delta_unit_tb,) | tee build/unit_delta.log | tail -3
+	grep -q ' 0 failed' build/unit_delta.log
 
 # sign-off's lock, design, bench, coverage and mutant checks on the RTL
 SIGNOFF := signoff run

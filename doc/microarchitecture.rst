@@ -218,3 +218,42 @@ line, but trial runs in which the write pacing moved by a cycle gave up to
 cycles. A PRIM that arrives less than about 12 cycles before its first
 VERT is due cannot reach the rate, because the delta unit has not yet
 formed its rows.
+
+Delta unit testbench
+--------------------
+
+The unit testbench ``tests/delta/asu_delta_unit_tb.sv`` drives the delta
+unit alone. It plays the scheduler's tag table, open events and restart
+requests, and parent banks that grant at random and return each row two
+cycles after its grant. The parent words are integers, so every difference
+is exact. The bench compares the a0 and differences of every pair that
+leaves the subtractors, and every row written, with the parent words. It
+also checks these rules:
+
+* Each primitive leaves in pair order, and the two pairs of a row leave
+  back to back.
+* No pair of a primitive leaves after its last pair, and pair 0 leaves
+  again only after a restart was asked for.
+* The parent reads equal the reads of the pairs that left.
+* No natural start finds ``LIMITS.OPEN_PRIMS`` primitives formed ahead.
+
+Directed cases check the start cycles given on this page and the three
+outcomes of a restart: a pass that goes on because its pair 0 is ahead, a
+suspended pass that resumes where it stood, and a pass that restarts
+itself at pair 0. Random phases then send restart requests as the
+scheduler does. The file list is ``tests/delta/files.f``. The run prints a
+line for each case and phase and ends with ``N passed, N failed``, and
+``+seed=N`` gives the same traffic in every simulator.
+
+Sign-off's mutation test leaves one mutant of the delta unit alive, in
+which ``one_below_reg`` reads 0, so that no natural start is allowed in
+the cycle after a start that added to the formed count. Neither this bench
+nor the block testbench can see it while the scheduler's rules hold, which
+put a tag in use only with its open event, one tag a cycle. Every start
+then needs an idle unit, and the only start that leaves the unit idle in
+the next cycle is an open-event start whose one pair is read at once. The
+cycle after it always has the candidate register valid with that same,
+now started, tag, which blocks both kinds of natural start. A monitor on
+the RTL saw the mutated condition 881 times in this bench and 1,860 times
+in the 12 block runs without a start changing. A bench that put two tags
+in use in one cycle kills the mutant, but the scheduler never does that.
