@@ -131,11 +131,12 @@ fetched, the plane fetch decides in that cycle:
 
 A row boundary is decided from registered state alone: the unit is idle, or
 its pass stands at the first pair of a row with no read of that pair
-granted. In the cycle that takes a restart for another primitive, the pass
-requests no reads, so the suspended pass resumes exactly where it stood. A
-restart for the primitive of the current pass restarts it at component 0,
-unless its pair 0 is still ahead of the subtractor output, in which case
-the pass goes on. Deciding the boundary after the grants put the
+granted. A restart for the primitive of the current pass restarts it at
+component 0, unless its pair 0 is still ahead of the subtractor output, in
+which case the pass goes on. In the cycle that takes a restart, the pass
+requests no reads unless it goes on, so a suspended pass resumes exactly
+where it stood and no row lands in the operand slot that the restarted
+pair 0 then takes. Deciding the boundary after the grants put the
 scheduler's bank requests, through the grants, in front of the start
 decision, the start and rotate registers and every pass register, which
 kept synthesis 284 ps short of the clock.

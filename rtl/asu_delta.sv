@@ -437,12 +437,13 @@ module asu_delta (
   assign pair_next = read_pair + {3'd0, pair_done};
   // The boundary is known from registered state alone: the unit is idle, or
   // its pass stands at the first pair of a row with no read granted yet. A
-  // request taken there for another tag holds back the pass's reads in that
-  // cycle, so no bank grant reaches the start decision.
+  // request taken there holds back the pass's reads in that cycle unless the
+  // pass simply goes on, so no bank grant reaches the start decision and no
+  // row lands in a slot that the restarted pass then takes.
   assign boundary = ~pass_active | (~pass_pair[0] & (pass_granted == 3'd0));
   assign take_request = request_valid & boundary;
   assign same_tag = pass_active & (pass_tag == request_tag);
-  assign hold_reads = take_request & ~same_tag;
+  assign hold_reads = take_request & ~(same_tag & pass_zero_ahead);
   // A new pass starts only once the unit was idle at the start of the cycle.
   // Starting in the cycle that ends the last pair would put the bank grants
   // of that pair in front of every pass register's load.
