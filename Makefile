@@ -186,7 +186,8 @@ test-model:
 	python3 -m model.gen_cases --check
 	python3 -m pytest -q tests/test_model.py
 
-# unit testbenches of the lane, parent buffer, registers and delta unit
+# unit testbenches of the lane, parent buffer, registers and delta unit, the last with traffic from 40 seeds
+DELTA_SEEDS := $(shell seq 1 40)
 test-units:
 	$(call unit_sim,tests/lane/files.f,asu_lane_unit_tb,) | tee build/unit_lane.log | tail -3
 	grep -q ' 0 failed' build/unit_lane.log
@@ -194,8 +195,11 @@ test-units:
 	grep -q ' 0 failed' build/unit_parent_buffer.log
 	$(call unit_sim,tests/regs/files.f,asu_regs_tb,) | tee build/unit_regs.log | tail -3
 	grep -q ' 0 failed' build/unit_regs.log
-	$(call unit_sim,tests/delta/files.f,asu_delta_unit_tb,) | tee build/unit_delta.log | tail -3
-	grep -q ' 0 failed' build/unit_delta.log
+	for seed in $(DELTA_SEEDS); do \
+	  $(call unit_sim,tests/delta/files.f,asu_delta_unit_tb,+seed=$$seed) > build/unit_delta_$$seed.log; \
+	  tail -1 build/unit_delta_$$seed.log | sed "s/^/delta seed $$seed: /"; \
+	  grep -q ' 0 failed' build/unit_delta_$$seed.log || exit 1; \
+	done
 
 # sign-off's lock, design, bench, coverage and mutant checks on the RTL
 SIGNOFF := signoff run
