@@ -67,18 +67,18 @@ The width comes from the area at 54% utilization over the L, counting the standa
    W = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.54 \cdot \frac{5}{6} H}
 
 The script computes this from the netlist each time and snaps W to three sites, so that W/3 lies on the site grid.
-The frozen netlist (55,016 cells from synthesis) gives the figures below.
+The frozen netlist (55,164 cells from synthesis) gives the figures below.
 
-==========================  ==============
+==========================  ====================
 Figure                      Value
-==========================  ==============
-Standard cells (scan)       9,556 um2
+==========================  ====================
+Standard cells (scan)       9,548 um2
 SRAM macros                 5,618 um2
-L outline (W x H)           191.65 x 176.04 um
-Notch corner                (127.76, 88.02) um
-L area                      28,115 um2
+L outline (W x H)           191.484 x 176.04 um
+Notch corner                (127.656, 88.02) um
+L area                      28,091 um2
 Utilization over the L      54.0%
-==========================  ==============
+==========================  ====================
 
 The parent banks (``fakeram_256x64``) stand in a column flush with the west edge, bank 0 at the top, all mirrored (MY) so that their M4 pins face east.
 The plane banks (``fakeram_256x128``) stand in a second column 20% of W east of the first, d1 in the north half and d2 in the south, also facing east.
@@ -172,7 +172,8 @@ After the tree, each SRAM gets a leaf buffer of its own, a copy of the nearest l
 The macro is then clocked with the registers around it, and no register leaf carries the long wire to the macro pin.
 
 Once the tree stands, the SDC is read again with ``clock_tree_built`` set, so that every port budget counts from the register nearest the mean clock arrival.
-Setup is then repaired at SS without gate cloning or pin swaps, as in placement, and hold at SS and FF with a margin of 5 ps.
+Setup is then repaired at SS to a margin of 50 ps, without gate cloning or pin swaps as in placement, and hold at SS and FF with a margin of 5 ps.
+The setup margin keeps every lane stage within the 60 ps balance target of the least loaded one: repaired only to zero, a layout left stage 1 at +20 ps against stage 2's +100 ps.
 Most hold buffers go on the input ports, whose minimum delay of 0 counts from the mean arrival, and on the SRAM data inputs, which need about 50 ps of hold at every corner.
 
 Routing
@@ -191,8 +192,8 @@ Routed ECO
 ~~~~~~~~~~
 
 ``flow/eco.tcl`` reads the routed database with the route stage's SPEF and repairs what is still missed at either corner.
-It acts when setup misses or hold has less than 8 ps at either corner, because sign-off read hold at FF up to 4 ps worse than the flow.
-It removes the fill, opens an incremental global route, repairs setup and then hold to the 8 ps margin, legalizes, and destroys the wires of every net whose cells are new, resized, moved or reconnected.
+It acts when setup has less than its 50 ps margin or hold less than 8 ps at either corner, because sign-off read hold at FF up to 4 ps worse than the flow.
+It removes the fill, opens an incremental global route, repairs setup and then hold to their margins, legalizes, and destroys the wires of every net whose cells are new, resized, moved or reconnected.
 The incremental global route and a detailed route then connect these nets again, and the rows are filled.
 When nothing is missed, the stage only saves the database again, extracts it and writes the final netlist and SPEF.
 

@@ -12,12 +12,12 @@ foreach corner $timing_corners {
 }
 report_corners eco start
 
-# misses left after routing, hold within its margin
+# setup and hold within their margins after routing
 set setup_misses 0
 set hold_misses 0
 foreach corner $timing_corners {
   lassign [corner_slack $corner] wns tns hold
-  if {$wns < 0} {
+  if {$wns < $setup_margin} {
     set setup_misses 1
   }
   if {$hold < $eco_hold_margin} {

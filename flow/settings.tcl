@@ -97,7 +97,9 @@ set port_buffer BUFx2_ASAP7_75t_L
 set scan_controls {scan_en test_mode}
 
 # repair after the tree
-set setup_margin 0
+# Repair setup to a 50 ps margin, because at none the layout left lane stage 1 at +20 ps against stage 2's +100 ps,
+# beyond the 60 ps balance target.
+set setup_margin 50
 set hold_margin 5
 # Aim hold a little past zero on the routed design, because sign-off reads hold at FF up to 4 ps worse than the flow.
 set eco_hold_margin 8
