@@ -21,6 +21,8 @@ Run                                       Stage reached  WNS (ps)    TNS (ps)   
 ``signoff_sixth.rst``                     sign-off       -45.8       -1,796       +2.0         0         0                  10,940
 ``signoff_seventh.rst``                   sign-off       +40.5       0            +6.5         0         0                  10,966
 ``signoff_eighth.rst``                    sign-off       +42.0       0            +6.1         0         0                  11,056
+``signoff_ninth.rst``                     sign-off       +19.9       0            +7.2         0         0                  10,944
+``signoff_tenth.rst``                     sign-off       +65.1       0            +8.4         0         0                  11,069
 ========================================  =============  ==========  ===========  ===========  ========  =================  ==============
 
 ``lanes.rst`` records the choice of the lane count from the first synthesis, which reached no layout.
