@@ -223,26 +223,26 @@ The views are written from a copy of ``func.sdc`` without its ``set_driving_cell
 Results
 ~~~~~~~
 
-The last full run (``make signoff SIGNOFF_ARGS="--record -j 6"``, on the two-lane netlist of 54,917 cells) gave these figures.
+The last full run (``make signoff SIGNOFF_ARGS="--record -j 6"`` at commit ``fa4b4e8``, on the frozen two-lane netlist of 55,164 cells) gave these figures.
 Flow figures come from the ECO stage's reports after extraction, and sign-off figures from its report.
 
 ==================================  ==============================  =================
 Figure                              Flow                            Sign-off
 ==================================  ==============================  =================
-Setup WNS at SS                     +27.7 ps                        +32.8 ps
-Setup WNS at FF                     +222.3 ps                       +217.5 ps
-Hold WNS at SS                      +23.6 ps                        +22.7 ps
-Hold WNS at FF                      +8.5 ps                         +7.8 ps
+Setup WNS at SS                     +52.1 ps                        +65.1 ps
+Setup WNS at FF                     +254.6 ps                       +266.7 ps
+Hold WNS at SS                      +23.3 ps                        +22.3 ps
+Hold WNS at FF                      +9.2 ps                         +8.4 ps
 TNS                                 0                               0
-Clock latency at SS (mean)          217 ps                          218 ps
-Register skew at SS                 42.3 ps                         43.5 ps
-Port registers from the mean (SS)   24.1 ps                         25.2 ps
-Clock slew                          60 ps aim at SS                 49.6 ps at TT
+Clock latency at SS (mean)          218 ps                          221 ps
+Register skew at SS                 35.1 ps                         34.3 ps
+Port registers from the mean (SS)   18.6 ps                         19.0 ps
+Clock slew                          60 ps aim at SS                 51.5 ps at TT
 Global route overflow               0
-Router violations                   263 (see below)                 0
-Cell area                           11,030 um2 with taps            10,916 um2
+Router violations                   260 (see below)                 0
+Cell area                           11,183 um2 with taps            11,069 um2
 ==================================  ==============================  =================
 
-The router reports 260 end-of-line and short markers between the descriptor pins on the notch's edges and the notch, which it treats as an obstruction, and three between south-edge M5 pins and the M5 straps of the grid.
+The router reports 260 end-of-line and short markers between the descriptor pins on the notch's edges and the notch, which it treats as an obstruction.
 No wire can mend them, and sign-off's own run of the router's checker passes the same layout.
 Timing through the SRAMs rests on their typical-only Liberty with a 10% derate, so those paths are estimates.

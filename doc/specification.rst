@@ -262,12 +262,33 @@ lanes. The delta unit, bank write logic, APB registers and slot counts
 fill the channel between the columns. The scheduler sits at the L's inner
 corner, where the descriptor pins on both notch edges meet. The lanes
 stand side by side in the southern band, operands entering from the north
-and results leaving to the south. The sizes are derived in *Layout flow*
+and results leaving to the south. The sizes are derived in *Implementation flow*
 from the synthesized netlist with scan flops at 54% starting utilization
 over the L's area.
 
 Signals use M1 to M7, and power uses M8 and M9 over followpin rails on M1
 and M2, with M5 straps over the SRAMs to reach their M4 supply pins.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d3a9716`` with ``LANES`` = 2. Its netlist
+with scan flops (55,164 cells from synthesis, 9,548 um2 of standard cells
+with every scan flop at its SDFH size, and 5,618 um2 of SRAM) gives the
+outline below at 54% starting utilization over the L.
+
+=======================  ======================================
+Figure                   Value
+=======================  ======================================
+L outline (W x H)        191.484 x 176.04 um
+Notch corner             (127.656, 88.02) um
+Notch (W x H)            63.828 x 88.02 um
+L area                   28,090.7 um2
+=======================  ======================================
+
+From the freeze on, every change of the RTL needs a reason from a report,
+a review finding or a failing test, and the commit that makes it names that
+reason.
 
 Power
 -----
