@@ -66,8 +66,9 @@ The width comes from the area at 54% utilization over the L, counting the standa
 
    W = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.54 \cdot \frac{5}{6} H}
 
-The script computes this from the netlist each time and snaps W to three sites, so that W/3 lies on the site grid.
-The frozen netlist (55,164 cells from synthesis) gives the figures below.
+W was computed from the frozen netlist (55,164 cells from synthesis) and snapped to three sites, so that W/3 lies on the site grid.
+Since the RTL freeze, the figures below stand in the floorplan settings as fixed values (``die_width``, ``die_height``, ``notch_x``, ``notch_y``).
+The floorplan stage checks that the macro columns fit the frozen height and prints the current netlist's utilization over the L beside the 54% of the freeze.
 
 ==========================  ====================
 Figure                      Value

@@ -286,6 +286,13 @@ Notch (W x H)            63.828 x 88.02 um
 L area                   28,090.7 um2
 =======================  ======================================
 
+These figures stand in the floorplan settings as fixed values, so that a
+later netlist cannot move the outline. The floorplan stage prints the
+current netlist's utilization over the L beside the 54% of the freeze, and
+the floorplan check fails when a netlist takes more than 55%. A netlist
+that no longer fits is a finding to fix in the design or the flow, not a
+reason for a new outline.
+
 From the freeze on, every change of the RTL needs a reason from a report,
 a review finding or a failing test, and the commit that makes it names that
 reason.

@@ -54,17 +54,20 @@ foreach inst $parents {
 }
 set column_top [expr {[lindex $parent_y end] + $parent_height}]
 set plane_column_top [expr {2 * $macro_edge_margin + 2 * $plane_height + $macro_stack_gap}]
-set height [snap_up [expr {max($column_top, $plane_column_top) + $macro_edge_margin}] 1.08]
+set macro_height [expr {max($column_top, $plane_column_top) + $macro_edge_margin}]
+if {$macro_height > $die_height} {
+  error [format "macro columns need %.2f um, above the frozen height of %.2f um" $macro_height $die_height]
+}
 
-# width from the utilization over the L
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set notch_share [expr {$notch_width_share * $notch_height_share}]
-set width [snap_up [expr {$l_area / ($height * (1.0 - $notch_share))}] [expr {3 * 0.054}]]
-set notch_x [expr {round($width * (1.0 - $notch_width_share) * 1000) / 1000.0}]
-set notch_y [expr {round($height * (1.0 - $notch_height_share) * 1000) / 1000.0}]
+# utilization over the frozen L
+set width $die_width
+set height $die_height
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, L %.2f x %.2f um with notch at (%.2f, %.2f), area %.1f um2, utilization %.1f%%" \
-  $cell_area $macro_area $width $height $notch_x $notch_y $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
+set l_utilization [expr {($cell_area + $macro_area) / $l_area}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, L %.3f x %.3f um with notch at (%.3f, %.3f), area %.1f um2" \
+  $cell_area $macro_area $width $height $notch_x $notch_y $l_area]
+puts [format "floorplan: utilization %.1f%% over the L, against %.0f%% at the RTL freeze" \
+  [expr {100.0 * $l_utilization}] [expr {100.0 * $start_utilization}]]
 
 # rectilinear die
 # Stop the rows two rows short of the notch's south edge, because pdngen trims a rail that lies on a die edge inside the outline and cuts off the cells beneath it.

@@ -17,9 +17,12 @@ set tap_master TAPCELL_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG*}
 
 # floorplan
-set utilization 0.54
-set notch_width_share [expr {1.0 / 3}]
-set notch_height_share 0.5
+# Keep the outline frozen at the RTL freeze, as the specification gives it, because the top plans around it.
+set die_width 191.484
+set die_height 176.04
+set notch_x 127.656
+set notch_y 88.02
+set start_utilization 0.54
 set macro_stack_gap 1.08
 set macro_edge_margin 2.16
 set plane_channel_share 0.20

@@ -30,12 +30,12 @@ set ys [lmap {x y} $points {set y}]
 set width [tcl::mathfunc::max {*}$xs]
 set height [tcl::mathfunc::max {*}$ys]
 set inner [lsearch -inline -all -not -exact [lsort -unique -real $xs] $width]
-set notch_x [tcl::mathfunc::max {*}$inner]
-set notch_y [tcl::mathfunc::min {*}[lsearch -inline -all -not -exact [lsort -unique -real $ys] 0.0]]
-set ok [expr {[llength $points] == 12 \
-  && [near [expr {$width - $notch_x}] [expr {$width * $notch_width_share}] 0.2] \
-  && [near [expr {$height - $notch_y}] [expr {$height * $notch_height_share}] 0.3]}]
-verdict outline $ok [format "L %.2f x %.2f um, notch from (%.2f, %.2f)" $width $height $notch_x $notch_y]
+set placed_notch_x [tcl::mathfunc::max {*}$inner]
+set placed_notch_y [tcl::mathfunc::min {*}[lsearch -inline -all -not -exact [lsort -unique -real $ys] 0.0]]
+set ok [expr {[llength $points] == 12 && [near $width $die_width 0.001] && [near $height $die_height 0.001] \
+  && [near $placed_notch_x $notch_x 0.001] && [near $placed_notch_y $notch_y 0.001]}]
+verdict outline $ok [format "L %.3f x %.3f um, notch from (%.3f, %.3f), frozen L %.3f x %.3f um from (%.3f, %.3f)" \
+  $width $height $placed_notch_x $placed_notch_y $die_width $die_height $notch_x $notch_y]
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
 
 # utilization over the L, as sized from the scan netlist and as placed now
@@ -49,8 +49,8 @@ foreach inst [[block] getInsts] {
   set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set placed [expr {$placed_area / $l_area}]
-verdict utilization [expr {[near $sized $utilization 0.01] && $placed < $utilization + 0.15}] \
-  [format "%.1f%% sized, %.1f%% placed, target %.0f%%" [expr {100 * $sized}] [expr {100 * $placed}] [expr {100 * $utilization}]]
+verdict utilization [expr {$sized < $start_utilization + 0.01 && $placed < $start_utilization + 0.15}] \
+  [format "%.1f%% from the netlist, %.1f%% placed, %.0f%% at the RTL freeze" [expr {100 * $sized}] [expr {100 * $placed}] [expr {100 * $start_utilization}]]
 
 # nothing in the notch, every cell placed
 set stray 0
