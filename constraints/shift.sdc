@@ -15,8 +15,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # shift controls
-# Tie scan_en and test_mode high, because this file times the shift mode only.
-set_case_analysis 1 [get_ports scan_en]
+# Tie test_mode high, because this file times the shift mode only. scan_en stays free and gets an input
+# budget below, so that its buffer tree is timed to every SE pin and the capture paths are timed at the shift period.
 set_case_analysis 1 [get_ports test_mode]
 # Hold both resets released, because test_mode routes them straight to every register and they must stay inactive while the chains shift.
 set_case_analysis 1 [get_ports rst_n]
@@ -48,6 +48,12 @@ set_input_delay {*}$core -max 4000 [get_ports {scan_in[0] scan_in[1] scan_in[2] 
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_output_delay {*}$core -max 4000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+
+# scan enable, which reaches the chains of both clocks and the clock gates' SE pins
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$apb -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 
 # APB scan chain 15
 set_input_delay {*}$apb -max 4000 [get_ports {scan_in[15]}]

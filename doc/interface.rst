@@ -305,3 +305,10 @@ inverts the data shifted through it an odd or even number of times, as
 listed in the layout reports. Each chain's end is gated by ``scan_en``,
 so ``scan_out`` is 0 whenever ``scan_en`` is 0, in the RTL and in the
 netlist.
+
+In shift mode ``scan_en`` has the budget of the scan ports: it may settle
+up to 4 ns after either clock's edge. It is timed at the 10 ns shift
+period to every SE pin and to the test enable of every clock gate, and
+because it is free there, the capture paths through the scan flops' D
+pins are timed at that period too. Only ``test_mode`` and the two resets
+are held by case analysis in shift mode.

@@ -40,9 +40,9 @@ modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
-# shift budgets: 4 ns of the 10 ns period outside the block on each side
+# shift budgets: 4 ns of the 10 ns period outside the block on each side, scan_en included
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
