@@ -175,7 +175,9 @@ The macro is then clocked with the registers around it, and no register leaf car
 Once the tree stands, the SDC is read again with ``clock_tree_built`` set, so that every port budget counts from the register nearest the mean clock arrival.
 Setup is then repaired at SS to a margin of 50 ps, without gate cloning or pin swaps as in placement, and hold at SS and FF with a margin of 5 ps.
 The setup margin keeps every lane stage within the 60 ps balance target of the least loaded one: repaired only to zero, a layout left stage 1 at +20 ps against stage 2's +100 ps.
-Most hold buffers go on the input ports, whose minimum delay of 0 counts from the mean arrival, and on the SRAM data inputs, which need about 50 ps of hold at every corner.
+Hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67), which the stock ``dont_use`` wildcards bar; they are allowed for hold repair alone, so setup repair never picks them.
+Most hold buffers go on the scan SI pins, whose shift paths run from one flop's output straight to the next flop, and the rest on the SRAM inputs, which need about 50 ps of hold at every corner, and on the input ports, whose minimum delay of 0 counts from the mean arrival.
+``make cell-census`` counts the routed cells by role and the hold buffers by the endpoints they protect (see the cell census record in the runs).
 
 Routing
 ~~~~~~~

@@ -46,7 +46,7 @@ check_constrained_after_tree
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap
 
 # hold at SS and FF
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -36,7 +36,7 @@ if {!$setup_misses && !$hold_misses} {
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap
   }
   if {$hold_misses} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
   }
   detailed_placement
   check_placement -verbose

@@ -667,3 +667,12 @@ proc separate_net_names {} {
   }
   return $renamed
 }
+
+# Repair hold with the kit's hold buffers as well, which the stock dont_use wildcards bar.
+# They are allowed for this repair alone, so that setup repair never picks them.
+proc repair_hold {margin} {
+  set cells [get_lib_cells $::hold_buffer_cells]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}

@@ -104,6 +104,7 @@ set scan_controls {scan_en test_mode}
 # beyond the 60 ps balance target.
 set setup_margin 50
 set hold_margin 5
+set hold_buffer_cells */HB*_ASAP7_75t_*
 # Aim hold a little past zero on the routed design, because sign-off reads hold at FF up to 4 ps worse than the flow.
 set eco_hold_margin 8
 
