@@ -207,11 +207,21 @@ SIGNOFF := signoff run
 test-bench:
 	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).rtl
 
-# everything that continuous integration runs
-check: test-model test-units test-bench place check-floorplan equiv-synth early
+# everything that continuous integration runs, each group to the end even where one fails, with a count
+CHECK_GROUPS := test-model test-units test-bench place check-floorplan equiv-synth early
+
+check:
+	@passed=0; failed=""; \
+	for group in $(CHECK_GROUPS); do \
+	  echo "check: $$group"; \
+	  if $(MAKE) --no-print-directory $$group; then passed=$$((passed + 1)); else failed="$$failed $$group"; fi; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "check: $$passed passed, $$count failed$${failed:+ (}$${failed# }$${failed:+)}"; \
+	test $$count -eq 0
 
 # own checks of the targets that sign-off does not measure
-.PHONY: own-checks check-scan check-unknown check-vt check-fanout check-lane-balance
+.PHONY: own-checks check-scan check-unknown check-vt check-fanout check-lane-balance records
 
 # database and netlist under check, with the parasitics and equivalence proof that go with them
 CHECK_DB := $(BUILD)/eco.odb
