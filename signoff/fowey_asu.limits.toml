@@ -89,3 +89,8 @@ max = 0.67
 [[goal]]
 figure = "bench_first_result_latency"
 max = 12
+
+# outline frozen at RTL freeze: the L's bounding box, 191.484 x 176.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 33709
