@@ -80,7 +80,7 @@ $(EQUIV_DIR)/pass: $(BUILD)/detail_place.odb $(BUILD)/synth.sum
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	$(call equiv_job,$(TOP),$(EQUIV_DIR))
 	cd $(EQUIV_DIR) && $(EQUIV) job.yaml
-	touch $@
+	sha256sum $(BUILD)/$(TOP).v > $@
 
 # equivalence of the synthesized netlist with the RTL, which continuous integration proves
 EQUIV_SYNTH_DIR := $(realpath build)/flow/equiv_synth
@@ -94,10 +94,15 @@ $(EQUIV_SYNTH_DIR)/pass: $(NETLIST) $(BUILD)/synth.sum
 	cp -r $(BUILD)/synth/stages $(EQUIV_SYNTH_DIR)/in/stages
 	$(call equiv_job,$(TOP),$(EQUIV_SYNTH_DIR))
 	cd $(EQUIV_SYNTH_DIR) && $(EQUIV) job.yaml
-	touch $@
+	sha256sum $(NETLIST) > $@
+
+# Judge the build as it stands with AS_BUILT=1: the checks then rebuild none of their inputs,
+# as in the copies where sign-off plants the project's faults.
+AS_BUILT ?= 0
+as_built = $(if $(filter 1,$(AS_BUILT)),,$(1))
 
 # floorplan and scan targets held against the placed design
-check-floorplan: $(BUILD)/detail_place.odb
+check-floorplan: $(call as_built,$(BUILD)/detail_place.odb)
 	$(FLOW_ENV) $(PNR) scripts/check_floorplan.tcl
 	$(FLOW_ENV) FLOW_CHECK_EXTRA='set vertical_pin_layer M7' $(PNR) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1 \
 	  && { echo "check-floorplan: a wrong pin layer passed the check"; false; } \
@@ -113,7 +118,7 @@ $(eval $(call layout_stage,cts,$(BUILD)/detail_place.odb))
 $(eval $(call layout_stage,route,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/route.odb))
 
-.PHONY: cts route eco gds views picture signoff
+.PHONY: cts route eco gds views check-views check-signed-off integration-tables report-integration picture signoff
 
 cts: $(BUILD)/cts.odb
 
@@ -163,6 +168,42 @@ $(VIEWS)/done: $(BUILD)/views.sum $(GDS)
 	rm $(VIEWS)/func_views.sdc
 	cp $(GDS) constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	touch $@
+
+# Read the views back against the specification, after a copy of the abstract with one descriptor pin moved into the notch.
+# The netlist part compares the layout with the one that sign-off read, so it fails until sign-off has run on this layout.
+VIEWS_CHECKS := build/checks/views
+VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS) --flow $(BUILD) --logs $(VIEWS_CHECKS) --timer "$(PNR_CHECK)"
+
+views: check-views
+
+check-views: $(call as_built,$(VIEWS)/done)
+	@mkdir -p $(VIEWS_CHECKS)
+	sed '0,/ 87.82 \(\S*\) 88.02 ;/s// 88.02 \1 88.22 ;/' $(VIEWS)/fowey_asu.lef > $(VIEWS_CHECKS)/notch_pin.lef
+	$(call show_failure,$(VIEWS_CHECKS)/notch_pin.log,views:,$(VIEWS_CHECK) --parts abstract --lef $(VIEWS_CHECKS)/notch_pin.lef,check-views: an abstract with one descriptor pin in the notch)
+	$(call run_check,$(VIEWS_CHECKS)/views.log,views:,$(VIEWS_CHECK))
+
+# the layout of the views against the one that the last sign-off run read, and against a report of another layout
+SIGNOFF_REPORT := build/signoff/$(TOP)/report.json
+
+check-signed-off: $(call as_built,$(VIEWS)/done)
+	@mkdir -p $(VIEWS_CHECKS)
+	sed 's/"build\/flow\/eco.def": "[0-9a-f]/"build\/flow\/eco.def": "x/' $(SIGNOFF_REPORT) > $(VIEWS_CHECKS)/other_report.json
+	$(call show_failure,$(VIEWS_CHECKS)/other_report.log,views:,$(VIEWS_CHECK) --parts signoff --signoff $(VIEWS_CHECKS)/other_report.json,check-signed-off: a report of another layout)
+	$(call run_check,$(VIEWS_CHECKS)/signed_off.log,views:,$(VIEWS_CHECK) --parts signoff --signoff $(SIGNOFF_REPORT))
+
+# generated tables of the integration notes, from the abstract and the chain list
+integration-tables: $(VIEWS)/done
+	python3 scripts/pin_table.py $(VIEWS)/$(TOP).lef doc/pins.rst
+	python3 scripts/scan_table.py $(BUILD)/scan_chains.txt doc/scan_chains.rst
+
+# clock insertion at the port registers and the share of gated flops, one corner a session
+report-integration: $(BUILD)/eco.odb
+	@mkdir -p build/checks
+	for corner in $(VIEW_CORNERS); do \
+	  $(FLOW_ENV) FLOW_CORNER=$$corner $(PNR_CHECK) scripts/report_integration.tcl > build/checks/integration_$$corner.log 2>&1 \
+	    || { tail -20 build/checks/integration_$$corner.log; exit 1; }; \
+	  grep '^integration:' build/checks/integration_$$corner.log; \
+	done
 
 # layout picture for the documents, without supply straps and fill
 picture: doc/layout.png
@@ -247,7 +288,7 @@ show_failure = if $(3) > $(1) 2>&1; then echo "$(4) passed the check"; false; \
   else echo "$(4) did not run, see $(1)"; false; fi
 
 # Run every check even where one fails: make -k own-checks
-own-checks: check-scan check-unknown check-vt check-fanout check-lane-balance
+own-checks: check-scan check-unknown check-vt check-fanout check-lane-balance check-views check-signed-off
 
 # Copy the kit's cell models under the netlist's names, because the platform has them under the RVT names alone.
 # Sequential cells come from LVT only, as in synthesis and layout.
@@ -262,7 +303,7 @@ $(CHECKS)/cells/cells.f:
 	ls $(@D)/*.v > $@
 
 # scan shift through every chain of the netlist, and through a copy with one flop bypassed
-check-scan: $(CHECKS)/cells/cells.f $(CHECK_DB)
+check-scan: $(CHECKS)/cells/cells.f $(call as_built,$(CHECK_DB))
 	@mkdir -p $(CHECKS)/scan
 	{ cat $<; printf '%s\n' $(MEMORY_MODELS) tests/scan/scan_shift_tb.sv; } > $(CHECKS)/scan/files.f
 	python3 scripts/check_scan_fault.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS)/scan/fault.v
@@ -270,7 +311,7 @@ check-scan: $(CHECKS)/cells/cells.f $(CHECK_DB)
 	$(call run_check,$(CHECKS)/scan/scan.log,scan:,$(call check_gate_sim,$(CHECKS)/scan/files.f,scan_shift_tb,$(CHECK_NETLIST) +chains=$(CHECK_CHAINS)))
 
 # control outputs after reset, on the RTL and on the netlist, and on the RTL with rst_n undriven
-check-unknown: $(CHECKS)/cells/cells.f $(CHECK_DB)
+check-unknown: $(CHECKS)/cells/cells.f $(call as_built,$(CHECK_DB))
 	@mkdir -p $(CHECKS)/unknown
 	printf '%s\n' $(SOURCES) $(MEMORY_MODELS) tb/models/ICGx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v tests/xcheck/unknown_outputs_tb.sv > $(CHECKS)/unknown/rtl.f
 	{ cat $<; printf '%s\n' $(MEMORY_MODELS) $(CHECK_NETLIST) tests/xcheck/unknown_outputs_tb.sv; } > $(CHECKS)/unknown/netlist.f
@@ -283,17 +324,63 @@ check-unknown: $(CHECKS)/cells/cells.f $(CHECK_DB)
 	exit $$status
 
 # share of SLVT cells, and the same with every LVT logic cell swapped for SLVT
-check-vt: $(CHECK_DB)
+check-vt: $(call as_built,$(CHECK_DB))
 	$(call show_failure,$(CHECKS)/vt_fault.log,vt:,$(CHECK_ENV) FLOW_CHECK_EXTRA='source scripts/check_vt_fault.tcl' $(PNR_CHECK) scripts/check_vt.tcl,check-vt: the design with its LVT logic swapped for SLVT)
 	$(call run_check,$(CHECKS)/vt.log,vt:,$(CHECK_ENV) $(PNR_CHECK) scripts/check_vt.tcl)
 
 # register fan-out with its equivalence proof, and the same against a limit of 10
-check-fanout: $(CHECK_DB) $(CHECK_EQUIV)
+check-fanout: $(call as_built,$(CHECK_DB) $(CHECK_EQUIV))
 	$(call show_failure,$(CHECKS)/fanout_fault.log,fanout:,$(CHECK_ENV) FLOW_CHECK_EXTRA='set max_flop_fanout 10' $(PNR_CHECK) scripts/check_fanout.tcl,check-fanout: a fan-out limit of 10)
 	$(call run_check,$(CHECKS)/fanout.log,fanout:,$(CHECK_ENV) $(PNR_CHECK) scripts/check_fanout.tcl)
 
+# registers over the fan-out limit, from scan stitching through cloning to the database under check,
+# and the join with the uncloned database taken as the final one
+CLONE_BEFORE := $(BUILD)/scan_stitch.odb
+CLONE_STAGE := $(BUILD)/clone.odb
+CLONE_REPORTS := $(CHECKS)/clone
+
+.PHONY: clone-report
+
+clone-report: $(call as_built,$(CHECK_DB) $(CLONE_BEFORE) $(CLONE_STAGE))
+	@mkdir -p $(CLONE_REPORTS)
+	$(call run_check,$(CLONE_REPORTS)/before.log,clone report:,$(CHECK_ENV) CHECK_DATABASE=$(CLONE_BEFORE) CHECK_SPEF= CLONE_REPORT=$(CLONE_REPORTS)/before.txt $(PNR_CHECK) scripts/clone_report.tcl)
+	$(call run_check,$(CLONE_REPORTS)/final.log,clone report:,$(CHECK_ENV) CLONE_LIST=$(CLONE_REPORTS)/before.txt CLONE_REPORT=$(CLONE_REPORTS)/final.txt $(PNR_CHECK) scripts/clone_report.tcl)
+	$(call run_check,$(CLONE_REPORTS)/cloned.log,clone report:,$(CHECK_ENV) CHECK_DATABASE=$(CLONE_STAGE) CHECK_SPEF= CLONE_LIST="$(CLONE_REPORTS)/before.txt $(CLONE_REPORTS)/final.txt" CLONE_REPORT=$(CLONE_REPORTS)/cloned.txt $(PNR_CHECK) scripts/clone_report.tcl)
+	$(call show_failure,$(CLONE_REPORTS)/uncloned.log,clone report:,python3 scripts/clone_report.py $(CLONE_REPORTS)/before.txt $(CLONE_REPORTS)/cloned.txt $(CLONE_REPORTS)/before.txt,clone-report: the database before cloning taken as the final one)
+	python3 scripts/clone_report.py $(CLONE_REPORTS)/before.txt $(CLONE_REPORTS)/cloned.txt $(CLONE_REPORTS)/final.txt | tee $(CLONE_REPORTS)/report.log | grep -v '_DFF\|_SDFF'
+
+# stage slack of each lane after scan stitching, after placement and on the database under check,
+# and the record given a report without lane figures
+LANE_BEFORE := $(BUILD)/scan_stitch.odb
+LANE_PLACED := $(BUILD)/detail_place.odb
+LANE_REPORTS := $(CHECKS)/lane_record
+
+.PHONY: lane-balance-record
+
+lane-balance-record: $(call as_built,$(CHECK_DB) $(LANE_BEFORE) $(LANE_PLACED))
+	@mkdir -p $(LANE_REPORTS)
+	$(call run_check,$(LANE_REPORTS)/before.log,lane balance:,$(CHECK_ENV) CHECK_DATABASE=$(LANE_BEFORE) CHECK_SPEF= CHECK_REPORT=$(LANE_REPORTS)/before.txt $(PNR_CHECK) scripts/check_lane_balance.tcl)
+	$(call run_check,$(LANE_REPORTS)/placed.log,lane balance:,$(CHECK_ENV) CHECK_DATABASE=$(LANE_PLACED) CHECK_SPEF= CHECK_REPORT=$(LANE_REPORTS)/placed.txt $(PNR_CHECK) scripts/check_lane_balance.tcl)
+	$(call run_check,$(LANE_REPORTS)/routed.log,lane balance:,$(CHECK_ENV) CHECK_REPORT=$(LANE_REPORTS)/routed.txt $(PNR_CHECK) scripts/check_lane_balance.tcl)
+	awk '{ print $$1, $$2, $$3 }' $(LANE_REPORTS)/routed.txt > $(LANE_REPORTS)/no_lanes.txt
+	$(call show_failure,$(LANE_REPORTS)/no_lanes.log,lane balance record:,python3 scripts/lane_balance_record.py before=$(LANE_REPORTS)/before.txt routed=$(LANE_REPORTS)/no_lanes.txt,lane-balance-record: a report without lane figures)
+	python3 scripts/lane_balance_record.py before=$(LANE_REPORTS)/before.txt placed=$(LANE_REPORTS)/placed.txt routed=$(LANE_REPORTS)/routed.txt \
+	  | tee $(LANE_REPORTS)/record.log
+
+# cells of a database by role, and its hold buffers by the endpoints they protect at FF
+# The census takes its names from the synthesized netlist, so a netlist with every instance renamed must stop it.
+.PHONY: cell-census
+CHECK_SPEF_FF := $(CHECK_DB:.odb=.ff.spef)
+CENSUS_ENV := $(CHECK_ENV) CHECK_SPEF_FF=$(CHECK_SPEF_FF)
+
+cell-census: $(call as_built,$(CHECK_DB))
+	@mkdir -p $(CHECKS)/census
+	sed -E 's/^(\s*[A-Za-z]\S*\s+)\\?(\S+\s*\()$$/\1\\renamed.\2/' $(NETLIST) > $(CHECKS)/census/renamed.v
+	$(call show_failure,$(CHECKS)/census/renamed.log,census:,$(CENSUS_ENV) CHECK_PROVED=$(CHECKS)/census/renamed.v $(PNR_CHECK) scripts/cell_census.tcl,cell-census: a netlist with every instance renamed)
+	$(call run_check,$(CHECKS)/census/census.log,census:,$(CENSUS_ENV) $(PNR_CHECK) scripts/cell_census.tcl)
+
 # lane stage slack at SS, judged on the report, on an even copy and on a copy with one stage 61 ps behind
-check-lane-balance: $(CHECK_DB)
+check-lane-balance: $(call as_built,$(CHECK_DB))
 	$(call run_check,$(CHECKS)/lane_balance.log,lane balance:,$(CHECK_ENV) CHECK_REPORT=$(CHECKS)/lane_balance.txt $(PNR_CHECK) scripts/check_lane_balance.tcl)
 	awk '{ $$2 = "20.0"; print }' $(CHECKS)/lane_balance.txt > $(CHECKS)/lane_balance_even.txt
 	python3 scripts/check_lane_balance.py $(CHECKS)/lane_balance_even.txt > $(CHECKS)/lane_balance_even.log \
@@ -302,3 +389,35 @@ check-lane-balance: $(CHECK_DB)
 	awk '$$1 == "stage3" { $$2 = "-41.0" } { print }' $(CHECKS)/lane_balance_even.txt > $(CHECKS)/lane_balance_skewed.txt
 	$(call show_failure,$(CHECKS)/lane_balance_skewed.log,lane balance:,python3 scripts/check_lane_balance.py $(CHECKS)/lane_balance_skewed.txt,check-lane-balance: a report with stage3 61 ps behind)
 	python3 scripts/check_lane_balance.py $(CHECKS)/lane_balance.txt
+
+# router markers in the notch region, with the L outline and with the notch filled
+.PHONY: notch-markers
+notch-markers: $(call as_built,$(CHECK_DB))
+	$(CHECK_ENV) CHECK_REPORT_DIR=$(CHECKS)/notch $(PNR_CHECK) scripts/notch_markers.tcl 2>&1 | tee $(CHECKS)/notch_markers.log | grep '^notch markers'
+
+# records of the database under check: cells by role, cloning, lane balance, notch markers, integration figures
+records: cell-census clone-report lane-balance-record notch-markers report-integration integration-tables
+
+# faults that sign-off plants in a copy of the build, each a bad input of one own check
+.PHONY: fault-pin-layer fault-scan-bypass fault-floating-output fault-vt-swap fault-merged-clones fault-slow-stage fault-notch-pin
+
+fault-pin-layer:
+	$(FLOW_ENV) FAULT_DATABASE=$(BUILD)/detail_place.odb $(PNR_CHECK) tests/faults/pin_layer.tcl
+
+fault-scan-bypass:
+	python3 scripts/check_scan_fault.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_NETLIST)
+
+fault-floating-output:
+	python3 tests/faults/float_output.py $(CHECK_NETLIST) res_valid
+
+fault-vt-swap:
+	$(FLOW_ENV) FAULT_DATABASE=$(CHECK_DB) $(PNR_CHECK) tests/faults/vt_swap.tcl
+
+fault-merged-clones:
+	$(FLOW_ENV) FAULT_DATABASE=$(CHECK_DB) $(PNR_CHECK) tests/faults/merge_clones.tcl
+
+fault-slow-stage:
+	$(FLOW_ENV) FAULT_DATABASE=$(CHECK_DB) FAULT_SPEF=$(CHECK_SPEF) $(PNR_CHECK) tests/faults/slow_stage.tcl
+
+fault-notch-pin:
+	sed -i '0,/ 87.82 \(\S*\) 88.02 ;/s// 88.02 \1 88.22 ;/' $(VIEWS)/$(TOP).lef

@@ -30,13 +30,13 @@ Variable           Default                               Meaning
 ``CHECK_DB``       ``build/flow/eco.odb``                layout database
 ``CHECK_NETLIST``  ``build/flow/eco.v``                  netlist written from that database
 ``CHECK_SPEF``     ``build/flow/eco.ss.spef``            parasitics, estimated from placement when empty
-``CHECK_EQUIV``    ``build/flow/equiv_synth/pass``       stamp that ``make equiv-synth`` leaves on a proof, by its real path
+``CHECK_EQUIV``    ``build/flow/equiv_synth/pass``       hash of the netlist that ``make equiv-synth`` proved, by its real path
 ``CHECK_CHAINS``   ``build/flow/scan_chains.txt``        chain list of the scan stitching step
 =================  ====================================  ================================================
 
-The defaults name the routed database after the ECO stage. ``make signoff`` runs the five checks after the sign-off command.
+The defaults name the routed database after the ECO stage. ``make signoff`` runs the own checks after the sign-off command.
 A check target depends on ``CHECK_DB``, so make rebuilds the layout first when its inputs have changed.
-To check the database that is there without rebuilding it, add ``-o build/flow/eco.odb``, and ``-o "$(realpath build)/flow/equiv_synth/pass"`` to skip the equivalence run (make knows the stamp by its real path).
+To check the build as it stands without rebuilding anything, add ``AS_BUILT=1``. Sign-off's fault check runs the own checks so, in a copy of the build where it has planted each check's bad input (``make fault-*``, listed as ``[[fault]]`` in the sign-off configuration).
 Logs and scratch files go to ``build/checks/``.
 The simulations and layout sessions run on four threads.
 
@@ -87,7 +87,7 @@ The SI buffer that feeds a register's clones counts as one load.
 The limit is the specification's 24 loads for any flop.
 
 Cloning must keep the function. Each copy shares every input of its original, and sign-off's equivalence check proves the final netlist, copies included, against the synthesized one.
-The check requires the project's proof of the synthesized netlist against the RTL (``make equiv-synth``), and fails when its stamp ``CHECK_EQUIV`` is missing or older than the synthesized netlist (``CHECK_PROVED``).
+The check requires the project's proof of the synthesized netlist against the RTL (``make equiv-synth``), and fails when the hash that ``CHECK_EQUIV`` records differs from that of the synthesized netlist (``CHECK_PROVED``), so a copied build keeps its proof.
 The make target depends on the stamp, so make runs the equivalence check first.
 The equivalence tool gave no verdict on the placed, cloned netlist itself (``make equiv``) within its hour, so that proof is not part of the check.
 
@@ -112,6 +112,8 @@ Stage  Registers at the end of the stage
 =====  ======================================================
 
 The script writes the worst setup slack at the D pins of each stage, and of each lane, to ``build/checks/lane_balance.txt``, and fails if a stage matches no register.
+The output FIFO registers belong to no lane, so a lane's figure for stage 5 is its worst path from its own stage-4 registers into the FIFO.
+The check judges the worst of both lanes for each stage, and the lane figures are for information.
 ``scripts/check_lane_balance.py`` then judges the report.
 The spread between the best and the worst stage must be at most 60 ps, the specification's lane balance target.
 

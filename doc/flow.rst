@@ -222,6 +222,7 @@ File                            Content
 
 Each Liberty view is written in a session of its own with one corner loaded, because with several the fast view takes the slow corner's clock-to-output.
 The views are written from a copy of ``func.sdc`` without its ``set_driving_cell`` lines, because the timing model would otherwise count the port driver into every arc.
+``make views`` then reads them back against the specification, as *Integration notes* (Views) describes.
 
 Results
 ~~~~~~~

@@ -25,6 +25,27 @@ File                            Contents
 ``shift.sdc``                   Scan shift constraints
 ==============================  ==============================================
 
+``make views`` reads the views back once they are written, and stops on
+any of these:
+
+* The abstract is not 191.484 x 176.04 um, its obstructions on M1 to M9
+  do not cover exactly the L, or a shape of any layer lies in the notch.
+* A port of the RTL top, scan ports included, is missing, has the wrong
+  direction, or is not on the layer and edge of the placement rules
+  below.
+* A timing view does not read into the timer, lacks a port, or relates a
+  port to another clock than the functional SDC gives. A port may have no
+  arc only when it carries no timed path in functional mode (the clocks,
+  ``scan_en``, ``test_mode``, unread inputs and constant outputs).
+* ``func.sdc`` or ``shift.sdc``, read against the netlist and the kit's
+  Liberty, leaves an object unmatched or gives a warning.
+* The netlist is not the flow's final netlist, its instances differ from
+  the components of the final DEF, or that DEF is not the one the last
+  sign-off read. This part fails until sign-off has run on the layout.
+
+The check first runs on a copy of the abstract with one descriptor pin
+moved into the notch, which must fail.
+
 The timing views are written one corner at a time, from constraints
 without driving cells, so the fast view holds the fast clock-to-output.
 The SRAMs have a typical timing view only, so every figure through an SRAM
@@ -43,6 +64,12 @@ credits (west end), ``clk`` and ``rst_n`` lie on the south edge. Signals
 use M1 to M7. Power straps run on M8 and M9, and you connect the supplies
 on M9.
 
+The pins are placed as follows, with coordinates of the pin centres from
+the block's origin. Every bit of a bus lies between its first and last
+bit, in bit order, and the abstract gives the exact shape of each pin.
+
+.. include:: pins.rst
+
 Clocks and resets
 -----------------
 
@@ -54,6 +81,27 @@ register handshake. Hold ``rst_n`` and ``presetn`` low for at least five
 released in any order. After the core reset ends, descriptors are
 accepted once the core holds the register values, which takes at most 8
 ``pclk`` cycles.
+
+The clock insertion delay at the port registers (the registers that
+capture an input port or launch an output port) is given below. It was
+measured on the routed database of the tenth sign-off run (commit
+``fa4b4e8``) with that corner's parasitics, one corner per session, by
+``make report-integration``.
+
+======  ========  ==============  =========  ==============
+Corner  Clock     Port registers  Mean (ps)  Range (ps)
+======  ========  ==============  =========  ==============
+SS      ``clk``   1,009           223.3      207.7 to 236.5
+SS      ``pclk``  57              110.5      109.6 to 111.2
+TT      ``clk``   1,009           165.1      151.9 to 177.3
+TT      ``pclk``  57              81.3       80.6 to 82.6
+FF      ``clk``   1,009           134.0      121.5 to 146.0
+FF      ``pclk``  57              65.1       64.3 to 66.1
+======  ========  ==============  =========  ==============
+
+Of the 13,098 flops, 12,523 (95.6%) are clocked through one of the
+block's clock gates, counted on the same database, so the block's clock
+power follows its activity.
 
 Budgets
 -------
@@ -68,14 +116,55 @@ of ``clk`` from the timing view to balance your tree to it.
 Power
 -----
 
+The block's supply pins are vertical M9 straps, 1.6 um wide on a 21.6 um
+pitch. VSS straps start at x = 4.6 um and VDD straps at x = 7.8 um, nine
+of each. The six straps west of the notch run the full height, and the
+three of each net east of the notch stop at y = 87.02 um, 1 um short of
+it. Note that the straps reach 9 nm beyond the south and north edges.
+Land your M9 grid, or vias from a higher layer, on these straps.
+
 The static drop inside the block is held to 3% of the supply, with the
-SRAM power of the specification. That share adds to the drop of the
-levels above, which you budget separately.
+SRAM power of the specification. The tenth sign-off run measured 1.79% on
+VSS and 1.33% on VDD, so the block uses 60% and 44% of its budget. That
+share adds to the drop of the levels above, which you budget separately.
+
+Timing through the SRAMs
+------------------------
+
+The fakeram macros have one typical Liberty view, used at every corner.
+Both SDC files derate their cell delays by 10% (0.90 early, 1.10 late) in
+place of real corner views. The paths between the registers and the six
+macros, inside the block, rest on this derate, and so do the setup and
+hold figures of sign-off for them. The port arcs of the timing views do
+not, because every port goes straight into a register or comes straight
+from one. SRAMs with real corner views can move the internal paths either
+way, and the block must then be timed again.
 
 Test
 ----
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Set
 ``scan_en`` and ``test_mode`` to 1 for shift, at 100 MHz on both clocks.
-The chains invert, and the chain lengths and inversion are listed in the
-layout reports.
+``scan_en`` must settle within 4 ns of the clock edge, like ``scan_in``,
+because the shift SDC times it to every SE pin at that budget.
+Every scan flop has an inverting output, so a chain of odd length returns
+its input inverted. In functional mode ``scan_out`` is held at 0.
+
+.. include:: scan_chains.rst
+
+What is not signed off
+----------------------
+
+* Paths through the SRAMs are estimates, as described above, and their
+  power is what their Liberty states.
+* The placed netlist after register cloning has no direct equivalence
+  proof against the RTL. It rests on sign-off's proof against the
+  synthesized netlist, and that on the project's proof against the RTL.
+* Sign-off's RTL comparison rests 4 of 40,131 compare points on random
+  runs, which showed no difference. In three earlier runs it found
+  differences on the parent banks' write data in cycle 0, and the cause
+  was not settled.
+* The router's own count shows 260 markers between the descriptor pins
+  and the notch, which it treats as an obstruction. Sign-off's run of the
+  router's checker finds none, but check the notch edges again once
+  position setup abuts them.

@@ -41,11 +41,18 @@ foreach item [lrange [lsort -integer -decreasing -index 1 $over] 0 9] {
 
 # equivalence proof of the synthesized netlist
 # The cloned netlist rests on it through sign-off's proof of the final netlist against the synthesized one.
-set proved [expr {[file exists $proof] && [file mtime $proof] >= [file mtime $proved_netlist]}]
+# The proof records the hash of the netlist it proved, so that a copied build keeps its proof.
+set proved 0
+if {[file exists $proof]} {
+  set handle [open $proof]
+  set proved_hash [lindex [read $handle] 0]
+  close $handle
+  set proved [expr {$proved_hash eq [lindex [exec sha256sum $proved_netlist] 0]}]
+}
 if {$proved} {
   puts "fanout: $proved_netlist proved equal to the RTL ($proof)"
 } else {
-  puts "fanout: no equivalence proof of $proved_netlist newer than it ($proof)"
+  puts "fanout: no equivalence proof of $proved_netlist as it stands ($proof)"
 }
 
 set ok [expr {[llength $over] == 0 && $proved}]

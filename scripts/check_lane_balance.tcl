@@ -41,6 +41,8 @@ if {$::env(CHECK_SPEF) ne ""} {
 # worst setup slack of each stage, in each lane
 set worst [dict create]
 set registers [dict create]
+set ends [dict create]
+set cells [dict create]
 foreach pin [all_registers -data_pins] {
   set pin_name [get_full_name $pin]
   if {![string match */D $pin_name]} continue
@@ -50,10 +52,26 @@ foreach pin [all_registers -data_pins] {
     regexp {g_lane\\?\[(\d+)\\?\]} $pin_name -> lane
     set slack [get_property $pin slack_max]
     dict incr registers $stage
+    dict lappend ends $stage $pin
+    dict lappend cells "$stage $lane" [$pin instance]
     foreach key [list "$stage all" "$stage $lane"] {
       if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
         dict set worst $key $slack
       }
+    }
+  }
+}
+
+# Give the output FIFO stage each lane's worst path from that lane's stage 4, because its registers belong to no lane.
+set last [lindex $lane_stages end-1]
+set feeding [lindex $lane_stages end-3]
+if {[dict exists $ends $last] && [llength [dict keys $worst "$last *"]] == 1} {
+  foreach key [dict keys $cells "$feeding *"] {
+    set lane [lindex $key 1]
+    if {$lane eq "all"} continue
+    set paths [find_timing_paths -path_delay max -from [dict get $cells $key] -to [dict get $ends $last]]
+    if {[llength $paths]} {
+      dict set worst "$last $lane" [get_property [lindex $paths 0] slack]
     }
   }
 }

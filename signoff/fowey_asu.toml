@@ -140,3 +140,56 @@ reason = "configuration held stable while its request is open, captured by the c
 scheme = "qualified"
 from = ["u_regs.status_hold_*"]
 reason = "status snapshot held stable while its request is open, captured by the APB side when the synchronized request changes"
+
+# own checks, each given its bad input in a copy of the build
+[[fault]]
+name = "pin_layer"
+build = "make fault-pin-layer"
+command = "make AS_BUILT=1 check-floorplan"
+says = "FAIL"
+needs = ["build/flow/detail_place.odb"]
+
+[[fault]]
+name = "scan_bypass"
+build = "make fault-scan-bypass"
+command = "make AS_BUILT=1 check-scan"
+says = "scan: FAIL"
+needs = ["build/flow/eco.odb", "build/flow/eco.v", "build/flow/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "floating_output"
+build = "make fault-floating-output"
+command = "make AS_BUILT=1 check-unknown"
+says = "unknown: FAIL"
+needs = ["build/flow/eco.odb", "build/flow/eco.v"]
+release = true
+
+[[fault]]
+name = "vt_swap"
+build = "make fault-vt-swap"
+command = "make AS_BUILT=1 check-vt"
+says = "vt: FAIL"
+needs = ["build/flow/eco.odb"]
+
+[[fault]]
+name = "merged_clones"
+build = "make fault-merged-clones"
+command = "make AS_BUILT=1 check-fanout"
+says = "fanout: FAIL"
+needs = ["build/flow/eco.odb", "build/flow/synth/fowey_asu.v"]
+
+[[fault]]
+name = "slow_stage"
+build = "make fault-slow-stage"
+command = "make AS_BUILT=1 check-lane-balance"
+says = "lane balance: FAIL"
+needs = ["build/flow/eco.odb", "build/flow/eco.ss.spef"]
+
+[[fault]]
+name = "notch_pin"
+build = "make fault-notch-pin"
+command = "make AS_BUILT=1 check-views"
+says = "views: FAIL"
+needs = ["build/flow/eco.odb", "build/flow/eco.def", "build/flow/eco.v", "build/views/fowey_asu.lef", "build/views/fowey_asu.v", "build/views/fowey_asu.gds"]
+release = true

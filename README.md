@@ -84,7 +84,7 @@ command, which is the project's sign-off.
 | `make check` | The test command, run by continuous integration: model tests, unit testbenches, sign-off's RTL checks with coverage and mutants, the flow through detailed placement, the floorplan check, equivalence of the synthesized netlist and sign-off's early checks |
 | `make place` | Synthesis to detailed placement |
 | `make eco` | The clock tree, routing and the ECO stage on the routed database |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/views/` |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/views/`, read back against the specification |
 | `make signoff` | Every stage to GDS and the views, then the full sign-off and the own checks |
 | `make own-checks` | The project's own checks: scan shift, unknown outputs, Vt mix, flop fanout, lane balance |
 
