@@ -670,9 +670,11 @@ proc separate_net_names {} {
 
 # Repair hold with the kit's hold buffers as well, which the stock dont_use wildcards bar.
 # They are allowed for this repair alone, so that setup repair never picks them.
+# Repair slew after them, because they drive at 0.67 and two on long SRAM data wires broke the 320 ps limit.
 proc repair_hold {margin} {
   set cells [get_lib_cells $::hold_buffer_cells]
   unset_dont_use $cells
   repair_timing -hold -hold_margin $margin
   set_dont_use $cells
+  repair_design -slew_margin $::route_slew_margin
 }
