@@ -67,3 +67,6 @@ check_sim = $(SIM) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads $(C
 
 # the same on a netlist with the kit's cell models, their timing checks and delays off
 check_gate_sim = $(call check_sim,$(1),$(2),-nospecify $(3))
+
+# start every register of a module at 0, at 1 or at random values of seed N: $(call sim_start,zeros|ones|seedN,MODULE)
+sim_start = --two-state=$(if $(filter zeros,$(1)),0,$(if $(filter ones,$(1)),1,random:$(patsubst seed%,%,$(1)))) --two-state-module $(2)
