@@ -215,7 +215,7 @@ doc/layout.png: $(BUILD)/eco.odb flow/picture.tcl
 # sign-off of the final layout, built from the checkout as it stands; SIGNOFF_ARGS=--record keeps its figures in runs/
 SIGNOFF_ARGS ?=
 
-signoff: $(GDS) $(VIEWS)/done
+signoff: $(GDS) $(VIEWS)/done $(CHECK_EQUIV)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) -k own-checks; checks=$$?; \
 	  test $$verdict -eq 0 -a $$checks -eq 0
@@ -262,7 +262,7 @@ check:
 	test $$count -eq 0
 
 # own checks of the targets that sign-off does not measure
-.PHONY: own-checks check-scan check-unknown check-vt check-fanout check-lane-balance records
+.PHONY: own-checks check-scan check-unknown check-sram-reset check-vt check-fanout check-lane-balance records
 
 # database and netlist under check, with the parasitics and equivalence proof that go with them
 CHECK_DB := $(BUILD)/eco.odb
@@ -281,14 +281,17 @@ $(shell mkdir -p $(CHECKS))
 # $(call run_check,LOG,PREFIX,COMMAND)
 run_check = { $(3) 2>&1 | tee $(1) | grep --line-buffered '$(2)'; } || { echo "$(2) see $(1)"; false; }
 
-# Run a check on a bad input, which must fail with its FAIL line.
+# Run a check on a bad input, which must fail with its FAIL line; SHOW_FAILURES=0 leaves these out,
+# as sign-off's planted faults need, whose FAIL lines must come from the check itself.
 # $(call show_failure,LOG,PREFIX,COMMAND,INPUT)
-show_failure = if $(3) > $(1) 2>&1; then echo "$(4) passed the check"; false; \
+SHOW_FAILURES ?= 1
+show_failure = $(if $(filter 0,$(SHOW_FAILURES)),echo "$(4): demonstration left out",$(show_failure_run))
+show_failure_run = if $(3) > $(1) 2>&1; then echo "$(4) passed the check"; false; \
   elif grep -h '$(2) FAIL' $(1); then echo "$(4) failed the check, as it must"; \
   else echo "$(4) did not run, see $(1)"; false; fi
 
 # Run every check even where one fails: make -k own-checks
-own-checks: check-scan check-unknown check-vt check-fanout check-lane-balance check-views check-signed-off
+own-checks: check-scan check-unknown check-sram-reset check-vt check-fanout check-lane-balance check-views check-signed-off
 
 # Copy the kit's cell models under the netlist's names, because the platform has them under the RVT names alone.
 # Sequential cells come from LVT only, as in synthesis and layout.
@@ -321,6 +324,51 @@ check-unknown: $(CHECKS)/cells/cells.f $(call as_built,$(CHECK_DB))
 	$(call run_check,$(CHECKS)/unknown/rtl.log,unknown:,$(call check_sim,$(CHECKS)/unknown/rtl.f,unknown_outputs_tb,)) || status=1; \
 	echo "unknown: netlist $(CHECK_NETLIST)"; \
 	$(call run_check,$(CHECKS)/unknown/netlist.log,unknown:,$(call check_gate_sim,$(CHECKS)/unknown/netlist.f,unknown_outputs_tb,)) || status=1; \
+	exit $$status
+
+# SRAM enables and pins through the core reset, with the SRAM checks bound into the block testbench, on five faulty copies of a parent bank wrapper,
+# then on the RTL and both netlists from unknown, all-zeros, all-ones and random register states.
+# The netlists' flops hold QN, so their all-zeros start is the RTL's all-ones and the other way round.
+.PHONY: check-sram-reset
+
+SRAM_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') tb/fowey_asu_sram_check.sv
+SRAM_CHECKS := $(CHECKS)/sram_reset
+SRAM_TEST := +test=reset_core
+SRAM_STARTS := unknown zeros ones seed1 seed2 seed3
+# faults of the demonstration; sign-off's planted fault runs the check with none, since it patches the same wrapper
+SRAM_FAULTS ?= reset release unknown_enable unknown_address unknown_data
+
+# Run the bench on a copy with FAULT patched into the parent bank wrapper; it must fail with MESSAGE.
+# $(call sram_fault,FAULT,MESSAGE)
+sram_fault = patch -s -o - rtl/asu_sram_256x64.sv tests/sram_reset/fault_$(1).patch > $(SRAM_CHECKS)/fault_$(1).sv \
+  && sed 's|^rtl/asu_sram_256x64.sv$$|$(SRAM_CHECKS)/fault_$(1).sv|' $(SRAM_CHECKS)/rtl.f > $(SRAM_CHECKS)/fault_$(1).f \
+  && { $(call show_failure,$(SRAM_CHECKS)/fault_$(1).log,sram:,$(call check_sim,$(SRAM_CHECKS)/fault_$(1).f,$(TOP)_tb,$(SRAM_TEST)),check-sram-reset: the $(1) fault); } \
+  && { grep -q '$(2)' $(SRAM_CHECKS)/fault_$(1).log || { echo "check-sram-reset: the $(1) fault failed without '$(2)'"; false; }; }
+
+# Run the bench on one design from one start state; SIM is check_sim or check_gate_sim.
+# $(call sram_start,NAME,FILE_LIST,SIM,START)
+sram_start = echo "sram: $(1), $(4) start"; \
+  { $(call run_check,$(SRAM_CHECKS)/$(1)_$(4).log,sram:,$(call $(3),$(2),$(TOP)_tb,$(SRAM_TEST) $(if $(filter unknown,$(4)),,$(call sim_start,$(4),$(TOP))))); } \
+    && grep -q '^BENCH PASS' $(SRAM_CHECKS)/$(1)_$(4).log && grep -q 'sram: PASS' $(SRAM_CHECKS)/$(1)_$(4).log \
+    || { echo "sram: $(1), $(4) start failed, see $(SRAM_CHECKS)/$(1)_$(4).log"; status=1; };
+
+check-sram-reset: $(CHECKS)/cells/cells.f $(call as_built,$(CHECK_DB))
+	@mkdir -p $(SRAM_CHECKS)
+	@for netlist in $(NETLIST) $(CHECK_NETLIST); do \
+	  test -f $$netlist || { echo "sram: no netlist at $$netlist"; exit 1; }; \
+	done
+	printf '%s\n' $(SOURCES) $(MEMORY_MODELS) tb/models/ICGx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v $(SRAM_BENCH) > $(SRAM_CHECKS)/rtl.f
+	{ cat $<; printf '%s\n' $(MEMORY_MODELS) $(NETLIST) $(SRAM_BENCH); } > $(SRAM_CHECKS)/synth.f
+	{ cat $<; printf '%s\n' $(MEMORY_MODELS) $(CHECK_NETLIST) $(SRAM_BENCH); } > $(SRAM_CHECKS)/final.f
+	@$(if $(filter reset,$(SRAM_FAULTS)),$(call sram_fault,reset,enabled in the core reset))
+	@$(if $(filter release,$(SRAM_FAULTS)),$(call sram_fault,release,enabled in the cycle the core reset ends))
+	@$(if $(filter unknown_enable,$(SRAM_FAULTS)),$(call sram_fault,unknown_enable,ce_in unknown))
+	@$(if $(filter unknown_address,$(SRAM_FAULTS)),$(call sram_fault,unknown_address,enabled with we_in))
+	@$(if $(filter unknown_data,$(SRAM_FAULTS)),$(call sram_fault,unknown_data,write of unknown data))
+	@status=0; \
+	$(foreach start,$(SRAM_STARTS),$(call sram_start,rtl,$(SRAM_CHECKS)/rtl.f,check_sim,$(start))) \
+	$(foreach start,$(SRAM_STARTS),$(call sram_start,synth,$(SRAM_CHECKS)/synth.f,check_gate_sim,$(start))) \
+	$(foreach start,$(SRAM_STARTS),$(call sram_start,final,$(SRAM_CHECKS)/final.f,check_gate_sim,$(start))) \
 	exit $$status
 
 # share of SLVT cells, and the same with every LVT logic cell swapped for SLVT

@@ -19,7 +19,8 @@ Command                         Check
 ``make check-vt``               share of SLVT cells
 ``make check-fanout``           register fan-out after cloning, with the equivalence proof of the synthesized netlist
 ``make check-lane-balance``     worst setup slack of the five lane stages
-``make -k own-checks``          all five, going on past a failure
+``make -k own-checks``          all of them, going on past a failure
+``make check-sram-reset``       no SRAM access in a core reset or the cycle it ends, on the RTL and both netlists
 ==============================  ==================================================================
 
 The checks read the files that these make variables name:
@@ -118,6 +119,33 @@ The check judges the worst of both lanes for each stage, and the lane figures ar
 The spread between the best and the worst stage must be at most 60 ps, the specification's lane balance target.
 
 The demonstration judges two copies of the report: one with every stage at 20 ps, which must pass, and one with stage 3 moved to 61 ps below the rest, which must fail.
+
+SRAM accesses in reset
+----------------------
+
+``make check-sram-reset`` runs the block testbench with ``+test=reset_core``, about 3,600 ``clk`` cycles with a core reset in the middle of traffic, on the RTL, on the synthesized netlist (``build/flow/synth/fowey_asu.v``) and on ``CHECK_NETLIST``.
+The SRAM checks (``tb/fowey_asu_sram_check.sv``), described in *Fowey-ASU testbench*, are bound into the testbench and the two SRAM models for this check alone, because sign-off's bench must see the design through its ports only. They judge every macro pin at every edge.
+Each design runs from six start states: every register unknown, every register at 0, every register at 1, and three random states (seeds 1 to 3).
+Note that the netlists' flops hold QN, so a netlist started at 0 is the RTL started at 1, and the other way round.
+The RTL runs with the project's SRAM and clock gate models from ``tb/models/``, and the netlists with the kit's cell models and the project's SRAM models, without delays.
+A run passes when the testbench ends in ``BENCH PASS`` and the SRAM checks print ``sram: PASS``, which requires all six macros, at least one access, one reset released and one edge in a reset window.
+
+Accesses before the first reset reaches the registers, at the first three edges, are listed and allowed, because the registers behind every enable hold their start values until then.
+
+The demonstration runs the RTL five times, each with a fault from ``tests/sram_reset/`` patched into a copy of the parent bank wrapper:
+
+=====================  ==================================================  ==========================================
+Fault                  Change to ``asu_sram_256x64``                       Expected failure
+=====================  ==================================================  ==========================================
+``reset``              ``ce_in`` also high while ``rst`` is high           ``enabled in the core reset``
+``release``            ``ce_in`` also high in the first cycle after        ``enabled in the cycle the core reset ends``
+                       ``rst`` falls
+``unknown_enable``     ``ce_in`` X in the cycle after a read               ``ce_in unknown``
+``unknown_address``    ``addr_in[0]`` X on a write                         ``enabled with we_in``
+``unknown_data``       ``wd_in[0]`` always X                               ``write of unknown data``
+=====================  ==================================================  ==========================================
+
+The target is part of ``own-checks``, depends on the layout database like the other checks, and fails when either netlist is missing.
 
 Port register skew
 ------------------

@@ -152,7 +152,7 @@ needs = ["build/flow/detail_place.odb"]
 [[fault]]
 name = "scan_bypass"
 build = "make fault-scan-bypass"
-command = "make AS_BUILT=1 check-scan"
+command = "make AS_BUILT=1 SHOW_FAILURES=0 check-scan"
 says = "scan: FAIL"
 needs = ["build/flow/eco.odb", "build/flow/eco.v", "build/flow/scan_chains.txt"]
 release = true
@@ -160,7 +160,7 @@ release = true
 [[fault]]
 name = "floating_output"
 build = "make fault-floating-output"
-command = "make AS_BUILT=1 check-unknown"
+command = "make AS_BUILT=1 SHOW_FAILURES=0 check-unknown"
 says = "unknown: FAIL"
 needs = ["build/flow/eco.odb", "build/flow/eco.v"]
 release = true
@@ -168,28 +168,36 @@ release = true
 [[fault]]
 name = "vt_swap"
 build = "make fault-vt-swap"
-command = "make AS_BUILT=1 check-vt"
+command = "make AS_BUILT=1 SHOW_FAILURES=0 check-vt"
 says = "vt: FAIL"
 needs = ["build/flow/eco.odb"]
 
 [[fault]]
 name = "merged_clones"
 build = "make fault-merged-clones"
-command = "make AS_BUILT=1 check-fanout"
+command = "make AS_BUILT=1 SHOW_FAILURES=0 check-fanout"
 says = "fanout: FAIL"
-needs = ["build/flow/eco.odb", "build/flow/synth/fowey_asu.v"]
+needs = ["build/flow/eco.odb", "build/flow/synth/fowey_asu.v", "build/flow/equiv_synth/pass"]
 
 [[fault]]
 name = "slow_stage"
 build = "make fault-slow-stage"
-command = "make AS_BUILT=1 check-lane-balance"
+command = "make AS_BUILT=1 SHOW_FAILURES=0 check-lane-balance"
 says = "lane balance: FAIL"
 needs = ["build/flow/eco.odb", "build/flow/eco.ss.spef"]
 
 [[fault]]
 name = "notch_pin"
 build = "make fault-notch-pin"
-command = "make AS_BUILT=1 check-views"
+command = "make AS_BUILT=1 SHOW_FAILURES=0 check-views"
 says = "views: FAIL"
 needs = ["build/flow/eco.odb", "build/flow/eco.def", "build/flow/eco.v", "build/views/fowey_asu.lef", "build/views/fowey_asu.v", "build/views/fowey_asu.gds"]
+release = true
+
+[[fault]]
+name = "sram_release"
+patch = "tests/faults/sram_release.patch"
+command = "make AS_BUILT=1 SRAM_FAULTS= check-sram-reset"
+says = "enabled in the cycle the core reset ends"
+needs = ["build/flow/eco.odb", "build/flow/eco.v", "build/flow/synth/fowey_asu.v"]
 release = true
