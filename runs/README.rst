@@ -26,3 +26,5 @@ Run                                       Stage reached  WNS (ps)    TNS (ps)   
 ========================================  =============  ==========  ===========  ===========  ========  =================  ==============
 
 ``lanes.rst`` records the choice of the lane count from the first synthesis, which reached no layout.
+``cloning.rst`` and ``lane_balance.rst`` record the register cloning and the lane stage balance of the tenth sign-off run's layout for chip integration.
+``sram_reset.rst`` records when the SRAMs can be enabled in and after a core reset, and what is known of the cycle-0 differences of the fifth, sixth and eighth sign-off runs.
