@@ -215,7 +215,7 @@ doc/layout.png: $(BUILD)/eco.odb flow/picture.tcl
 # sign-off of the final layout, built from the checkout as it stands; SIGNOFF_ARGS=--record keeps its figures in runs/
 SIGNOFF_ARGS ?=
 
-signoff: $(GDS) $(VIEWS)/done $(CHECK_EQUIV)
+signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) -k own-checks; checks=$$?; \
 	  test $$verdict -eq 0 -a $$checks -eq 0
