@@ -1,0 +1,90 @@
+Router markers at the notch
+===========================
+
+The detailed router's report of every layout since the first route lists
+260 markers at the notch, which sign-off's run of the router's checker
+does not find. This record names them and shows where they come from. The
+figures come from the thirteenth sign-off run's layout, commit ``67b5774``,
+and ``make notch-markers`` regenerates them.
+
+What the router reports
+-----------------------
+
+Every marker lies on the notch's west edge (x = 127.656 um) or on its
+south edge (y = 88.02 um), and every one is between a shape of the block
+and an obstruction. There are two markers for each of the 130 descriptor
+pins, one a short and one an end-of-line spacing fault, on the pin's own
+layer. The router's checker, run on the notch region alone, adds two
+end-of-line keep-out markers where the M2 VSS rails end at the notch's
+west edge.
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:desc_data[64] obstruction:
+   	bbox = (127.6550, 90.6240) - (127.6570, 90.6560) on Layer M6
+   violation type: Lef58SpacingEndOfLine
+   	srcs: net:desc_data[64] obstruction:
+   	bbox = (127.6560, 90.5840) - (127.6560, 90.6960) on Layer M6
+
+=================================  =====  =======================================
+Rule                               Layer  Markers
+=================================  =====  =======================================
+Short                              M5     65 (notch south edge pins)
+Short                              M6     65 (notch west edge pins)
+Lef58SpacingEndOfLine              M5     65 (notch south edge pins)
+Lef58SpacingEndOfLine              M6     65 (notch west edge pins)
+Lef58EolKeepOut                    M2     2 (VSS rail ends, checker run only)
+=================================  =====  =======================================
+
+The shorts are 2 nm wide boxes centred on the die edge, and the end-of-line
+boxes have no width at all. Each one is where a pin shape meets the edge.
+
+Cause
+-----
+
+The router models the area outside a rectilinear die as an obstruction
+on every layer. A descriptor pin has to end on the die edge so that the
+top can reach it, so its end touches that obstruction, which the router
+reads as a short and as an end of line with no space in front of it. The
+pins on the west and south edges end on the die edge in the same way, but
+the router sets no obstruction outside the die's bounding box, so they
+show nothing.
+
+``scripts/notch_markers.tcl`` runs the router's checker on the notch
+region (10 um around the notch's edges) twice on the routed database. The
+second time the die is set to its bounding box, which takes the
+obstruction away, and nothing else changes.
+
+.. code-block:: text
+
+   notch markers: with the L outline: 262
+   notch markers:   Lef58EolKeepOut M2 obstruction               2
+   notch markers:   Lef58SpacingEndOfLine M5 obstruction        65
+   notch markers:   Lef58SpacingEndOfLine M6 obstruction        65
+   notch markers:   Short M5 obstruction                        65
+   notch markers:   Short M6 obstruction                        65
+   notch markers: with the notch filled: 0
+
+No block shape lies in the notch: the read-back of the views finds none of
+the LEF's 1,420 pin and obstruction shapes there, and sign-off's DRC of the
+GDS, which has no notion of an obstruction, finds no marker at the notch.
+The markers are therefore not violations of the block's layout, and no
+change was made to the pins, rows or blockages.
+
+For the top
+-----------
+
+The descriptor pins face position setup, which abuts the notch. At the top
+the wire that reaches a pin continues it across the edge, so the pin end is
+no end of line there. A shape of position setup placed against the edge
+must keep the layer's end-of-line spacing from the pin ends (M5 and M6), as
+it would from any wire end of this block. The M2 VSS rails end on the notch
+edge as well.
+
+Not checked
+-----------
+
+* The notch region was checked with the router's checker and with
+  sign-off's DRC of this block alone. No layout with position setup
+  abutted was checked.
