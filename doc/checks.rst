@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Fowey-ASU is signed off by the sign-off command and by five checks that the project runs itself, one for each target that the command does not measure.
+Fowey-ASU is signed off by the sign-off command and by checks that the project runs itself, one for each target that the command does not measure, and one that reads the hand-off views back.
 Each check reads the newest layout database or netlist, prints its progress, ends with a line that holds ``PASS`` or ``FAIL`` and the figure, and exits with an error on a miss.
 Each is also run once on a bad input inside its own make target, which must fail, so that you can see that the check can fail.
 The floorplan and scan structure are held by the floorplan check, described in *Implementation flow*.
@@ -19,8 +19,10 @@ Command                         Check
 ``make check-vt``               share of SLVT cells
 ``make check-fanout``           register fan-out after cloning, with the equivalence proof of the synthesized netlist
 ``make check-lane-balance``     worst setup slack of the five lane stages
-``make -k own-checks``          all of them, going on past a failure
 ``make check-sram-reset``       no SRAM access in a core reset or the cycle it ends, on the RTL and both netlists
+``make check-views``            the hand-off views against the specification (run by ``make views``)
+``make check-signed-off``       the final DEF against the one that the last sign-off run read
+``make -k own-checks``          all of them, going on past a failure
 ==============================  ==================================================================
 
 The checks read the files that these make variables name:
@@ -156,18 +158,22 @@ The project has no check of its own for them.
 Results on the routed design
 ----------------------------
 
-The figures below come from the routed database ``build/flow/eco.odb``, its netlist and its SS parasitics, as built from commit ``fa4b4e8`` for the tenth sign-off run, where ``make signoff`` ran the five checks after the sign-off command.
+The figures below come from the routed database ``build/flow/eco.odb``, its netlist and its SS parasitics, as built from commit ``67b5774`` for the thirteenth sign-off run, where ``make signoff`` ran the own checks after the sign-off command.
 
 ======================  ===================================================  =====================================  ======
 Check                   Figure                                               Limit                                  Result
 ======================  ===================================================  =====================================  ======
 Scan shift              16 of 16 chains exact, 12,881 flops                  every chain                            pass
 Unknown outputs         0 of 10 on the RTL and 0 of 10 on the netlist        none                                   pass
-Vt mix                  SLVT 10.5% of 71,048 logic cells                     32%                                    pass
+SRAM reset              18 of 18 runs, no access in a reset window           none                                   pass
+Vt mix                  SLVT 10.3% of 70,170 logic cells                     32%                                    pass
 Flop fan-out            largest 24, 0 flops over                             24, with an equivalence proof          pass
-Lane stage balance      46.0 ps (stage 3 at +72.1 ps, stage 5 at +118.1 ps)  60 ps                                  pass
+Lane stage balance      55.9 ps (stage 1 at +68.8 ps, stage 5 at +124.7 ps)  60 ps                                  pass
+Views read back         every part, 0 failed                                 the specification                      pass
+Views signed off        final DEF equal to the one sign-off read             the same hash                          pass
 ======================  ===================================================  =====================================  ======
 
-Each demonstration failed as it must in the same run: a chain with one flop bypassed, the RTL with ``rst_n`` undriven, every LVT logic cell swapped for SLVT (81.3%), a fan-out limit of 10 (404 flops over) and a report with stage 3 moved 61 ps behind.
+Each demonstration failed as it must in the same run: a chain with one flop bypassed, the RTL with ``rst_n`` undriven, five faulty SRAM wrappers, every LVT logic cell swapped for SLVT (81.0%), a fan-out limit of 10 (405 flops over), a report with stage 3 moved 61 ps behind, an abstract with one pin in the notch and a sign-off report of another layout.
+Sign-off planted the own checks' bad inputs in copies of the build as well (``[[fault]]`` in the sign-off configuration), and each failed its check.
 
 The lane stages are balanced by the layout as much as by the RTL. Stage 3 holds the last 4:2 level and the low half and both high sums of the carry-select add, and stage 4 the carry select ahead of the leading-digit count. With setup repaired only to zero after the tree, one layout of the same RTL left stage 1 at +20.0 ps against stage 2's +100.5 ps, so the flow repairs setup to a 50 ps margin (*Implementation flow*, Clock tree).

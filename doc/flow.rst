@@ -142,17 +142,19 @@ The back end takes ``detail_place.odb`` through the clock tree, routing and a ro
 Its stages follow the same pattern as the front: each reads the database before it, saves ``STAGE.odb`` and ``STAGE.def``, and reruns only when the hash of its inputs changes.
 They time the design at SS and FF together, with the same functional SDC.
 
-==========================  ==============================================================================
-Command                     Result
-==========================  ==============================================================================
-``make cts``                the clock trees of ``clk`` and ``pclk``, repaired for setup and hold (``cts.odb``)
-``make route``              global and detailed routing, fill, and extracted timing (``route.odb``)
-``make eco``                the routed ECO and the final database (``eco.odb``, ``eco.def``, ``eco.v``)
-``make gds``                ``build/flow/fowey_asu.gds``
-``make views``              the hand-off views in ``build/views``
-``make picture``            ``doc/layout.png`` from ``eco.def``
-``make signoff``            every stage above, then ``signoff run signoff/fowey_asu.toml``
-==========================  ==============================================================================
+=============================  ==============================================================================
+Command                        Result
+=============================  ==============================================================================
+``make cts``                   the clock trees of ``clk`` and ``pclk``, repaired for setup and hold (``cts.odb``)
+``make route``                 global and detailed routing, fill, and extracted timing (``route.odb``)
+``make eco``                   the routed ECO and the final database (``eco.odb``, ``eco.def``, ``eco.v``)
+``make gds``                   ``build/flow/fowey_asu.gds``
+``make views``                 the hand-off views in ``build/views``
+``make picture``               ``doc/layout.png`` from ``eco.def``
+``make signoff``               every stage above, then ``signoff run signoff/fowey_asu.toml``
+``make clone-report``          the register cloning record (see below)
+``make lane-balance-record``   the lane stage balance record (see below)
+=============================  ==============================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` also adds the run's figures to ``runs/signoff.csv``.
 Each back-end stage writes ``STAGE.corners.txt`` (WNS, TNS and hold slack for each corner, and the cell area) and ``STAGE.clocks.txt`` (insertion delay and skew).
@@ -196,7 +198,7 @@ Routed ECO
 
 ``flow/eco.tcl`` reads the routed database with the route stage's SPEF and repairs what is still missed at either corner.
 It acts when setup has less than its 50 ps margin or hold less than 8 ps at either corner, because sign-off read hold at FF up to 4 ps worse than the flow.
-It removes the fill, opens an incremental global route, repairs setup and then hold to their margins, legalizes, and destroys the wires of every net whose cells are new, resized, moved or reconnected.
+It removes the fill, opens an incremental global route, repairs setup and then hold to their margins and slew after the hold buffers, legalizes, and destroys the wires of every net whose cells are new, resized, moved or reconnected.
 The incremental global route and a detailed route then connect these nets again, and the rows are filled.
 When nothing is missed, the stage only saves the database again, extracts it and writes the final netlist and SPEF.
 
@@ -227,26 +229,50 @@ The views are written from a copy of ``func.sdc`` without its ``set_driving_cell
 Results
 ~~~~~~~
 
-The last full run (``make signoff SIGNOFF_ARGS="--record -j 6"`` at commit ``fa4b4e8``, on the frozen two-lane netlist of 55,164 cells) gave these figures.
+The last full run (``make signoff SIGNOFF_ARGS="--record -j 6"`` at commit ``67b5774``, the thirteenth, on the frozen two-lane netlist of 55,164 cells) gave these figures.
 Flow figures come from the ECO stage's reports after extraction, and sign-off figures from its report.
 
 ==================================  ==============================  =================
 Figure                              Flow                            Sign-off
 ==================================  ==============================  =================
-Setup WNS at SS                     +52.1 ps                        +65.1 ps
-Setup WNS at FF                     +254.6 ps                       +266.7 ps
-Hold WNS at SS                      +23.3 ps                        +22.3 ps
-Hold WNS at FF                      +9.2 ps                         +8.4 ps
+Setup WNS at SS                     +64.0 ps                        +71.8 ps
+Setup WNS at FF                     +265.9 ps                       +265.6 ps
+Hold WNS at SS                      +25.4 ps                        +24.0 ps
+Hold WNS at FF                      +6.0 ps                         +6.3 ps
 TNS                                 0                               0
-Clock latency at SS (mean)          218 ps                          221 ps
-Register skew at SS                 35.1 ps                         34.3 ps
-Port registers from the mean (SS)   18.6 ps                         19.0 ps
-Clock slew                          60 ps aim at SS                 51.5 ps at TT
+Clock latency at SS (mean)          218 ps                          220 ps
+Register skew at SS                 35.2 ps                         36.3 ps
+Port registers from the mean (SS)   18.8 ps                         19.9 ps
+Clock slew                          60 ps aim at SS                 48.4 ps at TT
 Global route overflow               0
 Router violations                   260 (see below)                 0
-Cell area                           11,183 um2 with taps            11,069 um2
+Cell area                           10,939 um2 with taps            10,825 um2
 ==================================  ==============================  =================
 
-The router reports 260 end-of-line and short markers between the descriptor pins on the notch's edges and the notch, which it treats as an obstruction.
-No wire can mend them, and sign-off's own run of the router's checker passes the same layout.
+The router reports 260 end-of-line and short markers where the descriptor pins meet the notch's edges, because it models the notch as an obstruction.
+They vanish with the notch filled, as the notch marker record in the runs shows, and sign-off's own run of the router's checker passes the same layout.
 Timing through the SRAMs rests on their typical-only Liberty with a 10% derate, so those paths are estimates.
+
+Register cloning record
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clone-report`` follows every register that drives more than ``max_flop_fanout`` loads after scan stitching through to the final database.
+You get, for each register, its loads before cloning, its copies after the cloning stage and at the end, the largest load of the register and its copies at the end, and the worst setup slack at SS on the paths through their outputs.
+That slack is taken three times: on ``scan_stitch.odb`` and on ``clone.odb`` with parasitics estimated from placement and ideal clocks, and on the database under check (``CHECK_DB`` with ``CHECK_SPEF``, as for the own checks) with propagated clocks.
+Registers that only the second cloning pass copied are followed as well.
+
+``scripts/clone_report.tcl`` writes one report for each database to ``build/checks/clone/``, and ``scripts/clone_report.py`` joins them, prints a line for each register and for each register family, and fails when a register or copy is left over the limit or a register is missing.
+The target first runs the join with the uncloned database taken as the final one, which must fail.
+The record for chip integration, with the equivalence proofs that cover the copies, is *Register cloning* in the runs.
+
+Lane stage balance record
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lane-balance-record`` runs the lane balance check's timing script on ``scan_stitch.odb`` (before cloning and repair), on ``detail_place.odb`` (after the placement repair), both with ideal clocks and placement parasitics, and on the database under check.
+``scripts/lane_balance_record.py`` then prints the worst setup slack of each stage in each lane for each database, the spread of both lanes together and of each lane against the 60 ps target, the stages below the setup repair margin, and the change of each stage from one database to the next.
+A lane's stage-5 figure is its worst path from its own stage-4 registers into the output FIFO, because the FIFO registers belong to no lane.
+The target first gives the record a report without lane figures, which must fail.
+
+The record does not judge the balance, which the own check does.
+To see what the setup repair margin contributes, you can run the clock tree, routing and ECO stages again from the same ``detail_place.odb`` with ``setup_margin`` at 0 in a copy of the checkout, and give that routed report to the script as one more ``LABEL=REPORT`` argument.
+*Lane stage balance* in the runs records the result for the signed-off layout.

@@ -39,9 +39,13 @@ any of these:
   ``scan_en``, ``test_mode``, unread inputs and constant outputs).
 * ``func.sdc`` or ``shift.sdc``, read against the netlist and the kit's
   Liberty, leaves an object unmatched or gives a warning.
-* The netlist is not the flow's final netlist, its instances differ from
-  the components of the final DEF, or that DEF is not the one the last
-  sign-off read. This part fails until sign-off has run on the layout.
+* The netlist is not the flow's final netlist, or its instances differ
+  from the components of the final DEF, which is the layout that sign-off
+  reads.
+
+After sign-off has run, ``make check-signed-off`` also checks that the
+final DEF is the one that the last sign-off run read, by the hash in its
+report.
 
 The check first runs on a copy of the abstract with one descriptor pin
 moved into the notch, which must fail.
@@ -84,19 +88,19 @@ accepted once the core holds the register values, which takes at most 8
 
 The clock insertion delay at the port registers (the registers that
 capture an input port or launch an output port) is given below. It was
-measured on the routed database of the tenth sign-off run (commit
-``fa4b4e8``) with that corner's parasitics, one corner per session, by
+measured on the routed database of the thirteenth sign-off run (commit
+``67b5774``) with that corner's parasitics, one corner per session, by
 ``make report-integration``.
 
 ======  ========  ==============  =========  ==============
 Corner  Clock     Port registers  Mean (ps)  Range (ps)
 ======  ========  ==============  =========  ==============
-SS      ``clk``   1,009           223.3      207.7 to 236.5
-SS      ``pclk``  57              110.5      109.6 to 111.2
-TT      ``clk``   1,009           165.1      151.9 to 177.3
-TT      ``pclk``  57              81.3       80.6 to 82.6
-FF      ``clk``   1,009           134.0      121.5 to 146.0
-FF      ``pclk``  57              65.1       64.3 to 66.1
+SS      ``clk``   1,009           223.8      208.3 to 236.6
+SS      ``pclk``  57              110.9      110.0 to 111.7
+TT      ``clk``   1,009           165.7      152.2 to 177.8
+TT      ``pclk``  57              81.6       80.7 to 82.2
+FF      ``clk``   1,009           134.7      121.8 to 146.7
+FF      ``pclk``  57              65.3       64.4 to 66.1
 ======  ========  ==============  =========  ==============
 
 Of the 13,098 flops, 12,523 (95.6%) are clocked through one of the
@@ -124,9 +128,10 @@ it. Note that the straps reach 9 nm beyond the south and north edges.
 Land your M9 grid, or vias from a higher layer, on these straps.
 
 The static drop inside the block is held to 3% of the supply, with the
-SRAM power of the specification. The tenth sign-off run measured 1.79% on
-VSS and 1.33% on VDD, so the block uses 60% and 44% of its budget. That
-share adds to the drop of the levels above, which you budget separately.
+SRAM power of the specification. The thirteenth sign-off run measured
+1.78% on VSS and 1.32% on VDD, so the block uses 59% and 44% of its
+budget. That share adds to the drop of the levels above, which you budget
+separately.
 
 Timing through the SRAMs
 ------------------------
@@ -162,9 +167,13 @@ What is not signed off
   synthesized netlist, and that on the project's proof against the RTL.
 * Sign-off's RTL comparison rests 4 of 40,131 compare points on random
   runs, which showed no difference. In three earlier runs it found
-  differences on the parent banks' write data in cycle 0, and the cause
-  was not settled.
-* The router's own count shows 260 markers between the descriptor pins
-  and the notch, which it treats as an obstruction. Sign-off's run of the
-  router's checker finds none, but check the notch edges again once
-  position setup abuts them.
+  differences on the parent banks' write data in cycle 0. The SRAM reset
+  record shows that no SRAM is enabled in a core reset or the cycle it
+  ends, on the RTL or either netlist, and traces those differences to
+  register copies that started apart before the reset acted.
+* The router's own count shows 260 markers where the descriptor pins meet
+  the notch, which it models as an obstruction. They vanish with the notch
+  filled (see the notch marker record), and sign-off's checks find none.
+  Check the notch edges again once position setup abuts them.
+* The M9 supply straps reach 9 nm beyond the south and north edges of the
+  block, as the power grid generator draws them.
