@@ -9,52 +9,58 @@ built for 1.0 GHz at SS (0.63 V, 100 C), with two extrapolation lanes.
 
 <img src="doc/layout.png" alt="Routed layout of fowey_asu" width="320">
 
-**The block is signed off.** The last full sign-off run ended in
-SIGNOFF PASS, with all 28 checks passed, and the project's five own checks
-passed on the same layout. The figures below come from that run
-(`runs/signoff_tenth.rst`, figures in `runs/signoff.csv`), built by
-`make signoff` from commit `fa4b4e8`.
+**Release 1.0** is commit `67b5774`. On a clean checkout of that commit,
+`make signoff` ended in SIGNOFF PASS, with 29 checks passed and five not
+applicable, and the project's own checks passed on the same layout (thirteenth sign-off run,
+`runs/signoff_thirteenth.rst`, figures in `runs/signoff.csv`), and
+`signoff run signoff/fowey_asu.toml --release` then passed with nothing
+open (`runs/release_1_0.rst`). The figures below come from that run.
+`doc/integration.rst` tells the top team how to place, connect and time
+the block, and `tools/README.rst` lists the tools and the step each runs.
 
 **RTL freeze.** The RTL is frozen at commit `d3a9716`, with two lanes. The
 frozen netlist with scan flops (55,164 cells) at 54% starting utilization
 gives an L outline of 191.484 x 176.04 um with the notch corner at
-(127.656, 88.02) um, so the notch is 63.828 x 88.02 um. From the freeze on,
-every RTL change needs a reason from a report, a review finding or a
-failing test.
+(127.656, 88.02) um, so the notch is 63.828 x 88.02 um. These figures
+stand in the floorplan settings, and the locked limits bound the die area
+to the L's bounding box (33,709 um2). From the freeze on, every RTL change
+needs a reason from a report, a review finding or a failing test.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup slack at SS, functional mode | at least 0 | +65.1 ps | met |
-| Hold slack at SS, TT and FF, both modes | at least 0 | +8.4 ps worst (FF) | met |
-| Port registers from the mean clock arrival | 30 ps (ASAP7) | 19.0 ps at SS (sign-off clocks check) | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 277 ps against 320 ps | met |
-| Static IR drop per rail | 3% | 1.79% on VSS, 1.33% on VDD | met |
+| Setup slack at SS, functional mode | at least 0 | +71.8 ps | met |
+| Hold slack at SS, TT and FF, both modes | at least 0 | +6.3 ps worst (FF) | met |
+| Port registers from the mean clock arrival | 50 ps | 19.9 ps at SS (sign-off clocks check) | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 284.5 ps against 320 ps | met |
+| Static IR drop per rail | 3% | 1.78% on VSS, 1.32% on VDD | met |
 | DRC | no class beyond a stock block's | none | met |
 | LVS, routing, grid, crossings | clean | clean | met |
 | Equivalence | proved | final netlist against the synthesized one, and against the RTL (4 of 40,131 points on random runs, no difference) | met |
-| Cells | about 50,000 (ceiling 100,000) | 55,164 synthesized | met |
-| Utilization over the L | 54% starting | 54.0% sized | met |
+| Die area | at most 33,709 um2, the frozen L's bounding box | 33,709 um2 | met |
+| Cells | about 50,000 (ceiling 100,000) | 55,158 synthesized, 70,170 after layout | met |
+| Utilization over the L | 54% starting | 54.0% from the netlist | met |
 | Wide line | 64 / LANES + 0.67 cycles | 32.00 cycles at two lanes | met |
 | First result after VERT | 12 cycles | 12 cycles | met |
 | Lane latency | exactly 5 cycles | 5 (lane unit testbench) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | met |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | met |
-| SLVT share | at most 32% of cells | 10.5% | met |
+| SLVT share | at most 32% of cells | 10.3% | met |
 | Flop fanout after cloning | at most 24, with equivalence | 24 | met |
-| Lane stage balance | within 60 ps | 46.0 ps | met |
+| Lane stage balance | within 60 ps | 55.9 ps | met |
 | Scan shift through every chain | all 16 | 16 of 16, 12,881 flops | met |
 | No unknown control output after reset | none | none on the RTL and the netlist | met |
+| No SRAM access in a core reset | none | none in 18 runs of the RTL and both netlists | met |
 
 `signoff/pending` is empty.
 
-### Known weaknesses
+### Open items and known weaknesses
 
-* Two mutants of the delta unit survive the block testbench within the
-  bars. The one that treats a restart for the current pass as one for
-  another primitive is killed by the delta unit testbench. The one that
-  reads the one-below compare as 0 changes no start while the scheduler
-  puts one tag in use a cycle, and no test kills it (see *Fowey-ASU
-  microarchitecture*, Delta unit testbench).
+* One mutant of the delta unit survives every test. It reads the
+  one-below compare as 0, which changes no start while the scheduler puts
+  one tag in use a cycle (see *Fowey-ASU microarchitecture*, Delta unit
+  testbench). A second survivor of sign-off's draw, which treats a restart
+  for the current pass as one for another primitive, is killed by the
+  delta unit testbench.
 * Three lines of the delta unit, a restart of the current pass after its
   pair 0 has left, are not reached by the block testbench. The delta unit
   testbench drives that branch in a directed case, which fails when the
@@ -63,14 +69,28 @@ failing test.
   an hour. The cloned netlist rests on sign-off's proof against the
   synthesized netlist, and the synthesized netlist on the project's proof
   against the RTL, which continuous integration runs.
-* Sign-off's RTL comparison found differences on the parent banks' write
-  data in cycle 0 of its random runs in the fifth, sixth and eighth runs,
-  and none in the ninth and tenth. The cause was not settled.
 * The fakeram macros have typical Liberty only, so paths through them are
   estimates with a 10% derate, and their power is what Liberty states.
-* The router's in-flow count shows 260 markers between the notch-edge pins
-  and the notch, which sign-off's own run of the router's checker does not
-  find.
+* The lane stage balance holds for the worst of both lanes in each stage,
+  as the specification states it. Read lane by lane, lane 1 spreads
+  96.5 ps, because its paths into the shared output FIFO and its stage 2
+  have more slack than lane 0's (see the lane stage balance record). The
+  balance of stages 1, 3 and 4 rests on the 50 ps setup repair margin.
+* The router's in-flow count shows 260 markers where the descriptor pins
+  meet the notch, which it models as an obstruction. They vanish when the
+  notch is filled and no block shape lies in the notch (see the notch
+  marker record), and sign-off finds none.
+* The M9 supply straps reach 9 nm past the south and north edges, as the
+  power grid generator draws them.
+* Sign-off's RTL comparison found differences on the parent banks' write
+  data in cycle 0 in the fifth, sixth and eighth runs. No SRAM is enabled
+  in a core reset or the cycle it ends on any design or start state (see
+  the SRAM reset record); the differences are traced to register copies
+  that started apart before the reset acted, in layouts that are no longer
+  kept.
+* About three quarters of the 10,765 hold buffers protect scan SI pins.
+  Shorter shift paths would need a chain order that keeps neighbours
+  apart, which was not tried.
 
 ## Running it
 
@@ -86,7 +106,8 @@ command, which is the project's sign-off.
 | `make eco` | The clock tree, routing and the ECO stage on the routed database |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/views/`, read back against the specification |
 | `make signoff` | Every stage to GDS and the views, then the full sign-off and the own checks |
-| `make own-checks` | The project's own checks: scan shift, unknown outputs, Vt mix, flop fanout, lane balance |
+| `make own-checks` | The project's own checks: scan shift, unknown outputs, SRAM reset, Vt mix, flop fanout, lane balance, views |
+| `make records` | The records of the final database: cells by role, cloning, lane balance, notch markers, integration figures |
 
 `build/` may be a link to a fast disk. Continuous integration runs
 `.ci/run`, which installs the Python packages and runs `make check`.
