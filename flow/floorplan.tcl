@@ -71,9 +71,12 @@ puts [format "floorplan: utilization %.1f%% over the L, against %.0f%% at the RT
 
 # rectilinear die
 # Stop the rows two rows short of the notch's south edge, because pdngen trims a rail that lies on a die edge inside the outline and cuts off the cells beneath it.
+# Start and end the rows one row inside the south and north edges, because a rail on the edge and the cells on it reach up to 23 nm past the die.
 set outline [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
-set core_notch_y [expr {$notch_y - 0.54}]
-set core [list 0 0 $width 0 $width $core_notch_y $notch_x $core_notch_y $notch_x $height 0 $height]
+set core_notch_y [expr {$notch_y - 2 * $row_height}]
+set core_south $row_height
+set core_north [expr {$height - $row_height}]
+set core [list 0 $core_south $width $core_south $width $core_notch_y $notch_x $core_notch_y $notch_x $core_north 0 $core_north]
 initialize_floorplan -die_area $outline -core_area $core -site $site
 source $platform/openRoad/make_tracks.tcl
 

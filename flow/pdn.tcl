@@ -40,6 +40,24 @@ add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $sta
 
 pdngen
 
+# Keep the M9 straps alone as supply pins, because pdngen also makes pins of every rail and strap end on the die edge.
+foreach name {VDD VSS} {
+  set bterm [[block] findBTerm $name]
+  set layer [[ord::get_db_tech] findLayer M9]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach swire [[[block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} {
+        odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  $bpin setPlacementStatus FIRM
+}
+
 # check every supply pin and both nets
 set open 0
 foreach inst [[block] getInsts] {

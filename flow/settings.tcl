@@ -23,6 +23,7 @@ set die_height 176.04
 set notch_x 127.656
 set notch_y 88.02
 set start_utilization 0.54
+set row_height 0.27
 set macro_stack_gap 1.08
 set macro_edge_margin 2.16
 set plane_channel_share 0.20
