@@ -154,7 +154,10 @@ VIEW_CORNERS := ss tt ff
 views: $(VIEWS)/done
 
 $(BUILD)/views.sum: $(BUILD)/eco.odb FORCE
-	$(call stamp,$@,$(BUILD)/eco.odb flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc)
+	$(call stamp,$@,$(BUILD)/eco.odb flow/views.tcl flow/sdc_view.tcl $(FLOW_COMMON) constraints/shift.sdc)
+
+# SDC views of each mode and corner, with every budget written out against the reference register chosen there
+VIEW_MODES := func shift
 
 $(VIEWS)/done: $(BUILD)/views.sum $(GDS)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
@@ -163,13 +166,18 @@ $(VIEWS)/done: $(BUILD)/views.sum $(GDS)
 	  echo "views: $$corner"; \
 	  FLOW_BUILD=$(BUILD) FLOW_SDC=$(VIEWS)/func_views.sdc FLOW_CORNER=$$corner FLOW_VIEWS=$(VIEWS) \
 	    $(PNR) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    FLOW_BUILD=$(BUILD) FLOW_SDC=constraints/$$mode.sdc FLOW_CORNER=$$corner FLOW_SDC_VIEW=$(VIEWS)/$(TOP)_$${mode}_$$corner.sdc \
+	      $(PNR) flow/sdc_view.tcl > $(VIEWS)/sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	  cp $(BUILD)/eco.$$corner.spef $(VIEWS)/$(TOP)_$$corner.spef; \
 	done
 	rm $(VIEWS)/func_views.sdc
-	cp $(GDS) constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	cp $(GDS) $(VIEWS)/
 	touch $@
 
-# Read the views back against the specification, after a copy of the abstract with one descriptor pin moved into the notch.
+# Read the views back against the specification, after a copy of the abstract with one descriptor pin moved into the notch
+# and a copy of an SDC view that still sources the procedures it was written with.
 # The netlist part compares the layout with the one that sign-off read, so it fails until sign-off has run on this layout.
 VIEWS_CHECKS := build/checks/views
 VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS) --flow $(BUILD) --logs $(VIEWS_CHECKS) --timer "$(PNR_CHECK)"
@@ -180,6 +188,8 @@ check-views: $(call as_built,$(VIEWS)/done)
 	@mkdir -p $(VIEWS_CHECKS)
 	sed '0,/ 87.82 \(\S*\) 88.02 ;/s// 88.02 \1 88.22 ;/' $(VIEWS)/fowey_asu.lef > $(VIEWS_CHECKS)/notch_pin.lef
 	$(call show_failure,$(VIEWS_CHECKS)/notch_pin.log,views:,$(VIEWS_CHECK) --parts abstract --lef $(VIEWS_CHECKS)/notch_pin.lef,check-views: an abstract with one descriptor pin in the notch)
+	{ grep "^source" constraints/func.sdc; cat $(VIEWS)/$(TOP)_func_ss.sdc; } > $(VIEWS_CHECKS)/$(TOP)_func_ss.sdc
+	$(call show_failure,$(VIEWS_CHECKS)/sourcing_sdc.log,views:,$(VIEWS_CHECK) --parts constraints --sdc $(VIEWS_CHECKS)/$(TOP)_func_ss.sdc,check-views: an SDC view that sources the budget procedures)
 	$(call run_check,$(VIEWS_CHECKS)/views.log,views:,$(VIEWS_CHECK))
 
 # the layout of the views against the one that the last sign-off run read, and against a report of another layout

@@ -11,22 +11,33 @@ foreach file [corner_liberty $corner] {
   read_liberty $file
 }
 read_db $build_dir/eco.odb
+read_spef $build_dir/eco.$corner.spef
 
 # The SDC copy has no set_driving_cell, because the model would count the port's driver into every arc.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $build_dir/eco.$corner.spef
 
 # timing view of this corner
 write_timing_model -library_name fowey_asu_$corner $views_dir/fowey_asu_$corner.lib
 puts "views: wrote fowey_asu_$corner.lib"
 
-# abstract and netlist, once
+# abstract and netlists, once
 if {$corner eq [lindex $timing_corners 0]} {
   # Block every layer in use over the L alone, so that the notch stays free for the neighbour.
   write_abstract_lef -bloat_occupied_layers $views_dir/fowey_asu.lef
   obstruct_outline $views_dir/fowey_asu.lef
-  write_verilog $views_dir/fowey_asu.v
-  puts "views: wrote fowey_asu.lef and fowey_asu.v"
+
+  # Leave fill and taps out of the timing netlist, because a top timer has no Liberty for them.
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $views_dir/fowey_asu.v
+  write_verilog -include_pwr_gnd $views_dir/fowey_asu_physical.v
+  puts "views: wrote fowey_asu.lef, fowey_asu.v without [llength $physical] physical-only masters, fowey_asu_physical.v"
 }

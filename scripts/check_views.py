@@ -23,7 +23,8 @@ CLOCK_PIN_SPREAD = 1.0
 EPSILON = 1e-4
 
 CORNERS = ("ss", "tt", "ff")
-MODES = ("func.sdc", "shift.sdc")
+MODES = ("func", "shift")
+PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
 SUPPLIES = ("VDD", "VSS")
 
 failures = 0
@@ -261,20 +262,35 @@ def run_timer(timer, variables, log):
     return finished, lines
 
 
-def check_constraints(views, timer, logs):
+def sdc_views(views):
+    return [os.path.join(views, f"fowey_asu_{mode}_{corner}.sdc") for mode in MODES for corner in CORNERS]
+
+
+def check_constraints(views, files, timer, logs):
+    """Read each SDC view alone, with the budget procedures out of reach, as {(mode, corner): (delays, slacks)}"""
     modes = {}
-    for sdc in MODES:
-        print(f"views: constraints {sdc}", flush=True)
-        log = os.path.join(logs, f"timer_{sdc}.log")
-        finished, lines = run_timer(timer, {"VIEWS_DIR": views, "VIEWS_TASK": "sdc", "VIEWS_SDC": sdc}, log)
+    for path in files:
+        match = re.search(r"([a-z]+)_(ss|tt|ff)\.sdc$", path)
+        if not match:
+            verdict(f"constraints {path}", False, "no mode and corner in the file name")
+            continue
+        mode, corner = match.groups()
+        name = os.path.basename(path)
+        print(f"views: constraints {name}", flush=True)
+        log = os.path.join(logs, f"timer_{name}.log")
+        finished, lines = run_timer(timer, {"VIEWS_NETLIST": os.path.join(views, "fowey_asu.v"),
+                                            "VIEWS_TASK": "sdc", "VIEWS_SDC": path, "VIEWS_CORNER": corner}, log)
         reading = False
         complaints = []
         delays = {}
         slacks = {}
+        masters = {}
         for line in lines:
-            if line.startswith("timer: reading") and line.endswith(sdc):
+            if line.startswith("timer: reading") and line.endswith(path):
                 reading = True
-            elif line.startswith("timer: unmatched") or (reading and re.search(r"\[(WARNING|ERROR)", line)):
+            elif line.startswith("timer: unmatched") or line.startswith("timer: sources"):
+                complaints.append(line)
+            elif reading and re.search(r"\[(WARNING|ERROR)", line):
                 complaints.append(line)
             elif line.startswith("delay "):
                 _, port, clock = line.split()
@@ -282,19 +298,30 @@ def check_constraints(views, timer, logs):
             elif line.startswith("slack "):
                 _, port, slack = line.split()
                 slacks[port] = slack
+            elif line.startswith("master "):
+                _, cell, found = line.split()
+                masters[cell] = found == "liberty"
         ok = finished and not complaints
-        verdict(f"constraints {sdc}", ok,
-                f"{len(delays)} ports with a delay, {len(complaints)} warnings"
+        verdict(f"constraints {name}", ok,
+                f"{len(delays)} ports with a delay, {len(complaints)} complaints"
                 + ("" if finished else f", the session stopped, see {log}")
                 + (": " + "; ".join(complaints[:3]) if complaints else ""))
-        modes[sdc] = (delays, slacks)
+        if mode == "func" and corner == "ss":
+            missing = sorted(cell for cell, found in masters.items() if not found)
+            verdict("timing netlist at SS", finished and masters and not missing,
+                    f"{len(masters)} masters, {len(missing)} without a Liberty cell"
+                    + (": " + ", ".join(missing[:5]) if missing else ""))
+        modes[(mode, corner)] = (delays, slacks)
     return modes
 
 
 def check_liberty(views, timer, logs, ports, modes):
-    delays, slacks = modes["func.sdc"]
     clocks = {"clk", "pclk"}
     for corner in CORNERS:
+        if ("func", corner) not in modes:
+            verdict(f"timing view {corner}", False, f"no function-mode SDC view read at {corner}")
+            continue
+        delays, slacks = modes[("func", corner)]
         print(f"views: timing view {corner}", flush=True)
         log = os.path.join(logs, f"timer_{corner}.log")
         finished, lines = run_timer(timer, {"VIEWS_DIR": views, "VIEWS_TASK": "liberty", "VIEWS_CORNER": corner}, log)
@@ -343,28 +370,46 @@ def def_components(path):
 
 
 def verilog_instances(path):
-    instances = set()
+    """{instance: (master, connections)} of a netlist written by the layout tool"""
+    instances = {}
     keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
     pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
+    current = None
     for line in open(path):
         match = pattern.match(line)
         if match and match.group(1) not in keywords:
-            instances.add((match.group(2).lstrip("\\"), match.group(1)))
-    return instances
+            current = [match.group(1), []]
+            instances[match.group(2).lstrip("\\")] = current
+            line = line[match.end():]
+        if current is not None:
+            current[1].append(line.strip())
+            if line.rstrip().endswith(";"):
+                current = None
+    return {name: (master, " ".join(text)) for name, (master, text) in instances.items()}
 
 
 def check_netlist(views, flow):
-    print("views: netlist", flush=True)
-    netlist = os.path.join(views, "fowey_asu.v")
+    print("views: netlists", flush=True)
+    timing = os.path.join(views, "fowey_asu.v")
+    physical = os.path.join(views, "fowey_asu_physical.v")
     final = os.path.join(flow, "eco.v")
     layout = os.path.join(flow, "eco.def")
-    same = sha256(netlist) == sha256(final)
-    verdict("netlist hash", same, f"{netlist} {'equals' if same else 'differs from'} the final netlist {final}")
+
+    signed_off = verilog_instances(final)
+    expected = {name: cell for name, cell in signed_off.items() if not PHYSICAL_ONLY.match(cell[0])}
+    found = verilog_instances(timing)
+    differ = sorted(name for name in set(expected) | set(found) if expected.get(name) != found.get(name))
+    verdict("timing netlist", found and not differ,
+            f"{len(found)} instances with their connections, the final netlist {final} holds {len(signed_off)}, "
+            f"{len(signed_off) - len(expected)} of them physical-only; {len(differ)} differ"
+            + (": " + ", ".join(differ[:5]) if differ else ""))
+    left = sorted({cell for cell, _ in found.values() if PHYSICAL_ONLY.match(cell)})
+    verdict("timing netlist cells", not left, "no fill, tap or decap cell" + (f", found {left}" if left else ""))
 
     cells = def_components(layout)
-    instances = verilog_instances(netlist)
-    verdict("netlist and layout", cells == instances,
-            f"{len(instances)} instances in the netlist, {len(cells)} components in {layout}, "
+    instances = {(name, cell) for name, (cell, _) in verilog_instances(physical).items()}
+    verdict("physical netlist", cells == instances,
+            f"{len(instances)} instances in {physical}, {len(cells)} components in {layout}, "
             f"{len(cells ^ instances)} differ")
 
 
@@ -381,7 +426,8 @@ def check_signed_off(flow, signoff):
 
 
 def check_files(views):
-    names = ["fowey_asu.gds", "fowey_asu.lef", "fowey_asu.v"] + list(MODES)
+    names = ["fowey_asu.gds", "fowey_asu.lef", "fowey_asu.v", "fowey_asu_physical.v"]
+    names += [os.path.basename(path) for path in sdc_views(views)]
     names += [f"fowey_asu_{corner}.lib" for corner in CORNERS] + [f"fowey_asu_{corner}.spef" for corner in CORNERS]
     missing = [name for name in names if not os.path.isfile(os.path.join(views, name))
                or os.path.getsize(os.path.join(views, name)) == 0]
@@ -401,6 +447,7 @@ def main():
     parser.add_argument("--signoff", default="build/signoff/fowey_asu/report.json")
     parser.add_argument("--timer", help="command line of the timer session")
     parser.add_argument("--logs", default="build/checks/views")
+    parser.add_argument("--sdc", nargs="*", help="SDC views to read instead of those in the views")
     parser.add_argument("--parts", default="files,abstract,constraints,liberty,netlist")
     arguments = parser.parse_args()
     parts = arguments.parts.split(",")
@@ -413,7 +460,7 @@ def main():
         if not arguments.timer:
             raise SystemExit("views: FAIL timer: no --timer command for the timer sessions")
         os.makedirs(arguments.logs, exist_ok=True)
-        modes = check_constraints(arguments.views, arguments.timer, arguments.logs)
+        modes = check_constraints(arguments.views, arguments.sdc or sdc_views(arguments.views), arguments.timer, arguments.logs)
         if "liberty" in parts:
             check_liberty(arguments.views, arguments.timer, arguments.logs, ports, modes)
     if "netlist" in parts:

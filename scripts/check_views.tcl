@@ -2,12 +2,11 @@
 
 source flow/settings.tcl
 
-set views_dir $::env(VIEWS_DIR)
 set task $::env(VIEWS_TASK)
 
 # Print the ports of one Liberty view, each with the pins that its arcs start from.
 if {$task eq "liberty"} {
-  set file $views_dir/fowey_asu_$::env(VIEWS_CORNER).lib
+  set file $::env(VIEWS_DIR)/fowey_asu_$::env(VIEWS_CORNER).lib
   puts "timer: reading $file"
   read_liberty $file
   set cells [get_lib_cells -quiet */fowey_asu]
@@ -30,17 +29,27 @@ if {$task eq "liberty"} {
   exit 0
 }
 
-# Read the netlist of the views with the kit's views at SS.
+# Read the timing netlist with the kit's views at the SDC view's corner.
+set corner_tag [string toupper $::env(VIEWS_CORNER)]
 read_lef $tech_lef
 foreach file [concat $cell_lefs $macro_lefs] {
   read_lef $file
 }
 foreach file $liberty_files {
-  read_liberty $file
+  read_liberty [string map [list _SS_ _${corner_tag}_] $file]
 }
-puts "timer: reading $views_dir/fowey_asu.v"
-read_verilog $views_dir/fowey_asu.v
+puts "timer: reading $::env(VIEWS_NETLIST)"
+read_verilog $::env(VIEWS_NETLIST)
 link_design fowey_asu
+
+# Name each master with or without its Liberty cell.
+set masters {}
+foreach cell [get_cells *] {
+  dict set masters [get_property $cell ref_name] 1
+}
+foreach master [lsort [dict keys $masters]] {
+  puts "master $master [expr {[llength [get_lib_cells -quiet */$master]] ? "liberty" : "none"}]"
+}
 
 # Make every object query fail on no match, as a top team's strict read would.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
@@ -71,9 +80,13 @@ foreach command {set_input_delay set_output_delay} {
   }]
 }
 
-# Time the reference pins on the propagated clocks, as the layout does once the tree stands.
-set ::clock_tree_built 1
-set file $views_dir/$::env(VIEWS_SDC)
+# Refuse any file that the view sources, because the top has neither the budget procedures nor the project's files.
+rename ::source ::plain_source
+proc ::source {args} {
+  puts "timer: sources [lindex $args end]"
+  error "the SDC view sources [lindex $args end]"
+}
+set file $::env(VIEWS_SDC)
 puts "timer: reading $file"
 read_sdc $file
 

@@ -191,7 +191,11 @@ name = "notch_pin"
 build = "make fault-notch-pin"
 command = "make AS_BUILT=1 SHOW_FAILURES=0 check-views"
 says = "views: FAIL"
-needs = ["build/flow/eco.odb", "build/flow/eco.def", "build/flow/eco.v", "build/views/fowey_asu.lef", "build/views/fowey_asu.v", "build/views/fowey_asu.gds"]
+needs = [
+  "build/flow/eco.odb", "build/flow/eco.def", "build/flow/eco.v", "build/views/fowey_asu.lef", "build/views/fowey_asu.v",
+  "build/views/fowey_asu_physical.v", "build/views/fowey_asu.gds", "build/views/fowey_asu_ss.lib", "build/views/fowey_asu_tt.lib",
+  "build/views/fowey_asu_ff.lib", "build/views/fowey_asu_ss.spef", "build/views/fowey_asu_tt.spef", "build/views/fowey_asu_ff.spef",
+]
 release = true
 
 [[fault]]
