@@ -56,6 +56,8 @@ Floorplan
 The data flows from the parent banks on the west edge through the delta unit and the plane banks to the scheduler at the inner corner of the L, and south into the lanes and the output FIFO.
 The outline is a rectilinear die, which the layout tool accepts, with the notch for position setup at the northeast corner, W/3 wide and H/2 tall.
 The rows stop two rows (0.54 um) short of the notch's south edge, because the power grid generator trims a rail that lies on an inner die edge and leaves the cells under it unconnected.
+They also start one row (0.27 um) inside the south edge and end one row inside the north edge.
+A rail on the die edge, the cells standing on it and the grid's strap ends would otherwise reach up to 23 nm past the die, where an abutting block's shapes lie.
 
 The height comes from the parent column.
 Four banks of 42 um stand on a 2.16 um grid, which is both a multiple of the row pair and of the M4 track pitch of the SRAM pins, with 2.16 um to spare at each end.
@@ -112,7 +114,8 @@ The M2 rails reach M8 through narrow M5 straps (0.12 um on a 5.4 um pitch), beca
 The stacks from M5 to M8 are limited to 7 cut rows, which keeps their M6 landings within the kit's M6 width limit, and the pitch of 5.4 um gives the static drop enough stacks.
 Over each SRAM a macro grid of M5 straps (0.12 um, 2.4 um pitch) crosses the M4 supply pins and is stacked up to M8.
 The cuts from M6 to M7 and from M8 to M9 are spaced with ``-cut_pitch``, because the default arrays break the kit's via spacing.
-The supply pins of the block are on M9.
+The supply pins of the block are the M9 straps, nine for each net, and nothing else.
+The grid generator also makes pin shapes of every rail and strap end on the die edge (M1, M2 and M8 slivers), so the power grid stage replaces each supply pin by the net's M9 straps.
 
 Scan and cloning
 ----------------
@@ -217,13 +220,18 @@ File                            Content
 ``fowey_asu.gds``               the layout
 ``fowey_asu.lef``               the abstract, every layer in use blocked over the L and the notch left free
 ``fowey_asu_ss.lib``            timing view at SS, and likewise ``_tt`` and ``_ff``
-``fowey_asu.v``                 the final netlist
+``fowey_asu.v``                 the timing netlist, the final netlist without fill and tap cells
+``fowey_asu_physical.v``        the physical netlist with fill, taps and supply pins, for LVS
 ``fowey_asu_ss.spef``           parasitics, and likewise ``_tt`` and ``_ff`` (one extraction)
-``func.sdc``, ``shift.sdc``     the constraints of both modes
+``fowey_asu_func_ss.sdc``       the function mode's constraints at SS, and likewise ``_tt``, ``_ff`` and ``shift``
 ==============================  =========================================================================
 
 Each Liberty view is written in a session of its own with one corner loaded, because with several the fast view takes the slow corner's clock-to-output.
 The views are written from a copy of ``func.sdc`` without its ``set_driving_cell`` lines, because the timing model would otherwise count the port driver into every arc.
+
+The project's constraints set every port budget against the mean clock arrival at the registers, through procedures that sign-off installs.
+A top team has neither those procedures nor the routed tree, so ``flow/sdc_view.tcl`` writes each mode's constraints once for each corner with every command spelled out: clocks, uncertainty, derates, case analysis, exceptions, drivers, loads and each budget with the reference register that the procedure chose on that corner's routed tree.
+The reference register differs between corners, which is why there is a file for each.
 ``make views`` then reads them back against the specification, as *Integration notes* (Views) describes.
 
 Results
@@ -276,3 +284,23 @@ The target first gives the record a report without lane figures, which must fail
 The record does not judge the balance, which the own check does.
 To see what the setup repair margin contributes, you can run the clock tree, routing and ECO stages again from the same ``detail_place.odb`` with ``setup_margin`` at 0 in a copy of the checkout, and give that routed report to the script as one more ``LABEL=REPORT`` argument.
 *Lane stage balance* in the runs records the result for the signed-off layout.
+
+Releasing the block
+-------------------
+
+A release is a commit whose own ``runs/signoff.csv`` holds the figures of its layout, because sign-off's ``record`` check compares a run with the file in the checkout.
+A commit that carries an older record fails ``make signoff`` on ``record`` even when its layout is sound.
+Release 1.0 (``67b5774``) is such a commit: its record was committed after it.
+
+You release in this order:
+
+1. Run ``make signoff SIGNOFF_ARGS="--record -j 6"`` on a clean checkout with an empty build folder.
+   The run must end in SIGNOFF PASS with every own check passing.
+2. Commit ``runs/signoff.csv`` with the run's record and the documents that quote its figures.
+   That commit is the release, and its design files are those of step 1's checkout.
+3. On a clean checkout of the release commit, with an empty build folder, run ``make signoff SIGNOFF_ARGS="-j 6"`` without ``--record``.
+   It must end in SIGNOFF PASS, ``record`` included, with every own check passing.
+4. On the same build, run ``signoff run signoff/fowey_asu.toml --release -j 6 --out build/signoff/release``, which must pass with nothing open.
+5. Run the extra DRC draws (``--only drc --seed N``, each with its own ``--out``) on the same build, and record the runs of steps 3 to 5 in ``runs/``.
+
+Commits after the release may change only records and documents, so that a clean ``make signoff`` of any of them repeats the release's figures.
