@@ -40,10 +40,39 @@ add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $sta
 
 pdngen
 
+# Run each M9 strap out to the die edge that it ends near, because it stops at the inset rows' rails,
+# and a top strap crossing the edge would meet the abstract's M9 obstruction in the gap.
+set layer [[ord::get_db_tech] findLayer M9]
+set edges [list 0 [dbu $notch_y] [dbu $die_height]]
+set reach [dbu 1.5]
+foreach name {VDD VSS} {
+  foreach swire [[[block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      foreach edge $edges {
+        if {$y0 > $edge && $y0 - $edge < $reach} {
+          set y0 $edge
+        }
+        if {$y1 < $edge && $edge - $y1 < $reach} {
+          set y1 $edge
+        }
+      }
+      if {$y0 != [$box yMin] || $y1 != [$box yMax]} {
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $type
+      }
+    }
+  }
+}
+
 # Keep the M9 straps alone as supply pins, because pdngen also makes pins of every rail and strap end on the die edge.
 foreach name {VDD VSS} {
   set bterm [[block] findBTerm $name]
-  set layer [[ord::get_db_tech] findLayer M9]
   foreach bpin [$bterm getBPins] {
     odb::dbBPin_destroy $bpin
   }
