@@ -154,7 +154,7 @@ VIEW_CORNERS := ss tt ff
 views: $(VIEWS)/done
 
 $(BUILD)/views.sum: $(BUILD)/eco.odb FORCE
-	$(call stamp,$@,$(BUILD)/eco.odb flow/views.tcl flow/sdc_view.tcl $(FLOW_COMMON) constraints/shift.sdc)
+	$(call stamp,$@,$(BUILD)/eco.odb flow/views.tcl flow/sdc_view.tcl scripts/lef_cutouts.py $(FLOW_COMMON) constraints/shift.sdc)
 
 # SDC views of each mode and corner, with every budget written out against the reference register chosen there
 VIEW_MODES := func shift
@@ -174,6 +174,9 @@ $(VIEWS)/done: $(BUILD)/views.sum $(GDS)
 	done
 	rm $(VIEWS)/func_views.sdc
 	cp $(GDS) $(VIEWS)/
+	$(KLAYOUT_PYTHON) scripts/lef_cutouts.py $(VIEWS)/$(TOP).lef --gds $(GDS) --restore > $(VIEWS)/cutouts.log 2>&1 \
+	  || { cat $(VIEWS)/cutouts.log; exit 1; }
+	grep 'put back' $(VIEWS)/cutouts.log
 	touch $@
 
 # Read the views back against the specification, after a copy of the abstract with one descriptor pin moved into the notch
@@ -200,6 +203,50 @@ check-signed-off: $(call as_built,$(VIEWS)/done)
 	sed 's/"build\/flow\/eco.def": "[0-9a-f]/"build\/flow\/eco.def": "x/' $(SIGNOFF_REPORT) > $(VIEWS_CHECKS)/other_report.json
 	$(call show_failure,$(VIEWS_CHECKS)/other_report.log,views:,$(VIEWS_CHECK) --parts signoff --signoff $(VIEWS_CHECKS)/other_report.json,check-signed-off: a report of another layout)
 	$(call run_check,$(VIEWS_CHECKS)/signed_off.log,views:,$(VIEWS_CHECK) --parts signoff --signoff $(SIGNOFF_REPORT))
+
+# GDS and abstract against the final DEF and the L, after a copy of the GDS with one fakeram_256x128 reference removed
+# The kit's cell layouts lie on a 0.25 nm grid, so the GDS keeps that database unit.
+GDS_CHECKS := build/checks/gds
+GDS_CHECK = $(KLAYOUT_PYTHON) scripts/check_gds.py --lef $(VIEWS)/$(TOP).lef --def $(BUILD)/eco.def --top $(TOP) \
+  --sram-masters fakeram_256x64,fakeram_256x128 --layer-properties $(PLATFORM)/KLayout/asap7.lyp --database-unit 0.00025
+
+.PHONY: check-gds
+views: check-gds
+
+check-gds: $(call as_built,$(VIEWS)/done)
+	@mkdir -p $(GDS_CHECKS)
+	$(KLAYOUT_PYTHON) scripts/gds_fault.py $(VIEWS)/$(TOP).gds $(GDS_CHECKS)/sram_removed.gds --drop-one fakeram_256x128
+	$(call show_failure,$(GDS_CHECKS)/sram_removed.log,gds:,$(GDS_CHECK) --gds $(GDS_CHECKS)/sram_removed.gds,check-gds: a GDS with one fakeram_256x128 reference removed)
+	@$(if $(filter 0,$(SHOW_FAILURES)),true,grep -q 'gds: FAIL srams' $(GDS_CHECKS)/sram_removed.log) \
+	  || { echo "check-gds: the GDS with one SRAM removed failed without an SRAM count"; false; }
+	rm -f $(GDS_CHECKS)/sram_removed.gds
+	$(call run_check,$(GDS_CHECKS)/gds.log,gds:,$(GDS_CHECK) --gds $(VIEWS)/$(TOP).gds)
+
+# Port slack of the timing views against the flat block at SS and FF, one corner a session, within VIEW_TIMING_TOLERANCE ps,
+# after the FF view timed at SS and the SS view with the arcs of desc_ready 10 ps later, which must both fail.
+VIEW_TIMING_CHECKS := build/checks/view_timing
+VIEW_TIMING_TOLERANCE ?= 5
+VIEW_TIMING_CORNERS ?= ss,ff
+VIEW_TIMING_CHECK = python3 scripts/compare_view_timing.py --timer "$(PNR_CHECK)" --flow $(BUILD) --views $(VIEWS) \
+  --tolerance $(VIEW_TIMING_TOLERANCE)
+
+# the SS view with every delay of desc_ready 10 ps later
+VIEW_TIMING_LATE_ARC = awk '/pin\("desc_ready"\)/ { inside = 1 } inside && /cell_(rise|fall)\(/ { table = 1 } /transition\(/ { table = 0 } \
+  table && /"[-0-9.,]+"/ { match($$0, /"[-0-9.,]+"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); \
+  row = values[1] + 10; for (i = 2; i <= count; i++) row = row "," values[i] + 10; \
+  $$0 = substr($$0, 1, RSTART) row substr($$0, RSTART + RLENGTH - 1) } inside && /^    }$$/ { inside = 0 } { print }'
+
+.PHONY: check-view-timing
+
+check-view-timing: $(call as_built,$(VIEWS)/done)
+	@mkdir -p $(VIEW_TIMING_CHECKS)/late_arc
+	$(call show_failure,$(VIEW_TIMING_CHECKS)/other_corner.log,view timing:,$(VIEW_TIMING_CHECK) --corners ss --view ss=$(VIEWS)/$(TOP)_ff.lib --logs $(VIEW_TIMING_CHECKS)/other_corner,check-view-timing: the FF view timed at SS)
+	$(VIEW_TIMING_LATE_ARC) $(VIEWS)/$(TOP)_ss.lib > $(VIEW_TIMING_CHECKS)/late_arc/$(TOP)_ss.lib
+	$(call show_failure,$(VIEW_TIMING_CHECKS)/late_arc.log,view timing:,$(VIEW_TIMING_CHECK) --corners ss --view ss=$(VIEW_TIMING_CHECKS)/late_arc/$(TOP)_ss.lib --logs $(VIEW_TIMING_CHECKS)/late_arc,check-view-timing: the SS view with desc_ready 10 ps later)
+	$(call run_check,$(VIEW_TIMING_CHECKS)/view_timing.log,view timing:,$(VIEW_TIMING_CHECK) --corners $(VIEW_TIMING_CORNERS) --logs $(VIEW_TIMING_CHECKS))
+
+# top-level routing trial around the abstract, not shipped
+include tests/top_trial/top_trial.mk
 
 # generated tables of the integration notes, from the abstract and the chain list
 integration-tables: $(VIEWS)/done
@@ -301,7 +348,7 @@ show_failure_run = if $(3) > $(1) 2>&1; then echo "$(4) passed the check"; false
   else echo "$(4) did not run, see $(1)"; false; fi
 
 # Run every check even where one fails: make -k own-checks
-own-checks: check-scan check-unknown check-sram-reset check-vt check-fanout check-lane-balance check-views check-signed-off
+own-checks: check-scan check-unknown check-sram-reset check-vt check-fanout check-lane-balance check-views check-gds check-view-timing top-trial-views top-trial check-signed-off
 
 # Copy the kit's cell models under the netlist's names, because the platform has them under the RVT names alone.
 # Sequential cells come from LVT only, as in synthesis and layout.

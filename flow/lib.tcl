@@ -624,25 +624,128 @@ proc die_rectangles {} {
   return $rectangles
 }
 
-# Cut the obstructions of an abstract that cover the whole bounding box down to the die outline.
+# Spans {x0 x1} of the boxes that cross a band from y0 to y1, sorted and merged
+proc band_spans {boxes y0 y1} {
+  set spans [lsort -integer -index 0 [lmap box $boxes {
+    if {[lindex $box 1] <= $y0 && [lindex $box 3] >= $y1} {list [lindex $box 0] [lindex $box 2]} else continue
+  }]]
+  set merged {}
+  foreach span $spans {
+    if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  return $merged
+}
+
+# Rectangles that cover the boxes less the holes, band by band from the south, all in database units
+proc subtract_boxes {boxes holes} {
+  set ys [lsort -integer -unique [concat {*}[lmap box [concat $boxes $holes] {list [lindex $box 1] [lindex $box 3]}]]]
+  set result {}
+  set open {}
+  set start 0
+  foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+    set spans {}
+    set cuts [band_spans $holes $y0 $y1]
+    foreach span [band_spans $boxes $y0 $y1] {
+      lassign $span x0 x1
+      foreach cut $cuts {
+        lassign $cut c0 c1
+        if {$c1 <= $x0 || $c0 >= $x1} continue
+        if {$c0 > $x0} {
+          lappend spans [list $x0 $c0]
+        }
+        set x0 [expr {max($x0, $c1)}]
+      }
+      if {$x0 < $x1} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    if {$spans ne $open} {
+      foreach span $open {
+        lappend result [list [lindex $span 0] $start [lindex $span 1] $y0]
+      }
+      set open $spans
+      set start $y0
+    }
+  }
+  foreach span $open {
+    lappend result [list [lindex $span 0] $start [lindex $span 1] [lindex $ys end]]
+  }
+  return $result
+}
+
+# Cut the obstructions of an abstract that cover the whole bounding box down to the die outline,
+# and open them around each signal pin on the pin's own layer for the layers in pin_cutouts.
+# A cut-out is the pin widened by the layer's side clearance and lengthened by its end clearance at both ends.
 proc obstruct_outline {lef} {
   set handle [open $lef r]
   set lines [split [read $handle] \n]
   close $handle
-  set outline [join [lmap box [die_rectangles] {format "     RECT  %s ;" [join $box " "]}] \n]
+
+  # signal pin shapes of the abstract
+  set holes [dict create]
+  set pin ""
+  foreach line $lines {
+    set words [string map {; ""} [string trim $line]]
+    switch -- [lindex $words 0] {
+      PIN {
+        set pin [lindex $words 1]
+        set use SIGNAL
+      }
+      USE {
+        set use [lindex $words 1]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$pin eq "" || $use in {POWER GROUND} || ![dict exists $::pin_cutouts $layer]} continue
+        lassign [lmap value [lrange $words 1 4] {dbu $value}] x0 y0 x1 y1
+        lassign [lmap value [dict get $::pin_cutouts $layer] {dbu $value}] side end
+        if {$x1 - $x0 >= $y1 - $y0} {
+          dict lappend holes $layer [list [expr {$x0 - $end}] [expr {$y0 - $side}] [expr {$x1 + $end}] [expr {$y1 + $side}]]
+        } else {
+          dict lappend holes $layer [list [expr {$x0 - $side}] [expr {$y0 - $end}] [expr {$x1 + $side}] [expr {$y1 + $end}]]
+        }
+      }
+      END {
+        if {[lindex $words 1] eq $pin} {
+          set pin ""
+        }
+      }
+      OBS {
+        break
+      }
+    }
+  }
+
+  # obstructions of each layer, the outline less its cut-outs
+  set outline [lmap box [die_rectangles] {lmap value $box {dbu $value}}]
   set inside 0
   set result {}
   foreach line $lines {
-    set words [string trim $line]
+    set words [string map {; ""} [string trim $line]]
     if {$words eq "OBS"} {
       set inside 1
     } elseif {$inside && [lindex $words 0] eq "END"} {
       set inside 0
     }
     if {$inside && [lindex $words 0] eq "RECT"} {
-      lappend result $outline
-    } else {
-      lappend result $line
+      continue
+    }
+    lappend result $line
+    if {$inside && [lindex $words 0] eq "LAYER"} {
+      set layer [lindex $words 1]
+      set boxes $outline
+      if {[dict exists $holes $layer]} {
+        set boxes [subtract_boxes $outline [dict get $holes $layer]]
+      }
+      foreach box $boxes {
+        lappend result [format "     RECT  %s ;" [join [lmap value $box {format %.3f [microns $value]}] " "]]
+      }
     }
   }
   set handle [open $lef w]

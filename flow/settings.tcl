@@ -44,6 +44,9 @@ set west_ports {pw_* apb_* pclk presetn scan_en test_mode scan_in* scan_out*}
 set south_ports {cr_* clk rst_n res_*}
 set notch_ports {desc_*}
 set clock_pin_x_share [expr {1.0 / 3}]
+# Open the abstract's M5 and M6 obstructions 72 nm beside each signal pin, the spacing of wide metal, because the
+# router takes an obstruction for wide metal and marks any narrower gap. The pin's inner end may touch the obstruction.
+set pin_cutouts {M5 {0.072 0} M6 {0.072 0}}
 
 # power grid
 set rail_width 0.018

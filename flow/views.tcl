@@ -13,7 +13,8 @@ foreach file [corner_liberty $corner] {
 read_db $build_dir/eco.odb
 read_spef $build_dir/eco.$corner.spef
 
-# The SDC copy has no set_driving_cell, because the model would count the port's driver into every arc.
+# The SDC copy has no set_driving_cell, so that no model writer can count the port's driver into every arc.
+# This layout tool's writer gives the same view with the drivers kept.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -36,7 +36,7 @@ The worst setup paths end in the 102-bit carry-propagate add of lane stage
    fail setup/func/SS: -0.047047 ns (at least 0), g_lane[1].u_lane.s2_product_rows[82]$_DFF_P_/QN
         to g_lane[1].u_lane.s3_total[101]$_DFF_P_/D; 132 of 26705 endpoints miss, by 2.002 ns in all
 
-Synthesis still reports the clock out of reach (FLOW-042 in its log), with
+Synthesis still reports the clock out of reach in its log, with
 the scheduler's plane fetch through the parent grants into the delta
 unit's start pointer as its latest path, and then relaxes every other path
 too, which is how the adder came out slow. The fourth run, on a netlist

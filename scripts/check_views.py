@@ -10,6 +10,8 @@ import shlex
 import subprocess
 import sys
 
+import lef_cutouts
+
 # frozen outline of the specification, um
 WIDTH = 191.484
 HEIGHT = 176.04
@@ -128,18 +130,7 @@ def inside_l(box):
     return x0 >= -EPSILON and y0 >= -EPSILON and x1 <= WIDTH + EPSILON and y1 <= HEIGHT + EPSILON and not in_notch(box)
 
 
-def union_area(boxes):
-    xs = sorted({x for box in boxes for x in (box[0], box[2])})
-    ys = sorted({y for box in boxes for y in (box[1], box[3])})
-    area = 0.0
-    for x0, x1 in zip(xs, xs[1:]):
-        for y0, y1 in zip(ys, ys[1:]):
-            if any(b[0] <= x0 and b[2] >= x1 and b[1] <= y0 and b[3] >= y1 for b in boxes):
-                area += (x1 - x0) * (y1 - y0)
-    return area
-
-
-def check_abstract(lef_path, rtl_path, settings):
+def check_abstract(lef_path, rtl_path, settings, gds_path):
     print(f"views: abstract {lef_path}", flush=True)
     lef = read_lef(lef_path)
     l_area = WIDTH * HEIGHT - (WIDTH - NOTCH_X) * (HEIGHT - NOTCH_Y)
@@ -150,15 +141,21 @@ def check_abstract(lef_path, rtl_path, settings):
     ok = ok and lef["origin"] == (0.0, 0.0) and lef["foreign"] in (None, (0.0, 0.0))
     verdict("size", ok, f"SIZE {size} against {WIDTH} x {HEIGHT}, origin {lef['origin']}")
 
-    metals = [f"M{level}" for level in range(1, 10)]
-    wrong = []
-    for layer in metals:
-        boxes = [box for name, box in lef["obs"] if name == layer]
-        if not boxes or not all(inside_l(box) for box in boxes) or abs(union_area(boxes) - l_area) > 1e-3:
-            wrong.append(layer)
-    verdict("outline", not wrong,
-            f"obstructions on M1 to M9 cover the L of {l_area:.1f} um2 with the notch from ({NOTCH_X}, {NOTCH_Y})"
-            + (f", not on {' '.join(wrong)}" if wrong else ""))
+    # obstructions over the L, opened around each signal pin on its own layer, over no metal of another net
+    settings_path = "flow/settings.tcl"
+    cutouts = lef_cutouts.read_cutouts(settings_path)
+    lines = []
+    failed = lef_cutouts.check_cutouts(lef_path, (WIDTH, HEIGHT), (NOTCH_X, NOTCH_Y), cutouts, report=lines.append,
+                                       metal_in_cutouts=True)
+    if os.path.isfile(gds_path):
+        failed += lef_cutouts.check_clear(gds_path, lef_path, cutouts, lef_cutouts.GDS_LAYERS, report=lines.append)
+    else:
+        failed.append(f"no GDS {gds_path} to hold the cut-outs against")
+    for line in lines:
+        print(line, flush=True)
+    verdict("outline", not failed,
+            f"obstructions on M1 to M9 cover the L of {l_area:.1f} um2 less the pin cut-outs"
+            + (": " + "; ".join(failed) if failed else ""))
 
     # notch
     shapes = [(f"OBS {layer}", box) for layer, box in lef["obs"]]
@@ -455,7 +452,8 @@ def main():
 
     if "files" in parts:
         check_files(arguments.views)
-    ports = check_abstract(arguments.lef or os.path.join(arguments.views, "fowey_asu.lef"), "rtl/fowey_asu.sv", settings)
+    gds = os.path.join(arguments.views, "fowey_asu.gds")
+    ports = check_abstract(arguments.lef or os.path.join(arguments.views, "fowey_asu.lef"), "rtl/fowey_asu.sv", settings, gds)
     if "constraints" in parts or "liberty" in parts:
         if not arguments.timer:
             raise SystemExit("views: FAIL timer: no --timer command for the timer sessions")
