@@ -248,10 +248,11 @@ check-view-timing: $(call as_built,$(VIEWS)/done)
 # top-level routing trial around the abstract, not shipped
 include tests/top_trial/top_trial.mk
 
-# generated tables of the integration notes, from the abstract and the chain list
-integration-tables: $(VIEWS)/done
+# generated tables of the integration notes, from the abstract, the chain list and the timing view check
+integration-tables: $(VIEWS)/done check-view-timing
 	python3 scripts/pin_table.py $(VIEWS)/$(TOP).lef doc/pins.rst
 	python3 scripts/scan_table.py $(BUILD)/scan_chains.txt doc/scan_chains.rst
+	cp $(VIEW_TIMING_CHECKS)/view_timing.rst doc/view_timing.rst
 
 # clock insertion at the port registers and the share of gated flops, one corner a session
 report-integration: $(BUILD)/eco.odb

@@ -21,6 +21,10 @@ Command                         Check
 ``make check-lane-balance``     worst setup slack of the five lane stages
 ``make check-sram-reset``       no SRAM access in a core reset or the cycle it ends, on the RTL and both netlists
 ``make check-views``            the hand-off views against the specification (run by ``make views``)
+``make check-gds``              the GDS against the final DEF and the L (run by ``make views``)
+``make check-view-timing``      port slack of the timing views against flat timing at SS and FF
+``make top-trial-views``        a top-level route to every pin of the shipped abstract
+``make top-trial``              the same around a cut copy of the abstract, after its bad inputs
 ``make check-signed-off``       the final DEF against the one that the last sign-off run read
 ``make -k own-checks``          all of them, going on past a failure
 ==============================  ==================================================================
@@ -148,6 +152,14 @@ Fault                  Change to ``asu_sram_256x64``                       Expec
 =====================  ==================================================  ==========================================
 
 The target is part of ``own-checks``, depends on the layout database like the other checks, and fails when either netlist is missing.
+
+Views and the top level
+-----------------------
+
+*Integration notes* (Views) describes the views read-back, the GDS read-back and the comparison of the timing views with flat timing, each with its bad inputs.
+The top-level trial in ``tests/top_trial/`` places the abstract in a top die with a stand-in for position setup in the notch, wires every other pin to a top port and routes the top with the flow's router.
+It passes when every pin is reached, the router and its checker leave no marker, and every M9 strap of the block lies under a top strap of its own net.
+``make top-trial`` first routes around a copy of the abstract without pin cut-outs, takes the wire of ``res_valid`` out of the routed top and lays a VDD strap off the block's straps, and each must fail.
 
 Port register skew
 ------------------

@@ -11,50 +11,119 @@ Views
 ``make views`` builds the hand-off views from a clean checkout into
 ``build/views/``.
 
-==============================  ==============================================
+==============================  ====================================================
 File                            Contents
-==============================  ==============================================
+==============================  ====================================================
 ``fowey_asu.gds``               Layout, SRAMs as references to the kit's cells
-``fowey_asu.lef``               Abstract with the L outline and the pins
+``fowey_asu.lef``               Abstract with the L outline, the pins and the
+                                obstructions, opened around each signal pin
 ``fowey_asu_ss.lib``            Timing view at SS, 0.63 V, 100 C
 ``fowey_asu_ff.lib``            Timing view at FF
 ``fowey_asu_tt.lib``            Timing view at TT
-``fowey_asu.v``                 Signed-off netlist
+``fowey_asu.v``                 Timing netlist, the signed-off netlist without
+                                fill and tap cells
+``fowey_asu_physical.v``        Physical netlist with fill, taps and supply pins,
+                                for LVS
 ``fowey_asu_<corner>.spef``     Parasitics of the routed block
-``func.sdc``                    Functional constraints
-``shift.sdc``                   Scan shift constraints
-==============================  ==============================================
+``fowey_asu_func_<corner>.sdc`` Functional constraints at SS, TT or FF
+``fowey_asu_shift_<corner>.sdc`` Scan shift constraints at SS, TT or FF
+==============================  ====================================================
+
+Each SDC view holds plain commands only: clocks, uncertainty, derates,
+case analysis, exceptions, drivers, loads and every port budget with its
+reference register. The project's constraints set the budgets against the
+mean clock arrival at the block's registers, through procedures that the
+sign-off tool installs. The views are written with those procedures
+evaluated on the routed clock tree of each corner, and the register that
+they choose differs between corners, so each corner has its own file.
 
 ``make views`` reads the views back once they are written, and stops on
 any of these:
 
-* The abstract is not 191.484 x 176.04 um, its obstructions on M1 to M9
-  do not cover exactly the L, or a shape of any layer lies in the notch.
+* The abstract is not 191.484 x 176.04 um, or a shape of any layer lies in
+  the notch.
+* The obstructions on M1 to M9 do not cover the L, less a cut-out around
+  each signal pin on the pin's own layer, or cover anything beyond it.
+  A cut-out is the pin widened by 72 nm on each side. Where it would open
+  metal of another net, the obstruction stays over exactly that metal, and
+  the check holds every cut-out against the GDS.
 * A port of the RTL top, scan ports included, is missing, has the wrong
   direction, or is not on the layer and edge of the placement rules
   below.
 * A timing view does not read into the timer, lacks a port, or relates a
-  port to another clock than the functional SDC gives. A port may have no
-  arc only when it carries no timed path in functional mode (the clocks,
-  ``scan_en``, ``test_mode``, unread inputs and constant outputs).
-* ``func.sdc`` or ``shift.sdc``, read against the netlist and the kit's
-  Liberty, leaves an object unmatched or gives a warning.
-* The netlist is not the flow's final netlist, or its instances differ
-  from the components of the final DEF, which is the layout that sign-off
-  reads.
+  port to another clock than the functional SDC view gives. A port may
+  have no arc only when it carries no timed path in functional mode (the
+  clocks, ``scan_en``, ``test_mode``, unread inputs and constant outputs).
+* An SDC view, read against the timing netlist and the kit's Liberty of
+  its corner in a session that refuses any sourced file, leaves an object
+  unmatched or gives a warning.
+* The timing netlist holds a cell without SS Liberty, or differs from the
+  final netlist less its fill and tap cells, instance by instance and pin
+  by pin. The physical netlist's instances differ from the components of
+  the final DEF, which is the layout that sign-off reads.
+
+The check first runs on a copy of the abstract with one descriptor pin
+moved into the notch and on a copy of an SDC view that still sources the
+budget procedures, which must both fail.
+
+``make check-gds`` reads the GDS back. It fails when the top cell is not
+``fowey_asu`` alone, its bounding box is not the L's, any shape of any
+layer at any depth lies outside the L, a pin or obstruction of the
+abstract lies outside the L, the instances per master differ from the
+final DEF's components, or the six SRAMs are not references to
+``fakeram_256x64`` (4) and ``fakeram_256x128`` (2). The database unit is
+0.25 nm, because the kit's cell layouts lie on that grid. It first runs on
+a copy with one ``fakeram_256x128`` reference removed, which must fail.
 
 After sign-off has run, ``make check-signed-off`` also checks that the
 final DEF is the one that the last sign-off run read, by the hash in its
 report.
 
-The check first runs on a copy of the abstract with one descriptor pin
-moved into the notch, which must fail.
+The timing views are written one corner at a time, so the fast view holds
+the fast clock-to-output. The SRAMs have a typical timing view only, so
+every figure through an SRAM pin is an estimate. The extraction rules are
+the same at every corner, so the three SPEF files hold the same
+parasitics.
 
-The timing views are written one corner at a time, from constraints
-without driving cells, so the fast view holds the fast clock-to-output.
-The SRAMs have a typical timing view only, so every figure through an SRAM
-pin is an estimate. The extraction rules are the same at every corner, so
-the three SPEF files hold the same parasitics.
+Timing views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-view-timing`` instantiates the block by its timing view in a
+wrapper at SS and at FF, gives every port the specification's budget and
+compares each port's setup and hold slack with flat timing of the routed
+block at the same corner. It fails on a difference of more than 5 ps, and
+it first runs on the FF view timed at SS and on the SS view with the arcs
+of ``desc_ready`` 10 ps late, which must both fail.
+
+The wrapper's budgets must match how the block counts them, and you need
+the same three adjustments at the top:
+
+* Each budget counts from the reference register's clock arrival in that
+  corner, which the SDC view names. Add its arrival to the input delays
+  (late for ``-max``, early for ``-min``) and take it off the output
+  delays the other way round.
+* Flat timing credits each output path with the clock path that the
+  launching register shares with the reference register (clock
+  reconvergence). A view shares no clock path with your registers, so the
+  view reads each output up to 8 ps worse than flat timing of the block
+  alone. The comparison takes that credit off the flat slack.
+* ``rst_n`` and ``presetn`` are bounded to one period of their clock
+  without clock latency. The view's setup arcs contain the insertion
+  delay of the first synchronizer stage (190 ps for ``clk`` and 114 ps for
+  ``pclk`` at SS, 119 ps and 68 ps at FF), so shorten the bounds by that
+  delay when you apply them to the view.
+
+The worst difference of each port class, view less flat, is in this table.
+It was generated by ``scripts/compare_view_timing.py`` on the layout of
+commit ``757b0a5``, which is release 1.0.1's.
+
+.. include:: view_timing.rst
+
+The remaining difference of up to 3 ps comes from the clock pin. The view
+models ``clk`` as a lumped 13.3 fF load, 11 fF of it the wire to the root
+buffer, which the port's driver charges slower than the real RC net.
+``scan_out``, ``test_mode`` and ``scan_en`` carry no timed path in
+functional mode.
 
 Placement
 ---------
@@ -123,9 +192,12 @@ Power
 The block's supply pins are vertical M9 straps, 1.6 um wide on a 21.6 um
 pitch. VSS straps start at x = 4.6 um and VDD straps at x = 7.8 um, nine
 of each. The six straps west of the notch run the full height, and the
-three of each net east of the notch stop at y = 87.02 um, 1 um short of
-it. Note that the straps reach 9 nm beyond the south and north edges.
-Land your M9 grid, or vias from a higher layer, on these straps.
+three of each net east of the notch end on the notch's south edge
+(y = 88.02 um). Every strap ends exactly on the die edge, and no shape of
+the block lies outside the L. The supply pins of the abstract are these
+straps and nothing else. Land your M9 grid, or vias from a higher layer,
+on these straps, and run your straps over the block only along them,
+because the abstract blocks M9 everywhere else over the L.
 
 The static drop inside the block is held to 3% of the supply, with the
 SRAM power of the specification. The thirteenth sign-off run measured
@@ -174,6 +246,14 @@ What is not signed off
 * The router's own count shows 260 markers where the descriptor pins meet
   the notch, which it models as an obstruction. They vanish with the notch
   filled (see the notch marker record), and sign-off's checks find none.
-  Check the notch edges again once position setup abuts them.
-* The M9 supply straps reach 9 nm beyond the south and north edges of the
-  block, as the power grid generator draws them.
+  In the top-level trial, with a stand-in for position setup abutting the
+  notch, the notch edges show no marker (see the top-level routing trial
+  in the runs). The stand-in has no obstructions of its own, so check the
+  notch edges again with position setup's own abstract.
+* Sign-off's DRC runs the kit's deck on a fifth of the die's windows. For
+  the release, further draws with other seeds brought the share of the
+  L's windows that the deck has seen to the figure in the release 1.0.1
+  record; the rest of the die has not been checked by the deck.
+* The view timing comparison uses the layout tool's timer and the flow's
+  extraction on both sides, not sign-off's, and covers SS and FF in
+  functional mode only.
