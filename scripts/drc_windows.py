@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+# DRC window coverage of sign-off runs
+
+import argparse
+import collections
+import json
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# frozen outline of the specification, um
+WIDTH = 191.484
+HEIGHT = 176.04
+NOTCH_X = 127.656
+NOTCH_Y = 88.02
+
+# sign-off divides the die's bounding box into this grid of windows
+COLUMNS = 20
+ROWS = 18
+
+# via layers V1 to V6, which a window's clip keeps inside the window and its halo
+VIA_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0)]
+
+
+def window_of(path):
+    """(column, row) of the window that a clipped GDS holds, from the centre of its vias"""
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    box = db.Box()
+    for layer, datatype in VIA_LAYERS:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            box += db.Region(top.begin_shapes_rec(index)).bbox()
+    if box.empty():
+        return None
+    centre = box.to_dtype(layout.dbu).center()
+    return (int(centre.x // (WIDTH / COLUMNS)), int(centre.y // (HEIGHT / ROWS)))
+
+
+def in_l(column, row):
+    """A window that overlaps the L"""
+    x0 = column * WIDTH / COLUMNS
+    y0 = row * HEIGHT / ROWS
+    return not (x0 >= NOTCH_X - 1e-6 and y0 >= NOTCH_Y - 1e-6)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", help="LABEL=FOLDER of a sign-off run with a drc folder")
+    arguments = parser.parse_args()
+
+    failed = []
+    covered = set()
+    rules_total = collections.Counter()
+    print(f"drc windows: {COLUMNS} x {ROWS} windows over {WIDTH} x {HEIGHT} um, "
+          f"{sum(in_l(c, r) for c in range(COLUMNS) for r in range(ROWS))} of them on the L", flush=True)
+    print(f"{'run':<12} {'windows':>8} {'new':>5} {'covered':>8} {'violations':>11} {'stock':>7}  verdict")
+    for argument in arguments.runs:
+        label, folder = argument.split("=", 1)
+        drc = os.path.join(folder, "drc")
+        report = os.path.join(folder, "report.json")
+        if not os.path.isdir(drc) or not os.path.isfile(report):
+            failed.append(f"{label}: no drc folder or report in {folder}")
+            continue
+        check = json.load(open(report))["checks"].get("drc")
+        if not check:
+            failed.append(f"{label}: the report has no drc check")
+            continue
+        files = sorted((name for name in os.listdir(drc) if re.fullmatch(r"window\d+\.gds", name)),
+                       key=lambda name: int(re.findall(r"\d+", name)[0]))
+        windows = set()
+        for name in files:
+            window = window_of(os.path.join(drc, name))
+            if window is None:
+                failed.append(f"{label}: {name} holds no via to place it")
+                continue
+            windows.add(window)
+        new = windows - covered
+        covered |= windows
+        rules = collections.Counter()
+        for line in open(os.path.join(drc, "violations.txt")):
+            words = line.split()
+            if len(words) != 5:
+                failed.append(f"{label}: unparsed marker line {line.strip()}")
+                continue
+            rules[words[0]] += 1
+        rules_total.update(rules)
+        figures = check.get("figures", {})
+        violations = figures.get("drc_violations", {}).get("value")
+        stock = figures.get("drc_stock_markers", {}).get("value")
+        if check["status"] != "pass" or violations != 0:
+            failed.append(f"{label}: drc {check['status']} with {violations} markers outside the stock rules")
+        print(f"{label:<12} {len(windows):>8} {len(new):>5} {len(covered):>8} {str(violations):>11} {str(stock):>7}  {check['status']}",
+              flush=True)
+        print(f"drc windows: {label} drew " + " ".join(f"{c},{r}" for c, r in sorted(windows)), flush=True)
+
+    on_l = sum(in_l(c, r) for c, r in covered)
+    total = sum(in_l(c, r) for c in range(COLUMNS) for r in range(ROWS))
+    print(f"drc windows: {on_l} of {total} windows on the L checked ({100.0 * on_l / total:.1f}%)")
+    missing = sorted((c, r) for c in range(COLUMNS) for r in range(ROWS) if in_l(c, r) and (c, r) not in covered)
+    print("drc windows: not checked " + " ".join(f"{c},{r}" for c, r in missing))
+    print("drc windows: markers by rule, all runs: " + ", ".join(f"{rule} {count}" for rule, count in sorted(rules_total.items())))
+    if failed:
+        print("drc windows: FAIL " + "; ".join(failed))
+        sys.exit(1)
+    print("drc windows: PASS")
+
+
+if __name__ == "__main__":
+    main()
