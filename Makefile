@@ -278,6 +278,23 @@ signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass
 	  $(MAKE) -k own-checks; checks=$$?; \
 	  test $$verdict -eq 0 -a $$checks -eq 0
 
+# DRC on further windows: sign-off's drc check with other seeds, each in a folder of its own, and the windows
+# that these runs and the last sign-off run drew together
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+DRC_WINDOWS = python3 scripts/drc_windows.py --def $(BUILD)/eco.def --macro-lef $(PLATFORM)/lef/fakeram_256x64.lef \
+  --macro-lef $(PLATFORM)/lef/fakeram_256x128.lef signoff=build/signoff/$(TOP) $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/signoff/drc_seed$(seed))
+
+.PHONY: drc-draws drc-windows
+
+drc-draws: $(GDS)
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) signoff/$(TOP).toml --only drc --seed $$seed -j 4 --out build/signoff/drc_seed$$seed || exit 1; \
+	done
+	$(DRC_WINDOWS)
+
+drc-windows:
+	$(DRC_WINDOWS)
+
 # model checks
 .PHONY: check test-model test-units test-bench
 

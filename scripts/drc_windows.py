@@ -22,10 +22,12 @@ ROWS = 18
 
 # via layers V1 to V6, which a window's clip keeps inside the window and its halo
 VIA_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0)]
+BOUNDARY_LAYER = 235
 
 
 def window_of(path):
-    """(column, row) of the window that a clipped GDS holds, from the centre of its vias"""
+    """(column, row) of the window that a clipped GDS holds, from the centre of its vias, or of all its shapes
+    but the die boundary where it holds no via (a window with a few cells at the notch's edge)"""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -35,9 +37,53 @@ def window_of(path):
         if index is not None:
             box += db.Region(top.begin_shapes_rec(index)).bbox()
     if box.empty():
+        for index in layout.layer_indexes():
+            if layout.get_info(index).layer != BOUNDARY_LAYER:
+                box += db.Region(top.begin_shapes_rec(index)).bbox()
+    if box.empty():
         return None
     centre = box.to_dtype(layout.dbu).center()
     return (int(centre.x // (WIDTH / COLUMNS)), int(centre.y // (HEIGHT / ROWS)))
+
+
+def macro_boxes(def_path, lef_paths):
+    """Boxes of the placed macros, um, from the DEF and the macros' LEF sizes"""
+    sizes = {}
+    for path in lef_paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    boxes = []
+    units = 1000.0
+    inside = False
+    for line in open(def_path):
+        words = line.split()
+        if words[:2] == ["UNITS", "DISTANCE"]:
+            units = float(words[3])
+        elif words[:1] == ["COMPONENTS"]:
+            inside = True
+        elif words[:2] == ["END", "COMPONENTS"]:
+            break
+        elif inside and words[:1] == ["-"] and words[2] in sizes:
+            at = words.index("(")
+            x, y = float(words[at + 1]) / units, float(words[at + 2]) / units
+            width, height = sizes[words[2]]
+            if words[at + 4] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes.append((x, y, x + width, y + height))
+    return boxes
+
+
+def macro_share(column, row, boxes):
+    """Share of a window that the macros cover"""
+    x0, y0 = column * WIDTH / COLUMNS, row * HEIGHT / ROWS
+    x1, y1 = x0 + WIDTH / COLUMNS, y0 + HEIGHT / ROWS
+    covered = sum(max(0.0, min(x1, b[2]) - max(x0, b[0])) * max(0.0, min(y1, b[3]) - max(y0, b[1])) for b in boxes)
+    return covered / ((x1 - x0) * (y1 - y0))
 
 
 def in_l(column, row):
@@ -50,6 +96,8 @@ def in_l(column, row):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="LABEL=FOLDER of a sign-off run with a drc folder")
+    parser.add_argument("--def", dest="def_path", help="final DEF, to count the windows over the SRAMs")
+    parser.add_argument("--macro-lef", action="append", default=[], help="LEF of an SRAM macro")
     arguments = parser.parse_args()
 
     failed = []
@@ -102,6 +150,15 @@ def main():
     print(f"drc windows: {on_l} of {total} windows on the L checked ({100.0 * on_l / total:.1f}%)")
     missing = sorted((c, r) for c in range(COLUMNS) for r in range(ROWS) if in_l(c, r) and (c, r) not in covered)
     print("drc windows: not checked " + " ".join(f"{c},{r}" for c, r in missing))
+    edges = [(c, r) for c, r in missing if r in (0, ROWS - 1)]
+    print(f"drc windows: {len(edges)} of the not checked windows lie on the south or north edge row")
+    if arguments.def_path:
+        macros = macro_boxes(arguments.def_path, arguments.macro_lef)
+        if not macros:
+            failed.append(f"no macro of {arguments.macro_lef} in {arguments.def_path}")
+        over = [window for window in missing if macro_share(*window, macros) >= 0.5]
+        print(f"drc windows: {len(over)} of the {len(missing)} not checked windows lie at least half over an SRAM, "
+              f"against {sum(macro_share(*window, macros) >= 0.5 for window in covered)} of the {len(covered)} checked")
     print("drc windows: markers by rule, all runs: " + ", ".join(f"{rule} {count}" for rule, count in sorted(rules_total.items())))
     if failed:
         print("drc windows: FAIL " + "; ".join(failed))
