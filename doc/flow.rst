@@ -237,24 +237,24 @@ The reference register differs between corners, which is why there is a file for
 Results
 ~~~~~~~
 
-The last full run (``make signoff SIGNOFF_ARGS="--record -j 6"`` at commit ``67b5774``, the thirteenth, on the frozen two-lane netlist of 55,164 cells) gave these figures.
+The record run of release 1.0.1 (``make signoff SIGNOFF_ARGS="--record -j 6"`` at commit ``757b0a5``, the fourteenth, on the frozen two-lane netlist of 55,164 cells) gave these figures.
 Flow figures come from the ECO stage's reports after extraction, and sign-off figures from its report.
 
 ==================================  ==============================  =================
 Figure                              Flow                            Sign-off
 ==================================  ==============================  =================
-Setup WNS at SS                     +64.0 ps                        +71.8 ps
-Setup WNS at FF                     +265.9 ps                       +265.6 ps
-Hold WNS at SS                      +25.4 ps                        +24.0 ps
-Hold WNS at FF                      +6.0 ps                         +6.3 ps
+Setup WNS at SS                     +59.5 ps                        +67.6 ps
+Setup WNS at FF                     +253.8 ps                       +256.2 ps
+Hold WNS at SS                      +10.5 ps                        +11.9 ps
+Hold WNS at FF                      +7.5 ps                         +6.8 ps
 TNS                                 0                               0
-Clock latency at SS (mean)          218 ps                          220 ps
-Register skew at SS                 35.2 ps                         36.3 ps
-Port registers from the mean (SS)   18.8 ps                         19.9 ps
-Clock slew                          60 ps aim at SS                 48.4 ps at TT
+Clock latency at SS (mean)          212 ps                          212 ps
+Register skew at SS                 40.3 ps                         41.2 ps
+Port registers from the mean (SS)   20.7 ps                         21.3 ps
+Clock slew                          60 ps aim at SS                 46.7 ps at TT
 Global route overflow               0
 Router violations                   260 (see below)                 0
-Cell area                           10,939 um2 with taps            10,825 um2
+Cell area                           10,892 um2 with taps            10,778 um2
 ==================================  ==============================  =================
 
 The router reports 260 end-of-line and short markers where the descriptor pins meet the notch's edges, because it models the notch as an obstruction.
@@ -301,6 +301,7 @@ You release in this order:
 3. On a clean checkout of the release commit, with an empty build folder, run ``make signoff SIGNOFF_ARGS="-j 6"`` without ``--record``.
    It must end in SIGNOFF PASS, ``record`` included, with every own check passing.
 4. On the same build, run ``signoff run signoff/fowey_asu.toml --release -j 6 --out build/signoff/release``, which must pass with nothing open.
-5. Run the extra DRC draws (``--only drc --seed N``, each with its own ``--out``) on the same build, and record the runs of steps 3 to 5 in ``runs/``.
+5. Run the extra DRC draws on the same build with ``make drc-draws``, which runs ``--only drc --seed N`` for each seed in ``DRC_SEEDS``, each with its own ``--out``, and sums the windows that they and the sign-off run drew (``scripts/drc_windows.py``).
+   Record the runs of steps 3 to 5 in ``runs/``.
 
-Commits after the release may change only records and documents, so that a clean ``make signoff`` of any of them repeats the release's figures.
+Commits after the release may change only records, documents and the scripts that make records, never what the layout or sign-off reads, so that a clean ``make signoff`` of any of them repeats the release's figures.

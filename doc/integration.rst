@@ -11,23 +11,20 @@ Views
 ``make views`` builds the hand-off views from a clean checkout into
 ``build/views/``.
 
-==============================  ====================================================
-File                            Contents
-==============================  ====================================================
-``fowey_asu.gds``               Layout, SRAMs as references to the kit's cells
-``fowey_asu.lef``               Abstract with the L outline, the pins and the
-                                obstructions, opened around each signal pin
-``fowey_asu_ss.lib``            Timing view at SS, 0.63 V, 100 C
-``fowey_asu_ff.lib``            Timing view at FF
-``fowey_asu_tt.lib``            Timing view at TT
-``fowey_asu.v``                 Timing netlist, the signed-off netlist without
-                                fill and tap cells
-``fowey_asu_physical.v``        Physical netlist with fill, taps and supply pins,
-                                for LVS
-``fowey_asu_<corner>.spef``     Parasitics of the routed block
-``fowey_asu_func_<corner>.sdc`` Functional constraints at SS, TT or FF
-``fowey_asu_shift_<corner>.sdc`` Scan shift constraints at SS, TT or FF
-==============================  ====================================================
+================================  =========================================================================================
+File                              Contents
+================================  =========================================================================================
+``fowey_asu.gds``                 Layout, SRAMs as references to the kit's cells
+``fowey_asu.lef``                 Abstract with the L outline, the pins and the obstructions, opened around each signal pin
+``fowey_asu_ss.lib``              Timing view at SS, 0.63 V, 100 C
+``fowey_asu_ff.lib``              Timing view at FF
+``fowey_asu_tt.lib``              Timing view at TT
+``fowey_asu.v``                   Timing netlist, the signed-off netlist without fill and tap cells
+``fowey_asu_physical.v``          Physical netlist with fill, taps and supply pins, for LVS
+``fowey_asu_<corner>.spef``       Parasitics of the routed block
+``fowey_asu_func_<corner>.sdc``   Functional constraints at SS, TT or FF
+``fowey_asu_shift_<corner>.sdc``  Scan shift constraints at SS, TT or FF
+================================  =========================================================================================
 
 Each SDC view holds plain commands only: clocks, uncertainty, derates,
 case analysis, exceptions, drivers, loads and every port budget with its
@@ -157,22 +154,22 @@ accepted once the core holds the register values, which takes at most 8
 
 The clock insertion delay at the port registers (the registers that
 capture an input port or launch an output port) is given below. It was
-measured on the routed database of the thirteenth sign-off run (commit
-``67b5774``) with that corner's parasitics, one corner per session, by
-``make report-integration``.
+measured on the routed database of the fourteenth sign-off run, the layout
+of release 1.0.1 (commit ``757b0a5``), with that corner's parasitics, one
+corner per session, by ``make report-integration``.
 
 ======  ========  ==============  =========  ==============
 Corner  Clock     Port registers  Mean (ps)  Range (ps)
 ======  ========  ==============  =========  ==============
-SS      ``clk``   1,009           223.8      208.3 to 236.6
-SS      ``pclk``  57              110.9      110.0 to 111.7
-TT      ``clk``   1,009           165.7      152.2 to 177.8
-TT      ``pclk``  57              81.6       80.7 to 82.2
-FF      ``clk``   1,009           134.7      121.8 to 146.7
-FF      ``pclk``  57              65.3       64.4 to 66.1
+SS      ``clk``   1,009           215.4      191.3 to 231.2
+SS      ``pclk``  57              127.1      125.3 to 128.8
+TT      ``clk``   1,009           160.2      141.1 to 171.3
+TT      ``pclk``  57              93.7       92.4 to 94.4
+FF      ``clk``   1,009           130.1      114.4 to 139.5
+FF      ``pclk``  57              75.1       74.2 to 75.5
 ======  ========  ==============  =========  ==============
 
-Of the 13,098 flops, 12,523 (95.6%) are clocked through one of the
+Of the 13,098 flops, 12,524 (95.6%) are clocked through one of the
 block's clock gates, counted on the same database, so the block's clock
 power follows its activity.
 
@@ -200,8 +197,8 @@ on these straps, and run your straps over the block only along them,
 because the abstract blocks M9 everywhere else over the L.
 
 The static drop inside the block is held to 3% of the supply, with the
-SRAM power of the specification. The thirteenth sign-off run measured
-1.78% on VSS and 1.32% on VDD, so the block uses 59% and 44% of its
+SRAM power of the specification. The fourteenth sign-off run measured
+1.66% on VSS and 1.24% on VDD, so the block uses 55% and 41% of its
 budget. That share adds to the drop of the levels above, which you budget
 separately.
 
@@ -237,7 +234,7 @@ What is not signed off
 * The placed netlist after register cloning has no direct equivalence
   proof against the RTL. It rests on sign-off's proof against the
   synthesized netlist, and that on the project's proof against the RTL.
-* Sign-off's RTL comparison rests 4 of 40,131 compare points on random
+* Sign-off's RTL comparison rests 4 of 13,182 register next states on random
   runs, which showed no difference. In three earlier runs it found
   differences on the parent banks' write data in cycle 0. The SRAM reset
   record shows that no SRAM is enabled in a core reset or the cycle it

@@ -82,9 +82,38 @@ must keep the layer's end-of-line spacing from the pin ends (M5 and M6), as
 it would from any wire end of this block. The M2 VSS rails end on the notch
 edge as well.
 
+Release 1.0.1
+-------------
+
+On release 1.0.1's layout (fourteenth sign-off run, commit ``757b0a5``)
+``make notch-markers`` gives 267 markers with the L outline and 0 with
+the notch filled. The three M9 straps of each net east of the notch now
+end on the notch's south edge instead of 1 um short of it, and the router
+marks each against its obstruction model (6 M9 shorts). One M2 keep-out
+remains.
+
+.. code-block:: text
+
+   notch markers: with the L outline: 267
+   notch markers:   Lef58EolKeepOut M2 obstruction               1
+   notch markers:   Lef58SpacingEndOfLine M5 obstruction        65
+   notch markers:   Lef58SpacingEndOfLine M6 obstruction        65
+   notch markers:   Short M5 obstruction                        65
+   notch markers:   Short M6 obstruction                        65
+   notch markers:   Short M9 obstruction                         6
+   notch markers: with the notch filled: 0
+
+The top-level routing trial judges the notch edges against an abutting
+shape, a stand-in for position setup with a pin facing each descriptor
+pin. On release 1.0's abstract it found 32 M5 shorts between stand-in
+pins and the block's M5 obstruction; with the pin cut-outs of release
+1.0.1 the notch edges show no marker from the router or its checker, and
+no end-of-line fault, because each pin runs on into the stand-in's pin
+(*Top-level routing trial*).
+
 Not checked
 -----------
 
-* The notch region was checked with the router's checker and with
-  sign-off's DRC of this block alone. No layout with position setup
-  abutted was checked.
+* The stand-in has no obstructions of its own, so an abutting neighbour's
+  real shapes near the pins were not checked. Sign-off's DRC of the top
+  was not run.

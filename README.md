@@ -9,14 +9,30 @@ built for 1.0 GHz at SS (0.63 V, 100 C), with two extrapolation lanes.
 
 <img src="doc/layout.png" alt="Routed layout of fowey_asu" width="320">
 
-**Release 1.0** is commit `67b5774`. On a clean checkout of that commit,
-`make signoff` ended in SIGNOFF PASS, with 29 checks passed and five not
-applicable, and the project's own checks passed on the same layout (thirteenth sign-off run,
-`runs/signoff_thirteenth.rst`, figures in `runs/signoff.csv`), and
-`signoff run signoff/fowey_asu.toml --release` then passed with nothing
-open (`runs/release_1_0.rst`). The figures below come from that run.
-`doc/integration.rst` tells the top team how to place, connect and time
-the block, and `tools/README.rst` lists the tools and the step each runs.
+**Release 1.0.1** is commit `375075a`. It was made as the release
+procedure in `doc/flow.rst` (Releasing the block) gives: `make signoff`
+with `--record` on a clean checkout of `757b0a5` ended in SIGNOFF PASS
+with every own check passing (fourteenth sign-off run), its record was
+committed as `375075a`, and on a clean checkout of `375075a` a plain
+`make signoff` ended in SIGNOFF PASS with `record` passing and every own
+check passing (fifteenth run), and `signoff run signoff/fowey_asu.toml
+--release` then passed on the same build with nothing open.
+`runs/release_1_0_1.rst` records the runs and what changed from 1.0: SDC
+views that read without the budget procedures, a timing netlist beside the
+physical one, no shape outside the L, pin cut-outs in the abstract with a
+top-level routing trial, read-backs of the GDS and of the timing views
+against flat timing, and DRC over more of the die. The figures below come
+from the fourteenth run. `doc/integration.rst` tells the top team how to
+place, connect and time the block, and `tools/README.rst` lists the tools
+and the step each runs.
+
+**Release 1.0** is commit `67b5774`. A clean `make signoff` of that commit
+fails on sign-off's `record` check, because its `runs/signoff.csv` still
+holds the tenth run's figures; the thirteenth run's record that matches
+its layout was committed afterwards in `d17e970`. The commits from
+`d17e970` to `9f9d4f9` change only records and documents, so a clean
+`make signoff` of any of them should repeat release 1.0's figures with
+`record` passing; that run was not made.
 
 **RTL freeze.** The RTL is frozen at commit `d3a9716`, with two lanes. The
 frozen netlist with scan flops (55,164 cells) at 54% starting utilization
@@ -28,28 +44,29 @@ needs a reason from a report, a review finding or a failing test.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup slack at SS, functional mode | at least 0 | +71.8 ps | met |
-| Hold slack at SS, TT and FF, both modes | at least 0 | +6.3 ps worst (FF) | met |
-| Port registers from the mean clock arrival | 50 ps | 19.9 ps at SS (sign-off clocks check) | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 284.5 ps against 320 ps | met |
-| Static IR drop per rail | 3% | 1.78% on VSS, 1.32% on VDD | met |
-| DRC | no class beyond a stock block's | none | met |
+| Setup slack at SS, functional mode | at least 0 | +67.6 ps | met |
+| Hold slack at SS, TT and FF, both modes | at least 0 | +6.8 ps worst (FF) | met |
+| Port registers from the mean clock arrival | 50 ps | 21.3 ps at SS (sign-off clocks check) | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 300.6 ps against 320 ps | met |
+| Static IR drop per rail | 3% | 1.66% on VSS, 1.24% on VDD | met |
+| DRC | no class beyond a stock block's | none, in the sign-off run and twelve further draws (217 of the L's 306 windows) | met |
 | LVS, routing, grid, crossings | clean | clean | met |
-| Equivalence | proved | final netlist against the synthesized one, and against the RTL (4 of 40,131 points on random runs, no difference) | met |
+| Equivalence | proved | final netlist against the synthesized one, and against the RTL (4 of 13,182 register points on random runs, no difference) | met |
 | Die area | at most 33,709 um2, the frozen L's bounding box | 33,709 um2 | met |
-| Cells | about 50,000 (ceiling 100,000) | 55,158 synthesized, 70,170 after layout | met |
+| Cells | about 50,000 (ceiling 100,000) | 55,158 synthesized, 69,526 after layout | met |
 | Utilization over the L | 54% starting | 54.0% from the netlist | met |
 | Wide line | 64 / LANES + 0.67 cycles | 32.00 cycles at two lanes | met |
 | First result after VERT | 12 cycles | 12 cycles | met |
 | Lane latency | exactly 5 cycles | 5 (lane unit testbench) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | met |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | met |
-| SLVT share | at most 32% of cells | 10.3% | met |
+| SLVT share | at most 32% of cells | 10.7% | met |
 | Flop fanout after cloning | at most 24, with equivalence | 24 | met |
-| Lane stage balance | within 60 ps | 55.9 ps | met |
+| Lane stage balance | within 60 ps | 51.9 ps | met |
 | Scan shift through every chain | all 16 | 16 of 16, 12,881 flops | met |
 | No unknown control output after reset | none | none on the RTL and the netlist | met |
 | No SRAM access in a core reset | none | none in 18 runs of the RTL and both netlists | met |
+| Hand-off views | read back against the specification | views, GDS, timing views within 2.8 ps of flat timing, top-level route to every pin with no marker | met |
 
 `signoff/pending` is empty.
 
@@ -73,22 +90,30 @@ needs a reason from a report, a review finding or a failing test.
   estimates with a 10% derate, and their power is what Liberty states.
 * The lane stage balance holds for the worst of both lanes in each stage,
   as the specification states it. Read lane by lane, lane 1 spreads
-  96.5 ps, because its paths into the shared output FIFO and its stage 2
-  have more slack than lane 0's (see the lane stage balance record). The
-  balance of stages 1, 3 and 4 rests on the 50 ps setup repair margin.
+  87.8 ps, because its paths into the shared output FIFO and its stage 2
+  have more slack than lane 0's (see the lane stage balance record, which
+  was made on release 1.0's layout with 96.5 ps).
 * The router's in-flow count shows 260 markers where the descriptor pins
   meet the notch, which it models as an obstruction. They vanish when the
-  notch is filled and no block shape lies in the notch (see the notch
-  marker record), and sign-off finds none.
-* The M9 supply straps reach 9 nm past the south and north edges, as the
-  power grid generator draws them.
+  notch is filled (see the notch marker record), sign-off finds none, and
+  the top-level trial with a stand-in abutting the notch finds none. The
+  stand-in has no obstructions of its own.
+* Sign-off's DRC draws a fifth of the die's windows a run. With twelve
+  further draws 217 of the L's 306 windows (70.9%) have been checked; the
+  rest, the south and north edge rows among them, have not.
+* A top must time the views with three adjustments that *Integration
+  notes* (Timing views against flat timing) gives: the reference
+  register's arrival, the output paths' clock reconvergence credit, and the
+  reset bounds shortened by the synchronizer insertion. The comparison
+  uses the layout tool's timer and extraction, at SS and FF in functional
+  mode only.
 * Sign-off's RTL comparison found differences on the parent banks' write
   data in cycle 0 in the fifth, sixth and eighth runs. No SRAM is enabled
   in a core reset or the cycle it ends on any design or start state (see
   the SRAM reset record); the differences are traced to register copies
   that started apart before the reset acted, in layouts that are no longer
   kept.
-* About three quarters of the 10,765 hold buffers protect scan SI pins.
+* About four fifths of the 9,961 hold buffers protect scan SI pins.
   Shorter shift paths would need a chain order that keeps neighbours
   apart, which was not tried.
 
@@ -104,9 +129,9 @@ command, which is the project's sign-off.
 | `make check` | The test command, run by continuous integration: model tests, unit testbenches, sign-off's RTL checks with coverage and mutants, the flow through detailed placement, the floorplan check, equivalence of the synthesized netlist and sign-off's early checks |
 | `make place` | Synthesis to detailed placement |
 | `make eco` | The clock tree, routing and the ECO stage on the routed database |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/views/`, read back against the specification |
+| `make views` | GDS, LEF, Liberty, timing and physical netlists, SPEF and SDC in `build/views/`, read back against the specification |
 | `make signoff` | Every stage to GDS and the views, then the full sign-off and the own checks |
-| `make own-checks` | The project's own checks: scan shift, unknown outputs, SRAM reset, Vt mix, flop fanout, lane balance, views |
+| `make own-checks` | The project's own checks: scan shift, unknown outputs, SRAM reset, Vt mix, flop fanout, lane balance, views, GDS, timing views against flat timing, top-level routing trial |
 | `make records` | The records of the final database: cells by role, cloning, lane balance, notch markers, integration figures |
 
 `build/` may be a link to a fast disk. Continuous integration runs
