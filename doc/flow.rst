@@ -218,7 +218,7 @@ The platform has no GDS for the fakeram macros, so they stay empty cells, and si
 File                            Content
 ==============================  =========================================================================
 ``fowey_asu.gds``               the layout
-``fowey_asu.lef``               the abstract, every layer in use blocked over the L and the notch left free
+``fowey_asu.lef``               the abstract, blocked over the L but for a cut-out around each signal pin
 ``fowey_asu_ss.lib``            timing view at SS, and likewise ``_tt`` and ``_ff``
 ``fowey_asu.v``                 the timing netlist, the final netlist without fill and tap cells
 ``fowey_asu_physical.v``        the physical netlist with fill, taps and supply pins, for LVS
@@ -232,6 +232,9 @@ The views are written from a copy of ``func.sdc`` without its ``set_driving_cell
 The project's constraints set every port budget against the mean clock arrival at the registers, through procedures that sign-off installs.
 A top team has neither those procedures nor the routed tree, so ``flow/sdc_view.tcl`` writes each mode's constraints once for each corner with every command spelled out: clocks, uncertainty, derates, case analysis, exceptions, drivers, loads and each budget with the reference register that the procedure chose on that corner's routed tree.
 The reference register differs between corners, which is why there is a file for each.
+
+The abstract writer blocks every metal layer over the L, and ``obstruct_outline`` in ``flow/lib.tcl`` opens the M5 and M6 obstructions 72 nm beside each signal pin (``pin_cutouts``), because a top router takes an obstruction for wide metal and marks a pin that abuts one.
+``scripts/lef_cutouts.py --restore`` then puts the obstruction back over any metal of another net that a cut-out would open, by the GDS.
 ``make views`` then reads them back against the specification, as *Integration notes* (Views) describes.
 
 Results

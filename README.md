@@ -132,6 +132,7 @@ command, which is the project's sign-off.
 | `make views` | GDS, LEF, Liberty, timing and physical netlists, SPEF and SDC in `build/views/`, read back against the specification |
 | `make signoff` | Every stage to GDS and the views, then the full sign-off and the own checks |
 | `make own-checks` | The project's own checks: scan shift, unknown outputs, SRAM reset, Vt mix, flop fanout, lane balance, views, GDS, timing views against flat timing, top-level routing trial |
+| `make drc-draws` | Sign-off's DRC with each seed in `DRC_SEEDS`, and the windows that all runs drew |
 | `make records` | The records of the final database: cells by role, cloning, lane balance, notch markers, integration figures |
 
 `build/` may be a link to a fast disk. Continuous integration runs
