@@ -68,7 +68,7 @@ needs a reason from a report, a review finding or a failing test.
 | No SRAM access in a core reset | none | none in 18 runs of the RTL and both netlists | met |
 | Hand-off views | read back against the specification | views, GDS, timing views within 2.8 ps of flat timing, top-level route to every pin with no marker | met |
 
-`signoff/pending` is empty.
+The pending list is `tb/pending`, beside the testbench that the sign-off lock holds, and it is empty.
 
 ### Open items and known weaknesses
 
