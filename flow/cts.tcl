@@ -41,6 +41,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_corners cts tree
 
+# Stitch the chains again in clock tree order at FF, where hold binds, because the leaves are known only now.
+restitch_scan_chains [lindex $timing_corners end] $build_dir/scan_chains.txt
+detailed_placement
+estimate_parasitics -placement
+report_corners cts restitched
+
 # setup at SS, as in placement
 check_constrained_after_tree
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap

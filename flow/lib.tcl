@@ -781,3 +781,180 @@ proc repair_hold {margin} {
   set_dont_use $cells
   repair_design -slew_margin $::route_slew_margin
 }
+
+# Leaf groups of scan flops below a clock net in tree order, as {mean_arrival count groups}, each group a list of {inst x y}.
+# The branches below a net come latest mean arrival first, so that most hops from one leaf to the next launch on
+# a clock edge that arrives no earlier than the capturing flop's.
+proc scan_tree_order {net corner clock} {
+  set leaf {}
+  set sum 0.0
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set terminal [[$iterm getMTerm] getName]
+    if {[is_scan_flop $inst]} {
+      if {$terminal ne "CLK" || [string match *_clone* [$inst getName]]} continue
+      set arrival [clock_arrival [sta::db_to_sta_pin $iterm] $corner $clock]
+      if {$arrival eq ""} {
+        error "no $clock arrival at [$inst getName] at $corner"
+      }
+      set sum [expr {$sum + $arrival}]
+      lappend leaf [concat [list $inst] [centre $inst]]
+    } elseif {[regexp {^(BUF|INV|ICG)} [$master getName]] && $terminal in {A CLK}} {
+      set inner [output_net $inst]
+      if {$inner ne "NULL"} {
+        set branch [scan_tree_order $inner $corner $clock]
+        if {[lindex $branch 1] > 0} {
+          lappend branches $branch
+        }
+      }
+    }
+  }
+  if {[llength $leaf]} {
+    lappend branches [list [expr {$sum / [llength $leaf]}] [llength $leaf] [list $leaf]]
+  }
+  set count 0
+  set sum 0.0
+  set groups {}
+  foreach branch [lsort -real -decreasing -index 0 $branches] {
+    lassign $branch mean number members
+    incr count $number
+    set sum [expr {$sum + $mean * $number}]
+    lappend groups {*}$members
+  }
+  return [list [expr {$count ? $sum / $count : 0.0}] $count $groups]
+}
+
+# Walk each group from the flop nearest the last one placed, always to the nearest flop left, and return the flops.
+proc nearest_walk {groups} {
+  set order {}
+  set x 0.0
+  set y 0.0
+  foreach group $groups {
+    while {[llength $group]} {
+      set best 0
+      set best_distance 1e30
+      set index 0
+      foreach item $group {
+        set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $group $best] inst x y
+      lappend order $inst
+      set group [lreplace $group $best $best]
+    }
+  }
+  return $order
+}
+
+# Net that feeds a chain's first SI, past the port buffer
+proc scan_head_net {index} {
+  set net [[[block] findBTerm "scan_in\[$index\]"] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    return [output_net [lindex $loads 0]]
+  }
+  return $net
+}
+
+# Remove buffers and inverters that no longer drive anything, repeatedly, and return how many went.
+proc remove_unloaded_buffers {} {
+  set removed 0
+  while {1} {
+    set found {}
+    foreach inst [[block] getInsts] {
+      if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      set net [output_net $inst]
+      if {$net eq "NULL" || ([sink_count $net] == 0 && ![$net isSpecial])} {
+        lappend found $inst $net
+      }
+    }
+    if {[llength $found] == 0} {
+      return $removed
+    }
+    foreach {inst net} $found {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+}
+
+# Stitch the chains again in clock tree order, once the tree stands, with the count of each chain kept.
+proc restitch_scan_chains {corner record_file} {
+  set core_chains [expr {$::scan_chains - $::scan_apb_chains}]
+  set chains {}
+  foreach {clock count} [list clk $core_chains pclk $::scan_apb_chains] {
+    set order [nearest_walk [lindex [scan_tree_order [[[block] findBTerm $clock] getNet] $corner $clock] 2]]
+    set total [llength $order]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend chains [list $clock [lrange $order [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]]
+    }
+  }
+
+  # every scan flop once, clones aside
+  set expected 0
+  foreach inst [[block] getInsts] {
+    if {[is_scan_flop $inst] && ![string match *_clone* [$inst getName]]} {
+      incr expected
+    }
+  }
+  set stitched [tcl::mathop::+ {*}[lmap chain $chains {llength [lindex $chain 1]}]]
+  if {$stitched != $expected} {
+    error "restitch: $stitched flops in tree order, $expected scan flops"
+  }
+
+  # Move each SI, and the SI copy buffer of its clones, to the flop before it in the new order.
+  set record [open $record_file w]
+  set index 0
+  foreach chain $chains {
+    lassign $chain clock flops
+    set previous [scan_head_net $index]
+    foreach inst $flops {
+      set input [$inst findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set copy [[block] findInst "[$inst getName]_scan_copy"]
+      if {$copy ne "NULL"} {
+        $copy setDoNotTouch 0
+        [$copy findITerm A] disconnect
+        [$copy findITerm A] connect $previous
+        $copy setDoNotTouch 1
+      }
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create [block] "[$inst getName]_scan"]
+        $output connect $previous
+      }
+    }
+    set gate [[block] findInst "scan_out_gate_$index"]
+    [$gate findITerm A] disconnect
+    [$gate findITerm A] connect $previous
+    set last [[lindex $flops end] getLocation]
+    $gate setLocation {*}$last
+    $gate setPlacementStatus PLACED
+    puts $record "chain $index $clock [llength $flops]"
+    foreach inst $flops {
+      puts $record "  [$inst getName]"
+    }
+    puts "restitch: chain $index $clock [llength $flops] flops"
+    incr index
+  }
+  close $record
+  puts "restitch: [remove_unloaded_buffers] buffers left without loads removed"
+}

@@ -34,7 +34,7 @@ set core_chains [expr {$scan_chains - $scan_apb_chains}]
 set chains [concat [chains_of [dict get $domains clk] $core_chains] [chains_of [dict get $domains pclk] $scan_apb_chains]]
 
 # stitch each chain from scan_in to scan_out
-set record [open $build_dir/scan_chains.txt w]
+set record [open $build_dir/scan_chains_placed.txt w]
 set index 0
 foreach chain $chains {
   set domain [expr {$index < $core_chains ? "clk" : "pclk"}]
