@@ -390,8 +390,9 @@ proc tree_nets {net} {
   return $found
 }
 
-# Give each detached macro clock pin a leaf buffer of its own, a copy of the nearest leaf buffer of its tree fed from the same net,
-# so that the macro is clocked with the registers around it and no leaf carries the long wire to its pin.
+# Give each detached macro clock pin a leaf buffer of its own, a copy of the nearest leaf buffer of its tree fed from the net
+# macro_clock_lift buffers above that leaf's own feed, so that the macro is clocked a little ahead of the registers around it
+# and no leaf carries the long wire to its pin.
 proc attach_macro_clocks {detached} {
   foreach item $detached {
     lassign $item name net_name
@@ -422,15 +423,21 @@ proc attach_macro_clocks {detached} {
     if {$best eq "NULL"} {
       error "no leaf of the $net_name tree for $name"
     }
+    set feed [[$best findITerm A] getNet]
+    for {set level 0} {$level < $::macro_clock_lift} {incr level} {
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create [block] [$best getMaster] "${name}_clock"]
     set leaf_net [odb::dbNet_create [block] "${name}_clock_net"]
     $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $leaf_net
     $iterm connect $leaf_net
     $buffer setLocation [expr {[$box xMax] + [dbu $::pin_channel]}] [expr {$y - [[$best getMaster] getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked by a copy of %s, %.1f um away" $name [$best getName] [microns $best_distance]]
+    puts [format "cts: %s clocked by a copy of %s, %.1f um away, fed from %s" $name [$best getName] [microns $best_distance] [$feed getName]]
   }
 }
 

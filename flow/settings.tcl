@@ -100,6 +100,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
 set clock_max_slew 60
 set macro_clock_pin clk
+# Feed each SRAM's leaf copy two tree levels above the nearest leaf, about 40 ps earlier at FF than the registers,
+# because the macros' inputs needed a mean of 48 ps of hold buffers a pin with the leaf's own feed (872 buffers);
+# their input setup at SS kept 75 ps or more and the read paths gained.
+set macro_clock_lift 2
 set port_buffer BUFx2_ASAP7_75t_L
 set scan_controls {scan_en test_mode}
 
