@@ -500,7 +500,46 @@ cell-census: $(call as_built,$(CHECK_DB))
 	@mkdir -p $(CHECKS)/census
 	sed -E 's/^(\s*[A-Za-z]\S*\s+)\\?(\S+\s*\()$$/\1\\renamed.\2/' $(NETLIST) > $(CHECKS)/census/renamed.v
 	$(call show_failure,$(CHECKS)/census/renamed.log,census:,$(CENSUS_ENV) CHECK_PROVED=$(CHECKS)/census/renamed.v $(PNR_CHECK) scripts/cell_census.tcl,cell-census: a netlist with every instance renamed)
-	$(call run_check,$(CHECKS)/census/census.log,census:,$(CENSUS_ENV) $(PNR_CHECK) scripts/cell_census.tcl)
+	$(call run_check,$(CHECKS)/census/census.log,census:,$(CENSUS_ENV) CENSUS_ROLES=$(CHECKS)/census/roles.tsv $(PNR_CHECK) scripts/cell_census.tcl)
+
+# Sign-off's power of the workload by class, from the census roles and sign-off's table of instances,
+# after a copy of that table with an instance that the layout does not hold.
+.PHONY: power-classes si-hold hold-compare
+SIGNOFF_RESULTS := build/signoff/$(TOP)
+POWER_CLASSES = python3 scripts/power_classes.py --roles $(CHECKS)/census/roles.tsv --report $(SIGNOFF_RESULTS)/report.json \
+  --limits signoff/$(TOP).limits.toml
+
+power-classes: cell-census
+	@mkdir -p $(CHECKS)/power
+	{ cat $(SIGNOFF_RESULTS)/power/instances.tsv; printf 'made_up_instance\tBUFx2_ASAP7_75t_L\t0.0\t0.0\t0.0\t0.0\n'; } > $(CHECKS)/power/made_up.tsv
+	$(call show_failure,$(CHECKS)/power/made_up.log,power classes:,$(POWER_CLASSES) --power $(CHECKS)/power/made_up.tsv,power-classes: a power table with an instance that the layout does not hold)
+	rm $(CHECKS)/power/made_up.tsv
+	$(call run_check,$(CHECKS)/power/power_classes.log,power classes:,$(POWER_CLASSES) --power $(SIGNOFF_RESULTS)/power/instances.tsv \
+	  --tsv $(CHECKS)/power/power_classes.tsv --rst $(CHECKS)/power/power_classes.rst)
+
+# every scan SI hold path at FF split into clock, clock-to-output, buffer, wire and hold time, after a table with one slack 5 ps off
+si-hold: $(call as_built,$(CHECK_DB))
+	@mkdir -p $(CHECKS)/si_hold
+	$(call run_check,$(CHECKS)/si_hold/si_hold.log,si hold:,$(CENSUS_ENV) SI_HOLD_TABLE=$(CHECKS)/si_hold/si_hold.tsv $(PNR_CHECK) scripts/si_hold.tcl)
+	awk -F '\t' 'BEGIN { OFS = "\t" } NR == 2 { $$6 += 5 } { print }' $(CHECKS)/si_hold/si_hold.tsv > $(CHECKS)/si_hold/shifted.tsv
+	$(call show_failure,$(CHECKS)/si_hold/shifted.log,si hold summary:,python3 scripts/si_hold_summary.py $(CHECKS)/si_hold/shifted.tsv,si-hold: a table with one slack 5 ps off its components)
+	$(call run_check,$(CHECKS)/si_hold/summary.log,si hold summary:,python3 scripts/si_hold_summary.py $(CHECKS)/si_hold/si_hold.tsv --rst $(CHECKS)/si_hold/si_hold_summary.rst)
+
+# the flow's hold slack on the final database against sign-off's, endpoint by endpoint, in both modes
+HOLD_COMPARE := $(CHECKS)/hold_compare
+
+hold-compare: $(call as_built,$(CHECK_DB))
+	@mkdir -p $(HOLD_COMPARE)
+	for mode in func shift; do \
+	  $(call run_check,$(HOLD_COMPARE)/$$mode.log,flow hold:,$(FLOW_ENV) FLOW_SDC=constraints/$$mode.sdc FLOW_HOLD_TABLE=$(HOLD_COMPARE)/$$mode.tsv $(PNR_CHECK) scripts/flow_hold.tcl) || exit 1; \
+	done
+	sed '3s/\t[-0-9.]*\t/\tslack?\t/' $(HOLD_COMPARE)/func.tsv > $(HOLD_COMPARE)/broken.tsv
+	$(call show_failure,$(HOLD_COMPARE)/broken.log,hold compare:,python3 scripts/hold_compare.py --flow $(HOLD_COMPARE)/broken.tsv --corner ff --signoff $(SIGNOFF_RESULTS)/timing/func/FF/sta.tsv,hold-compare: a flow table with a slack that is not a number)
+	for item in func:ff:FF func:ss:SS shift:ff:FF shift:ss:SS; do \
+	  IFS=: read mode corner tag <<< "$$item"; \
+	  $(call run_check,$(HOLD_COMPARE)/compare_$${mode}_$$corner.log,hold compare:,python3 scripts/hold_compare.py --flow $(HOLD_COMPARE)/$$mode.tsv --corner $$corner \
+	    --signoff $(SIGNOFF_RESULTS)/timing/$$mode/$$tag/sta.tsv --label "$$mode $$corner" --rst $(HOLD_COMPARE)/compare_$${mode}_$$corner.rst) || exit 1; \
+	done
 
 # lane stage slack at SS, judged on the report, on an even copy and on a copy with one stage 61 ps behind
 check-lane-balance: $(call as_built,$(CHECK_DB))
@@ -518,8 +557,8 @@ check-lane-balance: $(call as_built,$(CHECK_DB))
 notch-markers: $(call as_built,$(CHECK_DB))
 	$(CHECK_ENV) CHECK_REPORT_DIR=$(CHECKS)/notch $(PNR_CHECK) scripts/notch_markers.tcl 2>&1 | tee $(CHECKS)/notch_markers.log | grep '^notch markers'
 
-# records of the database under check: cells by role, cloning, lane balance, notch markers, integration figures
-records: cell-census clone-report lane-balance-record notch-markers report-integration integration-tables
+# records of the database under check: cells by role, power by class, hold paths, cloning, lane balance, notch markers, integration figures
+records: cell-census power-classes si-hold hold-compare clone-report lane-balance-record notch-markers report-integration integration-tables
 
 # faults that sign-off plants in a copy of the build, each a bad input of one own check
 .PHONY: fault-pin-layer fault-scan-bypass fault-floating-output fault-vt-swap fault-merged-clones fault-slow-stage fault-notch-pin

@@ -80,6 +80,7 @@ foreach {role label} $roles {
 set hold_masters [dict create]
 set others [dict create]
 set found 0
+set role_of [dict create]
 
 # name the role of every instance
 set units [expr {double([[block] getDbUnitsPerMicron])}]
@@ -129,6 +130,7 @@ foreach inst [[block] getInsts] {
     regsub -all {[0-9]+} $name N family
     dict incr others $family
   }
+  dict set role_of $name $role
   dict incr count $role
   dict set area $role [expr {[dict get $area $role] + [$master getWidth] * [$master getHeight] / $units / $units}]
 }
@@ -241,6 +243,7 @@ foreach {class label} $classes {
 # classify from the first buffer of each chain
 puts "census: tracing hold buffers at $hold_corner"
 set roots 0
+set hold_class_of [dict create]
 foreach inst [[block] getInsts] {
   if {![is_hold $inst]} continue
   set driver [[[$inst findITerm A] getNet] getFirstOutput]
@@ -274,12 +277,37 @@ foreach inst [[block] getInsts] {
     set chain_class untimed
   }
   foreach member $members {
+    dict set hold_class_of [$member getName] $chain_class
     dict incr buffers $chain_class
     set master [$member getMaster]
     dict set buffer_area $chain_class [expr {[dict get $buffer_area $chain_class] + [$master getWidth] * [$master getHeight] / $units / $units}]
   }
 }
 puts "census: $roots hold buffer chains"
+
+# Write every instance with its role and, for hold buffers, the class it protects when CENSUS_ROLES names a file.
+# A port buffer carries the port on its input or output net, so that the clock port buffers can be told apart.
+if {[info exists ::env(CENSUS_ROLES)] && $::env(CENSUS_ROLES) ne ""} {
+  set roles_file [open $::env(CENSUS_ROLES) w]
+  puts $roles_file "instance\trole\thold_class\tcell\tport"
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set hold_class [expr {[dict exists $hold_class_of $name] ? [dict get $hold_class_of $name] : ""}]
+    set port ""
+    if {[dict get $role_of $name] eq "port"} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial]} continue
+        foreach bterm [$net getBTerms] {
+          set port [$bterm getName]
+        }
+      }
+    }
+    puts $roles_file [join [list $name [dict get $role_of $name] $hold_class [[$inst getMaster] getName] $port] \t]
+  }
+  close $roles_file
+  puts "census: roles written to $::env(CENSUS_ROLES)"
+}
 
 # Print the delay that the chain adds from the first buffer's input to the pin it protects, wires included,
 # and the hold slack at the fast corner of the worst path through that pin, with the chain and without it.
