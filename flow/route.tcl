@@ -25,7 +25,7 @@ if {$wns < $route_wns_floor} {
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap
-repair_hold $hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -111,13 +111,17 @@ set scan_controls {scan_en test_mode}
 # Repair setup to a 50 ps margin, because at none the layout left lane stage 1 at +20 ps against stage 2's +100 ps,
 # beyond the 60 ps balance target.
 set setup_margin 50
+# Repair hold to 5 ps after the tree and on global routes, because 0 or 8 ps at both only moved repair between stages
+# (2,015 and 1,990 hold buffers in the final layout against 1,967).
 set hold_margin 5
 set hold_buffer_cells */HB*_ASAP7_75t_*
-# Aim hold a little past zero on the routed design, because sign-off reads hold at FF up to 4 ps worse than the flow.
-set eco_hold_margin 8
+# Aim hold past zero on the routed design, because sign-off read hold at FF up to 6.7 ps worse than the flow
+# on release 1.0.1's final layout (scan SI pins; 6.2 ps on register paths, 5.9 ps on input paths).
+set eco_hold_margin 7
 
 # routing
 set route_wns_floor -150
+set route_hold_margin 5
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
