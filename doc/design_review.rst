@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work, from the requirements and the
 plan alone, in three independent passes (ordinary traffic, limits with
 errors and mode changes, and the budgets). A second reading of the plan
-added S1 and S2. Each row gives the failing case as it was worked through,
+added S1 and S2, and the hold-buffer census of release 1.0.1 added S3. Each row gives the failing case as it was worked through,
 its severity, the fix taken into the specification, and the testbench run
 or layout run that covers it. Testbench runs are named by their
 ``+test=`` argument.
@@ -168,3 +168,14 @@ or layout run that covers it. Testbench runs are named by their
        reset. A handshake output then changes only after a clock edge and
        is timed as an ordinary output path.
      - ``reset_core``, ``reset_apb``, output timing of the handshake ports
+   * - S3
+     - The SRAMs were clocked with the registers around them, and each
+       SRAM input needed a mean of 48 ps of hold delay at FF, carried by
+       872 hold buffers on 567 pins, while the read paths had 600 ps of
+       setup to spare at SS (trial layouts in the release 1.1 record).
+     - Minor
+     - Each SRAM's clock buffer is fed two tree levels above the nearest
+       register leaf, so the macro is clocked ahead of its registers. The
+       inputs keep 114 hold buffers and at least 75 ps of setup at SS.
+     - Sign-off's setup and hold at SS and FF in both modes, the cell
+       census

@@ -122,8 +122,11 @@ Scan and cloning
 
 Every DFFHQN outside the synchronizers (``*_sync.*``) becomes an SDFH after the floorplan.
 After global placement the flops are grouped by the port that their clock comes from: 15 chains hold the ``clk`` domain and chain 15 holds the ``pclk`` domain.
-Each domain is cut into bands of equal count from south to north, and each chain runs east on the lower half of its band and back west on the upper half, so that it starts and ends near the west edge.
-``build/flow/scan_chains.txt`` lists every chain in order.
+Each domain is cut into bands of equal count from south to north, and each chain runs east on the lower half of its band and back west on the upper half.
+This placed order (``build/flow/scan_chains_placed.txt``) only serves placement and its repairs.
+
+The chains are stitched again in the clock tree stage, once the leaves are known (see *Clock tree*).
+``build/flow/scan_chains.txt`` lists every chain of the final order.
 SDFH has only QN, so every chain inverts from one flop to the next.
 ``scan_en`` drives its SE pins through a buffer tree of at most 24 loads a buffer, built from the leaves up by location.
 
@@ -175,13 +178,25 @@ The skew limit is 40 ps and the slew aim at the register clock pins is 60 ps at 
 The SRAM clock pins are taken off ``clk`` before the tree is built.
 Otherwise the tree builder would put the six macros on a tree of their own, clocked ahead of the wrapper registers that talk to them.
 After the tree, each SRAM gets a leaf buffer of its own, a copy of the nearest leaf buffer and fed from the same net, placed in the channel in front of its pins.
-The macro is then clocked with the registers around it, and no register leaf carries the long wire to the macro pin.
+No register leaf then carries the long wire to the macro pin.
+The copy is fed from the net two buffers above the leaf's own feed (``macro_clock_lift``), so the macro is clocked ahead of the registers around it (see the release 1.1 record for the figures).
+Fed at the leaf's level, the SRAM inputs needed a mean of 48 ps of hold buffers a pin at FF (872 buffers on 567 pins).
+Two levels up they keep 114, the input setup at SS keeps 75 ps or more, because the hold buffers also left those paths, and the read paths gain about 40 ps at SS.
+
+With the tree built and timed, the scan chains are stitched again in clock tree order.
+The walk starts at each clock port and takes, below every net, the branch with the latest mean arrival at FF first, so that a hop from one leaf to the next mostly launches no earlier than it captures.
+Within a leaf the chain goes from the flop nearest the last one to the nearest flop left.
+The order is then cut into the same 15 ``clk`` chains and one ``pclk`` chain of equal length, each SI copy buffer of a clone follows its register, and each scan-out gate moves to its chain's new last flop.
+Two flops on one leaf net share the whole clock path to the leaf, so the reconvergence credit removes the derates on it and the clock-to-QN of about 34 ps at FF covers the SI hold time, the 8 ps uncertainty and the leaf's own skew.
+The placed order hopped between clock gates and branches on most SI pins, whose capture clock then came about 14 ps after the launch clock, and 8,110 hold buffers went on SI pins.
+In the tree order 12,270 of the 13,084 hops share a leaf net (``make si-hold`` splits every SI hold path at FF into its parts).
 
 Once the tree stands, the SDC is read again with ``clock_tree_built`` set, so that every port budget counts from the register nearest the mean clock arrival.
 Setup is then repaired at SS to a margin of 50 ps, without gate cloning or pin swaps as in placement, and hold at SS and FF with a margin of 5 ps.
 The setup margin keeps every lane stage within the 60 ps balance target of the least loaded one: repaired only to zero, a layout left stage 1 at +20 ps against stage 2's +100 ps.
 Hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67), which the stock ``dont_use`` wildcards bar; they are allowed for hold repair alone, so setup repair never picks them.
-Most hold buffers go on the scan SI pins, whose shift paths run from one flop's output straight to the next flop, and the rest on the SRAM inputs, which need about 50 ps of hold at every corner, and on the input ports, whose minimum delay of 0 counts from the mean arrival.
+Most hold buffers now go on the paths from the input ports, whose minimum delay of 0 counts from the mean arrival, and the rest on register paths, the SRAM inputs and a few SI pins between leaves.
+The hold margin of the tree stage and of the repair on global routes (5 ps) only moves repair from one stage to the next: with 0 and with 8 ps at both, the final layouts carried about as many hold buffers (see the release 1.1 record).
 ``make cell-census`` counts the routed cells by role and the hold buffers by the endpoints they protect (see the cell census record in the runs).
 
 Routing
@@ -200,7 +215,8 @@ Routed ECO
 ~~~~~~~~~~
 
 ``flow/eco.tcl`` reads the routed database with the route stage's SPEF and repairs what is still missed at either corner.
-It acts when setup has less than its 50 ps margin or hold less than 8 ps at either corner, because sign-off read hold at FF up to 4 ps worse than the flow.
+It acts when setup has less than its 50 ps margin or hold less than 7 ps at either corner, because sign-off read hold at FF up to 6.7 ps worse than the flow on release 1.0.1's final layout, endpoint by endpoint (scan SI pins; register paths 6.2 ps, input paths 5.9 ps, clock gates 4.5 ps, SRAM inputs 4.1 ps, and output ports at least 7 ps better).
+``make hold-compare`` repeats that comparison on the database under check.
 It removes the fill, opens an incremental global route, repairs setup and then hold to their margins and slew after the hold buffers, legalizes, and destroys the wires of every net whose cells are new, resized, moved or reconnected.
 The incremental global route and a detailed route then connect these nets again, and the rows are filled.
 When nothing is missed, the stage only saves the database again, extracts it and writes the final netlist and SPEF.

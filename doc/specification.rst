@@ -150,6 +150,14 @@ only after a clock edge. An asynchronous assertion would drop
 ``desc_ready`` or ``res_valid`` at an arbitrary time inside a neighbour's
 setup window. In ``test_mode`` the synchronizers are bypassed.
 
+Every register of a domain hangs on one balanced tree from its clock
+port. The six SRAMs are clocked from the ``clk`` tree as well, each
+through a buffer of its own that is fed two tree levels above the
+register leaf nearest the macro, so a macro is clocked ahead of the
+registers around it. Its inputs then meet hold with few hold buffers,
+and its read paths start earlier, while its input setup keeps a margin
+at SS (see *Design review*, S3).
+
 Test
 ----
 
@@ -157,6 +165,9 @@ Every flop except the reset and crossing synchronizers is a scan flop on
 one of 16 chains, and no chain mixes ``clk`` and ``pclk``, so no lockup
 latch is needed. Flops are swapped to their scan twins after the
 floorplan and stitched by location after the first global placement.
+Once the clock tree is built, the chains are stitched again in clock
+tree order, leaf by leaf, so that neighbours in a chain mostly share a
+clock leaf, with the chain count, lengths and domains unchanged.
 Clock gates are integrated clock gate cells behind ``asu_clock_gate``,
 with their test enable on ``scan_en``.
 
