@@ -215,8 +215,9 @@ Routed ECO
 ~~~~~~~~~~
 
 ``flow/eco.tcl`` reads the routed database with the route stage's SPEF and repairs what is still missed at either corner.
-It acts when setup has less than its 50 ps margin or hold less than 7 ps at either corner, because sign-off read hold at FF up to 6.7 ps worse than the flow on release 1.0.1's final layout, endpoint by endpoint (scan SI pins; register paths 6.2 ps, input paths 5.9 ps, clock gates 4.5 ps, SRAM inputs 4.1 ps, and output ports at least 7 ps better).
-``make hold-compare`` repeats that comparison on the database under check.
+It acts when setup has less than its 50 ps margin at either corner, or hold less than 7 ps at FF or 14 ps at SS, and then repairs hold to the larger margin of the corners that miss.
+These are the differences that sign-off's hold slack showed against the flow's, endpoint by endpoint, on release 1.0.1's final layout and on release 1.1's: up to 6.7 and 6.9 ps worse at FF, up to 12.4 and 13.1 ps worse at SS, on register and scan SI paths (the release 1.1 record has the tables by class).
+``make hold-compare`` repeats that comparison on the database under check, once sign-off has judged it.
 It removes the fill, opens an incremental global route, repairs setup and then hold to their margins and slew after the hold buffers, legalizes, and destroys the wires of every net whose cells are new, resized, moved or reconnected.
 The incremental global route and a detailed route then connect these nets again, and the rows are filled.
 When nothing is missed, the stage only saves the database again, extracts it and writes the final netlist and SPEF.

@@ -15,13 +15,16 @@ report_corners eco start
 # setup and hold within their margins after routing
 set setup_misses 0
 set hold_misses 0
+set hold_target 0
 foreach corner $timing_corners {
   lassign [corner_slack $corner] wns tns hold
   if {$wns < $setup_margin} {
     set setup_misses 1
   }
-  if {$hold < $eco_hold_margin} {
+  set margin [dict get $eco_hold_margins $corner]
+  if {$hold < $margin} {
     set hold_misses 1
+    set hold_target [expr {max($hold_target, $margin)}]
   }
 }
 
@@ -36,7 +39,7 @@ if {!$setup_misses && !$hold_misses} {
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap
   }
   if {$hold_misses} {
-    repair_hold $eco_hold_margin
+    repair_hold $hold_target
   }
   detailed_placement
   check_placement -verbose

@@ -115,9 +115,9 @@ set setup_margin 50
 # (2,015 and 1,990 hold buffers in the final layout against 1,967).
 set hold_margin 5
 set hold_buffer_cells */HB*_ASAP7_75t_*
-# Aim hold past zero on the routed design, because sign-off read hold at FF up to 6.7 ps worse than the flow
-# on release 1.0.1's final layout (scan SI pins; 6.2 ps on register paths, 5.9 ps on input paths).
-set eco_hold_margin 7
+# Aim hold past zero on the routed design at each corner, because sign-off read hold at FF up to 6.7 ps worse
+# than the flow on release 1.0.1's final layout and 6.9 ps on release 1.1's, and at SS up to 12.4 and 13.1 ps.
+set eco_hold_margins {ss 14 ff 7}
 
 # routing
 set route_wns_floor -150
