@@ -533,7 +533,7 @@ hold-compare: $(call as_built,$(CHECK_DB))
 	for mode in func shift; do \
 	  $(call run_check,$(HOLD_COMPARE)/$$mode.log,flow hold:,$(FLOW_ENV) FLOW_SDC=constraints/$$mode.sdc FLOW_HOLD_TABLE=$(HOLD_COMPARE)/$$mode.tsv $(PNR_CHECK) scripts/flow_hold.tcl) || exit 1; \
 	done
-	sed '3s/\t[-0-9.]*\t/\tslack?\t/' $(HOLD_COMPARE)/func.tsv > $(HOLD_COMPARE)/broken.tsv
+	awk -F '\t' 'BEGIN { OFS = "\t" } $$1 == "ff" && !done { $$3 = "slack?"; done = 1 } { print }' $(HOLD_COMPARE)/func.tsv > $(HOLD_COMPARE)/broken.tsv
 	$(call show_failure,$(HOLD_COMPARE)/broken.log,hold compare:,python3 scripts/hold_compare.py --flow $(HOLD_COMPARE)/broken.tsv --corner ff --signoff $(SIGNOFF_RESULTS)/timing/func/FF/sta.tsv,hold-compare: a flow table with a slack that is not a number)
 	for item in func:ff:FF func:ss:SS shift:ff:FF shift:ss:SS; do \
 	  IFS=: read mode corner tag <<< "$$item"; \
