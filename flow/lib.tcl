@@ -861,6 +861,61 @@ proc nearest_walk {groups} {
   return $order
 }
 
+# Scan loads of a net, SI pins and SI copy buffers, counted through buffers as logical_loads counts
+proc scan_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match *_scan_copy [$inst getName]] || [[$iterm getMTerm] getName] eq "SI"} {
+      incr count
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      incr count [scan_loads [output_net $inst]]
+    }
+  }
+  return $count
+}
+
+# Reorder a chain sequence so that no flop drives more than the fan-out limit with its successor's SI,
+# which takes two loads where that successor's clones share it through an SI copy buffer.
+proc keep_chain_fanout {sequence} {
+  set functional [dict create]
+  set copies [dict create]
+  foreach inst $sequence {
+    set net [output_net $inst]
+    dict set functional $inst [expr {$net eq "NULL" ? 0 : [logical_loads $net] - [scan_loads $net]}]
+    dict set copies $inst [expr {[[block] findInst "[$inst getName]_scan_copy"] ne "NULL"}]
+  }
+  set fits {{sequence index} {
+    if {$index <= 0 || $index >= [llength $sequence]} {
+      return 1
+    }
+    upvar functional functional copies copies
+    set load [expr {[dict get $functional [lindex $sequence [expr {$index - 1}]]] + 1 + [dict get $copies [lindex $sequence $index]]}]
+    return [expr {$load <= $::max_flop_fanout}]
+  }}
+  set moved 0
+  for {set index 1} {$index < [llength $sequence]} {incr index} {
+    if {[apply $fits $sequence $index]} continue
+    set found 0
+    for {set other [expr {$index + 1}]} {$other < min([llength $sequence], $index + 50)} {incr other} {
+      set trial [lreplace $sequence $index $index [lindex $sequence $other]]
+      set trial [lreplace $trial $other $other [lindex $sequence $index]]
+      if {[apply $fits $trial $index] && [apply $fits $trial [expr {$index + 1}]] && [apply $fits $trial $other] && [apply $fits $trial [expr {$other + 1}]]} {
+        set sequence $trial
+        set found 1
+        incr moved
+        break
+      }
+    }
+    if {!$found} {
+      error "restitch: no place in the chain for [[lindex $sequence $index] getName] within the fan-out limit"
+    }
+  }
+  puts "restitch: $moved flops moved to keep the fan-out limit"
+  return $sequence
+}
+
 # Net that feeds a chain's first SI, past the port buffer
 proc scan_head_net {index} {
   set net [[[block] findBTerm "scan_in\[$index\]"] getNet]
@@ -906,7 +961,7 @@ proc restitch_scan_chains {corner record_file} {
   set core_chains [expr {$::scan_chains - $::scan_apb_chains}]
   set chains {}
   foreach {clock count} [list clk $core_chains pclk $::scan_apb_chains] {
-    set order [nearest_walk [lindex [scan_tree_order [[[block] findBTerm $clock] getNet] $corner $clock] 2]]
+    set order [keep_chain_fanout [nearest_walk [lindex [scan_tree_order [[[block] findBTerm $clock] getNet] $corner $clock] 2]]]
     set total [llength $order]
     for {set index 0} {$index < $count} {incr index} {
       lappend chains [list $clock [lrange $order [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]]
