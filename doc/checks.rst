@@ -170,7 +170,7 @@ The project has no check of its own for them.
 Results on the routed design
 ----------------------------
 
-The figures below come from the routed database ``build/flow/eco.odb``, its netlist and its SS parasitics, as built from commit ``757b0a5`` for the fourteenth sign-off run, the record run of release 1.0.1, where ``make signoff`` ran the own checks after the sign-off command.
+The figures below come from the routed database ``build/flow/eco.odb``, its netlist and its SS parasitics, as built from commit ``62b6eec`` for the sixteenth sign-off run, the record run of release 1.1, where ``make signoff`` ran the own checks after the sign-off command.
 
 ======================  ===================================================  =====================================  ======
 Check                   Figure                                               Limit                                  Result
@@ -178,17 +178,17 @@ Check                   Figure                                               Lim
 Scan shift              16 of 16 chains exact, 12,881 flops                  every chain                            pass
 Unknown outputs         0 of 10 on the RTL and 0 of 10 on the netlist        none                                   pass
 SRAM reset              18 of 18 runs, no access in a reset window           none                                   pass
-Vt mix                  SLVT 10.7% of 69,526 logic cells                     32%                                    pass
+Vt mix                  SLVT 10.7% of 61,392 logic cells                     32%                                    pass
 Flop fan-out            largest 24, 0 flops over                             24, with an equivalence proof          pass
-Lane stage balance      51.9 ps (stage 3 at +63.3 ps, stage 5 at +115.2 ps)  60 ps                                  pass
+Lane stage balance      24.9 ps (stage 3 at +77.6 ps, stage 5 at +102.5 ps)  60 ps                                  pass
 Views read back         every part, 0 failed                                 the specification                      pass
 GDS read back           no shape outside the L, instances as in the DEF      the L and the final DEF                pass
-View timing             2.8 ps at most, at SS and FF                         5 ps                                   pass
+View timing             2.7 ps at most, at SS and FF                         5 ps                                   pass
 Top-level trial         1,328 of 1,328 pins reached, 0 markers               every pin, no marker                   pass
 Views signed off        final DEF equal to the one sign-off read             the same hash                          pass
 ======================  ===================================================  =====================================  ======
 
-Each demonstration failed as it must in the same run: a chain with one flop bypassed, the RTL with ``rst_n`` undriven, five faulty SRAM wrappers, every LVT logic cell swapped for SLVT (80.9%), a fan-out limit of 10 (412 flops over), a report with stage 3 moved 61 ps behind, an abstract with one pin in the notch, an SDC view that sources the budget procedures, a GDS with one SRAM reference removed, the FF view timed at SS, the SS view with one arc 10 ps late, an abstract without cut-outs, a routed top with one wire taken out, a supply strap off the block's straps and a sign-off report of another layout.
+Each demonstration failed as it must in the same run: a chain with one flop bypassed, the RTL with ``rst_n`` undriven, five faulty SRAM wrappers, every LVT logic cell swapped for SLVT (78.3%), a fan-out limit of 10 (410 flops over), a report with stage 3 moved 61 ps behind, an abstract with one pin in the notch, an SDC view that sources the budget procedures, a GDS with one SRAM reference removed, the FF view timed at SS, the SS view with one arc 10 ps late, an abstract without cut-outs, a routed top with one wire taken out, a supply strap off the block's straps and a sign-off report of another layout.
 Sign-off planted the own checks' bad inputs in copies of the build as well (``[[fault]]`` in the sign-off configuration), and each failed its check.
 
 The lane stages are balanced by the layout as much as by the RTL. Stage 3 holds the last 4:2 level and the low half and both high sums of the carry-select add, and stage 4 the carry select ahead of the leading-digit count. With setup repaired only to zero after the tree, one layout of the same RTL left stage 1 at +20.0 ps against stage 2's +100.5 ps, so the flow repairs setup to a 50 ps margin (*Implementation flow*, Clock tree).

@@ -257,24 +257,25 @@ The abstract writer blocks every metal layer over the L, and ``obstruct_outline`
 Results
 ~~~~~~~
 
-The record run of release 1.0.1 (``make signoff SIGNOFF_ARGS="--record -j 6"`` at commit ``757b0a5``, the fourteenth, on the frozen two-lane netlist of 55,164 cells) gave these figures.
+The record run of release 1.1 (``make signoff SIGNOFF_ARGS="--record -j 6"`` at commit ``62b6eec``, the sixteenth, on the frozen two-lane netlist of 55,164 cells) gave these figures.
 Flow figures come from the ECO stage's reports after extraction, and sign-off figures from its report.
 
 ==================================  ==============================  =================
 Figure                              Flow                            Sign-off
 ==================================  ==============================  =================
-Setup WNS at SS                     +59.5 ps                        +67.6 ps
-Setup WNS at FF                     +253.8 ps                       +256.2 ps
-Hold WNS at SS                      +10.5 ps                        +11.9 ps
-Hold WNS at FF                      +7.5 ps                         +6.8 ps
+Setup WNS at SS                     +63.5 ps                        +68.2 ps
+Setup WNS at FF                     +257.2 ps                       +258.1 ps
+Hold WNS at SS                      +28.8 ps                        +28.3 ps
+Hold WNS at FF                      +8.9 ps                         +8.6 ps
 TNS                                 0                               0
-Clock latency at SS (mean)          212 ps                          212 ps
-Register skew at SS                 40.3 ps                         41.2 ps
-Port registers from the mean (SS)   20.7 ps                         21.3 ps
-Clock slew                          60 ps aim at SS                 46.7 ps at TT
+Clock latency at SS (mean)          213 ps                          213 ps
+Register skew at SS                 38.8 ps                         38.4 ps
+Port registers from the mean (SS)   22.2 ps                         22.4 ps
+Clock slew                          60 ps aim at SS                 46.2 ps at TT
 Global route overflow               0
 Router violations                   260 (see below)                 0
-Cell area                           10,892 um2 with taps            10,778 um2
+Cell area                           10,385 um2 with taps            10,272 um2
+Hold buffers                        1,967
 ==================================  ==============================  =================
 
 The router reports 260 end-of-line and short markers where the descriptor pins meet the notch's edges, because it models the notch as an obstruction.

@@ -30,12 +30,14 @@ Run                                       Stage reached  WNS (ps)    TNS (ps)   
 ``release_1_0_1.rst``, fourteenth         sign-off       +67.6       0            +6.8         0         0                  10,778
 ``release_1_0_1.rst``, fifteenth          sign-off       +67.6       0            +6.8         0         0                  10,778
 ``release_1_0_1.rst``, release            release        +67.6       0            +6.8         0         0                  10,778
+``release_1_1.rst``, sixteenth            sign-off       +68.2       0            +8.6         0         0                  10,272
 ========================================  =============  ==========  ===========  ===========  ========  =================  ==============
 
 ``lanes.rst`` records the choice of the lane count from the first synthesis, which reached no layout.
-``cloning.rst`` and ``lane_balance.rst`` record the register cloning and the lane stage balance of the thirteenth sign-off run's layout for chip integration, and ``notch_markers.rst`` the router's markers at the notch on that layout.
+``cloning.rst`` and ``lane_balance.rst`` record the register cloning and the lane stage balance of the sixteenth sign-off run's layout, release 1.1's, for chip integration, and ``notch_markers.rst`` the router's markers at the notch on the layouts of releases 1.0, 1.0.1 and 1.1.
 ``sram_reset.rst`` records when the SRAMs can be enabled in and after a core reset, and what is known of the cycle-0 differences of the fifth, sixth and eighth sign-off runs.
 ``release_1_0.rst`` records the release run on the thirteenth run's build, with every planted fault of the own checks.
 Release 1.0's commit ``67b5774`` carries the tenth run's record in ``signoff.csv``, so a clean ``make signoff`` of it fails on ``record``; its own record came in ``d17e970``.
 ``release_1_0_1.rst`` records the record run of release 1.0.1 (fourteenth), the clean run of the release commit without ``--record`` (fifteenth), the release run on that build and the further DRC draws.
 ``top_trial.rst`` records the top-level routing trial of the abstract.
+``release_1_1.rst`` records the measurements on release 1.0.1 that decided release 1.1 (power by class, the scan SI hold paths, the flow's hold slack against sign-off's), the trials of the SRAM clock feed, the hold margins and power and the record run of release 1.1 (sixteenth).

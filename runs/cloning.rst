@@ -2,10 +2,14 @@ Register cloning
 ================
 
 This record follows every register that drove more than 24 loads once the
-scan chains were stitched, through the cloning stage to the final routed
-database. The figures come from the thirteenth sign-off run's layout, commit
-``67b5774``, and ``make clone-report`` regenerates them from its
-databases after scan stitching, after cloning and after the routed ECO.
+scan chains were stitched by location, through the cloning stage to the
+final routed database. The figures come from the sixteenth sign-off run's
+layout, commit ``62b6eec``, the layout of release 1.1, and
+``make clone-report`` regenerates them from its databases after scan
+stitching, after cloning and after the routed ECO. The chains are stitched
+again in clock tree order after the tree is built, which comes after
+cloning, so the final figures are taken on the chains of the second
+stitch.
 
 Loads are counted through buffers, as the cloning step counts them. The
 slack of a register is the worst setup slack at SS over the paths through
@@ -18,34 +22,34 @@ Registers over the limit
 ------------------------
 
 After scan stitching, 113 registers drove more than 24 loads, all of them
-scan flops. The cloning stage gave them 202 copies. The second pass after
-the placement repair added one copy, to ``s1_small_one[12]`` of lane 1,
-which had 24 loads before cloning and more after the repair. No copy was
-added or removed after placement, so the final database holds 203 copies
-for 114 registers, and no register or copy drives more than 24 loads.
+scan flops. The cloning stage gave them 203 copies. The second pass after
+the placement repair found no register over the limit and added no copy.
+No copy was added or removed after placement either, so the final
+database holds 203 copies for the same 113 registers, and no register or
+copy drives more than 24 loads.
 
 ========================================  =====  ======  ======  =======  ========  ========  ========
 Registers                                 Count  Loads   Copies  Largest  Slack     Slack     Slack
                                                  before          after    before    cloned    routed
                                                                           (ps)      (ps)      (ps)
 ========================================  =====  ======  ======  =======  ========  ========  ========
-lane ``s1_small_neg`` (Booth select)      18     55      24      24       -4.3      +131.4    +144.1
-lane ``s1_small_one`` (Booth select)      12     39      12      20       +33.8     +122.9    +154.8
-lane ``s1_small_two`` (Booth select)      11     39      11      20       +50.1     +111.6    +151.2
-lane ``s1_big_neg`` (Booth select)        2      28      2       14       +149.6    +202.2    +179.7
-lane ``s1_addend_shift``                  14     97      24      22       +98.3     +142.0    +132.0
-lane ``s1_addend_sign``                   2      90      6       23       +98.0     +310.4    +284.5
-lane ``s3_low_carry``                     2      53      4       19       -1.4      -120.5    +77.6
-lane ``s4_fine_shift``                    6      104     16      24       +61.5     +7.0      +125.1
-delta ``arrive_bank``                     22     69      47      24       -27.3     -145.0    +93.8
-delta ``u_sub_d1.s1_shift``               7      41      7       21       +54.0     +24.8     +64.0
-delta ``u_sub_d2.s1_shift``               7      35      7       19       +47.5     +11.8     +64.5
-delta ``out_pair[0]``                     1      133     5       24       -206.5    -261.4    +149.9
-delta ``rotate``                          5      41      5       21       +83.2     +123.7    +112.5
-parent buffer ``read_pointer``            1      266     11      23       -371.4    -435.6    +152.3
-scheduler ``a0_read_bank2``               2      131     10      22       +468.7    +404.2    +464.0
-scheduler ``bypass_half``                 1      98      4       20       +153.2    -67.4     +301.1
-scheduler ``bypass_mode``                 1      192     8       22       -127.0    -92.9     +265.8
+lane ``s1_small_neg`` (Booth select)      18     55      26      24       -37.5     +135.9    +138.6
+lane ``s1_small_one`` (Booth select)      11     39      11      20       +24.1     +126.8    +129.1
+lane ``s1_small_two`` (Booth select)      11     39      11      20       +50.4     +126.5    +153.6
+lane ``s1_big_neg`` (Booth select)        2      28      2       14       +142.9    +195.5    +176.7
+lane ``s1_addend_shift``                  14     97      24      22       +88.5     +158.6    +115.5
+lane ``s1_addend_sign``                   2      90      6       23       +111.1    +312.5    +209.5
+lane ``s3_low_carry``                     2      53      4       19       -2.6      -153.2    +89.2
+lane ``s4_fine_shift``                    6      104     16      24       +50.0     -8.9      +119.6
+delta ``arrive_bank``                     22     69      46      24       -42.3     -149.7    +103.9
+delta ``u_sub_d1.s1_shift``               7      41      7       21       +49.7     +25.0     +66.8
+delta ``u_sub_d2.s1_shift``               7      35      7       19       +43.4     +2.7      +63.5
+delta ``out_pair[0]``                     1      133     5       24       -314.1    -364.4    +141.4
+delta ``rotate``                          5      41      5       21       +87.8     +127.0    +114.6
+parent buffer ``read_pointer``            1      266     11      23       -223.5    -272.2    +172.8
+scheduler ``a0_read_bank2``               2      131     10      22       +450.6    +401.8    +407.5
+scheduler ``bypass_half``                 1      98      4       20       -13.4     -186.3    +177.6
+scheduler ``bypass_mode``                 1      192     8       22       -212.7    -155.0    +223.3
 ========================================  =====  ======  ======  =======  ========  ========  ========
 
 Loads before and the largest load after are the most in the group. Slack
@@ -59,29 +63,28 @@ stage-1 Booth selects instead, and on the carry and shift registers that
 feed the carry select of stage 4 and the fine shift of stage 5.
 
 At the cloning stage itself some groups lost slack (``s3_low_carry`` from
--1.4 to -120.5 ps, ``read_pointer`` from -371.4 to -435.6 ps), because
+-2.6 to -153.2 ps, ``read_pointer`` from -223.5 to -272.2 ps), because
 the cloning step takes the synthesis buffers off a net before it splits
 the loads. The flop and each copy then drive their group of pins
-directly: ``s3_low_carry`` of lane 0 went from 3 pins and one buffer to 18
-pins and none, still an SDFHx1. The electrical and setup repair of
-detailed placement buffers these nets again and sizes the flops
-(``read_pointer`` became an SDFHx4). On the routed database every group
-has positive slack, the least being +64.0 ps on the delta unit's
-``s1_shift`` registers.
+directly, up to 18 pins for ``s3_low_carry`` of lane 0 and 23 for
+``read_pointer``. The electrical and setup repair of detailed placement
+buffers these nets again and sizes the flops. On the routed database
+every group has positive slack, the least being +63.5 ps on the delta
+unit's ``u_sub_d2.s1_shift`` registers.
 
 .. code-block:: text
 
    clone report: 113 registers drive more than 24 loads
-   clone report: 113 registers from build/checks/clone/before.txt, 1 more with copies here
-   clone report: g_lane[*].u_lane.s3_low_carry 2 53 4 19 -1.4 -120.5 +77.6
-   clone report: u_parent_buffer.read_pointer 1 266 11 23 -371.4 -435.6 +132.3
-   clone report: PASS, 114 registers, 203 copies at the end, largest load 24, limit 24, 0 over, 0 missing
+   clone report: 113 registers from build/checks/clone/before.txt, 0 more with copies here
+   clone report: g_lane[*].u_lane.s3_low_carry 2 53 4 19 -2.6 -153.2 +89.2
+   clone report: u_parent_buffer.read_pointer 1 266 11 23 -223.5 -272.2 +172.8
+   clone report: PASS, 113 registers, 203 copies at the end, largest load 24, limit 24, 0 over, 0 missing
 
 Equivalence
 -----------
 
 Each copy shares every input of its original, and the chain of proofs
-that covers the copies is the following, as run for the thirteenth run.
+that covers the copies is the following, as run for the sixteenth run.
 
 ================================  ======================================  ==========================================
 Proof                             Compared                                Result
@@ -94,13 +97,14 @@ Sign-off's equivalence check      final netlist against the synthesized   175 of
 ================================  ======================================  ==========================================
 
 The proof of the placed, cloned netlist against the RTL (``make equiv``)
-gave no verdict within its hour, so the copies rest on sign-off's proof
-against the synthesized netlist.
+was not run on this layout. On the thirteenth run's layout it gave no
+verdict within its hour, so the copies rest on sign-off's proof against
+the synthesized netlist.
 
 The fan-out check (``make check-fanout``) on the same final database
 counted 13,098 flops with at most 24 loads (``s1_big_neg[5]`` of lane 0)
 and none over, with the synthesized netlist's proof in place. The same
-count against a limit of 10 failed with 405 flops over, as it must.
+count against a limit of 10 failed with 410 flops over, as it must.
 
 Not checked
 -----------

@@ -111,6 +111,42 @@ pins and the block's M5 obstruction; with the pin cut-outs of release
 no end-of-line fault, because each pin runs on into the stand-in's pin
 (*Top-level routing trial*).
 
+Release 1.1
+-----------
+
+On release 1.1's layout (the sixteenth sign-off run's layout, commit
+``62b6eec``) ``make notch-markers`` gives 267 markers with the L outline
+and 0 with the notch filled, the same counts by rule and layer as on
+release 1.0.1's layout. The six M9 shorts lie on the notch's south edge
+where the three VSS and three VDD straps east of the notch end
+(x = 134.2 to 182.2 um). The one M2 keep-out is between a VDD shape and
+the obstruction at the notch's inner corner (x = 127.638 to 127.656 um,
+y = 88.02 um). The detailed router's own report still lists 260 markers,
+65 shorts and 65 end-of-line faults on each of M5 and M6.
+
+.. code-block:: text
+
+   notch markers: with the L outline: 267
+   notch markers:   Lef58EolKeepOut M2 obstruction               1
+   notch markers:   Lef58SpacingEndOfLine M5 obstruction        65
+   notch markers:   Lef58SpacingEndOfLine M6 obstruction        65
+   notch markers:   Short M5 obstruction                        65
+   notch markers:   Short M6 obstruction                        65
+   notch markers:   Short M9 obstruction                         6
+   notch markers: with the notch filled: 0
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:VSS obstruction:
+   	bbox = (134.2000, 88.0190) - (135.8000, 88.0210) on Layer M9
+   violation type: Lef58EolKeepOut
+   	srcs: net:VDD obstruction:
+   	bbox = (127.6380, 88.0200) - (127.6560, 88.0200) on Layer M2
+
+The top-level routing trial (*Top-level routing trial*) gives results for
+the abstracts of releases 1.0 and 1.0.1 only, and none for this layout's.
+
 Not checked
 -----------
 

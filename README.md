@@ -9,6 +9,23 @@ built for 1.0 GHz at SS (0.63 V, 100 C), with two extrapolation lanes.
 
 <img src="doc/layout.png" alt="Routed layout of fowey_asu" width="320">
 
+**Release 1.1** is the commit that holds the sixteenth sign-off run's
+record in `runs/signoff.csv`. It changes no RTL, no timing target and no
+constraint, and it takes four fifths of release 1.0.1's hold buffers out
+of the layout at their cause: the scan chains are stitched again in clock
+tree order once the tree is built, so neighbours in a chain share a clock
+leaf, and each SRAM is clocked from two tree levels above its nearest
+register leaf, ahead of the registers that feed it. The routed ECO takes
+its hold margin per corner from the measured difference between the
+flow's and sign-off's hold slack. `make signoff` with `--record` on a clean
+checkout of `62b6eec` ended in SIGNOFF PASS with every own check passing
+(sixteenth run). `runs/release_1_1.rst` records the measurements on
+release 1.0.1 that led to these changes (power by class, every scan SI
+hold path split into its parts, the flow's hold slack against sign-off's),
+the trials, and the figures before and after. The figures below come from
+the sixteenth run. The testbench and test cases are those that the
+sign-off lock holds.
+
 **Release 1.0.1** is commit `375075a`. It was made as the release
 procedure in `doc/flow.rst` (Releasing the block) gives: `make signoff`
 with `--record` on a clean checkout of `757b0a5` ended in SIGNOFF PASS
@@ -21,8 +38,7 @@ check passing (fifteenth run), and `signoff run signoff/fowey_asu.toml
 views that read without the budget procedures, a timing netlist beside the
 physical one, no shape outside the L, pin cut-outs in the abstract with a
 top-level routing trial, read-backs of the GDS and of the timing views
-against flat timing, and DRC over more of the die. The figures below come
-from the fourteenth run. `doc/integration.rst` tells the top team how to
+against flat timing, and DRC over more of the die. `doc/integration.rst` tells the top team how to
 place, connect and time the block, and `tools/README.rst` lists the tools
 and the step each runs.
 
@@ -44,16 +60,19 @@ needs a reason from a report, a review finding or a failing test.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup slack at SS, functional mode | at least 0 | +67.6 ps | met |
-| Hold slack at SS, TT and FF, both modes | at least 0 | +6.8 ps worst (FF) | met |
-| Port registers from the mean clock arrival | 50 ps | 21.3 ps at SS (sign-off clocks check) | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 300.6 ps against 320 ps | met |
-| Static IR drop per rail | 3% | 1.66% on VSS, 1.24% on VDD | met |
-| DRC | no class beyond a stock block's | none, in the sign-off run and twelve further draws (217 of the L's 306 windows) | met |
+| Setup slack at SS, functional mode | at least 0, with the 50 ps repair margin kept | +68.2 ps | met |
+| Hold slack at SS, TT and FF, both modes | at least 0 | +8.6 ps worst (FF), +15.6 ps at TT, +28.3 ps at SS | met |
+| Port registers from the mean clock arrival | 50 ps | 22.4 ps at SS (sign-off clocks check) | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 318.7 ps against 320 ps | met |
+| Static IR drop per rail | 3% | 1.67% on VSS, 1.24% on VDD | met |
+| DRC | no class beyond a stock block's | none, in the sign-off run (72 of the die's 360 windows) | met |
 | LVS, routing, grid, crossings | clean | clean | met |
 | Equivalence | proved | final netlist against the synthesized one, and against the RTL (4 of 13,182 register points on random runs, no difference) | met |
 | Die area | at most 33,709 um2, the frozen L's bounding box | 33,709 um2 | met |
-| Cells | about 50,000 (ceiling 100,000) | 55,158 synthesized, 69,526 after layout | met |
+| Hold buffers (release 1.1) | at most 5,000 (`make cell-census`) | 1,967, against 9,961 in release 1.0.1 | met |
+| Cell area (release 1.1) | at most 10,450 um2 | 10,272 um2, against 10,778 um2 | met |
+| Power (release 1.1) | below release 1.0.1's 58.030 mW | 58.0296 mW, against 58.0304 mW | met, by 0.8 uW |
+| Cells | about 50,000 (ceiling 100,000) | 55,158 synthesized, 61,392 after layout | met |
 | Utilization over the L | 54% starting | 54.0% from the netlist | met |
 | Wide line | 64 / LANES + 0.67 cycles | 32.00 cycles at two lanes | met |
 | First result after VERT | 12 cycles | 12 cycles | met |
@@ -62,11 +81,11 @@ needs a reason from a report, a review finding or a failing test.
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | met |
 | SLVT share | at most 32% of cells | 10.7% | met |
 | Flop fanout after cloning | at most 24, with equivalence | 24 | met |
-| Lane stage balance | within 60 ps | 51.9 ps | met |
+| Lane stage balance | within 60 ps | 24.9 ps (41.8 ps and 53.5 ps lane by lane) | met |
 | Scan shift through every chain | all 16 | 16 of 16, 12,881 flops | met |
 | No unknown control output after reset | none | none on the RTL and the netlist | met |
 | No SRAM access in a core reset | none | none in 18 runs of the RTL and both netlists | met |
-| Hand-off views | read back against the specification | views, GDS, timing views within 2.8 ps of flat timing, top-level route to every pin with no marker | met |
+| Hand-off views | read back against the specification | views, GDS, timing views within 2.7 ps of flat timing, top-level route to every pin with no marker | met |
 
 The pending list is `tb/pending`, beside the testbench that the sign-off lock holds, and it is empty.
 
@@ -88,19 +107,15 @@ The pending list is `tb/pending`, beside the testbench that the sign-off lock ho
   against the RTL, which continuous integration runs.
 * The fakeram macros have typical Liberty only, so paths through them are
   estimates with a 10% derate, and their power is what Liberty states.
-* The lane stage balance holds for the worst of both lanes in each stage,
-  as the specification states it. Read lane by lane, lane 1 spreads
-  87.8 ps, because its paths into the shared output FIFO and its stage 2
-  have more slack than lane 0's (see the lane stage balance record, which
-  was made on release 1.0's layout with 96.5 ps).
 * The router's in-flow count shows 260 markers where the descriptor pins
   meet the notch, which it models as an obstruction. They vanish when the
   notch is filled (see the notch marker record), sign-off finds none, and
   the top-level trial with a stand-in abutting the notch finds none. The
   stand-in has no obstructions of its own.
-* Sign-off's DRC draws a fifth of the die's windows a run. With twelve
-  further draws 217 of the L's 306 windows (70.9%) have been checked; the
-  rest, the south and north edge rows among them, have not.
+* Sign-off's DRC draws a fifth of the die's windows a run. On release
+  1.0.1's layout twelve further draws covered 217 of the L's 306 windows;
+  on release 1.1's layout only the sign-off run's own draw was made when
+  the release was committed.
 * A top must time the views with three adjustments that *Integration
   notes* (Timing views against flat timing) gives: the reference
   register's arrival, the output paths' clock reconvergence credit, and the
@@ -113,9 +128,15 @@ The pending list is `tb/pending`, beside the testbench that the sign-off lock ho
   the SRAM reset record); the differences are traced to register copies
   that started apart before the reset acted, in layouts that are no longer
   kept.
-* About four fifths of the 9,961 hold buffers protect scan SI pins.
-  Shorter shift paths would need a chain order that keeps neighbours
-  apart, which was not tried.
+* Power is 0.8 uW below release 1.0.1's, well inside the spread of the
+  clock network between trial layouts (0.14 mW). The hold buffers drew
+  0.7% of the power, and the scan SI wires that they isolated now load the
+  registers' outputs (see the release 1.1 record).
+* The worst slew, 318.7 ps on a register clone's SE pin against the
+  320 ps limit, has 1.3 ps to spare.
+* The clock tree stage's setup repair can add a load to a register's
+  output after cloning. On one trial layout a register went to 25 loads,
+  which the fan-out check caught; the release layout's largest is 24.
 
 ## Running it
 
@@ -133,7 +154,7 @@ command, which is the project's sign-off.
 | `make signoff` | Every stage to GDS and the views, then the full sign-off and the own checks |
 | `make own-checks` | The project's own checks: scan shift, unknown outputs, SRAM reset, Vt mix, flop fanout, lane balance, views, GDS, timing views against flat timing, top-level routing trial |
 | `make drc-draws` | Sign-off's DRC with each seed in `DRC_SEEDS`, and the windows that all runs drew |
-| `make records` | The records of the final database: cells by role, cloning, lane balance, notch markers, integration figures |
+| `make records` | The records of the final database, after sign-off has judged it: cells by role, power by class, scan SI hold paths, the flow's hold slack against sign-off's, cloning, lane balance, notch markers, integration figures |
 
 `build/` may be a link to a fast disk. Continuous integration runs
 `.ci/run`, which installs the Python packages and runs `make check`.
