@@ -31,6 +31,8 @@ Run                                       Stage reached  WNS (ps)    TNS (ps)   
 ``release_1_0_1.rst``, fifteenth          sign-off       +67.6       0            +6.8         0         0                  10,778
 ``release_1_0_1.rst``, release            release        +67.6       0            +6.8         0         0                  10,778
 ``release_1_1.rst``, sixteenth            sign-off       +68.2       0            +8.6         0         0                  10,272
+``release_1_1.rst``, seventeenth          sign-off       +68.2       0            +8.6         0         0                  10,272
+``release_1_1.rst``, release              release        +68.2       0            +8.6         0         0                  10,272
 ========================================  =============  ==========  ===========  ===========  ========  =================  ==============
 
 ``lanes.rst`` records the choice of the lane count from the first synthesis, which reached no layout.
@@ -40,4 +42,4 @@ Run                                       Stage reached  WNS (ps)    TNS (ps)   
 Release 1.0's commit ``67b5774`` carries the tenth run's record in ``signoff.csv``, so a clean ``make signoff`` of it fails on ``record``; its own record came in ``d17e970``.
 ``release_1_0_1.rst`` records the record run of release 1.0.1 (fourteenth), the clean run of the release commit without ``--record`` (fifteenth), the release run on that build and the further DRC draws.
 ``top_trial.rst`` records the top-level routing trial of the abstract.
-``release_1_1.rst`` records the measurements on release 1.0.1 that decided release 1.1 (power by class, the scan SI hold paths, the flow's hold slack against sign-off's), the trials of the SRAM clock feed, the hold margins and power and the record run of release 1.1 (sixteenth).
+``release_1_1.rst`` records the measurements on release 1.0.1 that decided release 1.1 (power by class, the scan SI hold paths, the flow's hold slack against sign-off's), the trials of the SRAM clock feed, the hold margins and power, the record run of release 1.1 (sixteenth), the clean run of the release commit without ``--record`` (seventeenth), the release run on that build and the further DRC draws on its layout.

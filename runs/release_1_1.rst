@@ -425,6 +425,26 @@ Sixteenth sign-off run, the record run
      N/A   record       18 figures were written to runs/signoff.csv, not compared
      SIGNOFF PASS fowey_asu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+Seventeenth sign-off run, on the release commit
+  ``make signoff SIGNOFF_ARGS="-j 6"``, without ``--record``, on a clean checkout of ``af3e4d4`` with an empty build folder.
+  It ended in ``SIGNOFF PASS`` with 30 checks passed, ``record`` among them (20 of 20 figures within tolerance of the committed record), and every own check passed.
+  It rebuilt the same layout: its final DEF has the sixteenth run's hash.
+
+  .. code-block:: text
+
+     PASS  record       20 of 20 items passed, 0 s
+     SIGNOFF PASS fowey_asu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release run
+  ``signoff run signoff/fowey_asu.toml --release -j 6 --out build/signoff/release`` on the seventeenth run's build, right after it.
+  It ended in ``SIGNOFF PASS`` with 30 checks passed and nothing open, all eight planted faults caught and ``record`` 20 of 20.
+
+  .. code-block:: text
+
+     PASS  faults       8 of 8 items passed, 754 s
+     PASS  record       20 of 20 items passed, 0 s
+     SIGNOFF PASS fowey_asu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Not checked
 -----------
 

@@ -9,8 +9,8 @@ built for 1.0 GHz at SS (0.63 V, 100 C), with two extrapolation lanes.
 
 <img src="doc/layout.png" alt="Routed layout of fowey_asu" width="320">
 
-**Release 1.1** is the commit that holds the sixteenth sign-off run's
-record in `runs/signoff.csv`. It changes no RTL, no timing target and no
+**Release 1.1** is commit `af3e4d4`, which holds the sixteenth sign-off
+run's record in `runs/signoff.csv`. It changes no RTL, no timing target and no
 constraint, and it takes four fifths of release 1.0.1's hold buffers out
 of the layout at their cause: the scan chains are stitched again in clock
 tree order once the tree is built, so neighbours in a chain share a clock
@@ -19,7 +19,11 @@ register leaf, ahead of the registers that feed it. The routed ECO takes
 its hold margin per corner from the measured difference between the
 flow's and sign-off's hold slack. `make signoff` with `--record` on a clean
 checkout of `62b6eec` ended in SIGNOFF PASS with every own check passing
-(sixteenth run). `runs/release_1_1.rst` records the measurements on
+(sixteenth run), its record was committed as `af3e4d4`, and on a clean
+checkout of `af3e4d4` a plain `make signoff` ended in SIGNOFF PASS with
+`record` passing and every own check passing (seventeenth run), and
+`signoff run signoff/fowey_asu.toml --release` then passed on the same
+build with nothing open. `runs/release_1_1.rst` records the measurements on
 release 1.0.1 that led to these changes (power by class, every scan SI
 hold path split into its parts, the flow's hold slack against sign-off's),
 the trials, and the figures before and after. The figures below come from
