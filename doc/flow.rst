@@ -181,7 +181,7 @@ After the tree, each SRAM gets a leaf buffer of its own, a copy of the nearest l
 No register leaf then carries the long wire to the macro pin.
 The copy is fed from the net two buffers above the leaf's own feed (``macro_clock_lift``), so the macro is clocked ahead of the registers around it (see the release 1.1 record for the figures).
 Fed at the leaf's level, the SRAM inputs needed a mean of 48 ps of hold buffers a pin at FF (872 buffers on 567 pins).
-Two levels up they keep 114, the input setup at SS keeps 75 ps or more, because the hold buffers also left those paths, and the read paths gain about 40 ps at SS.
+Two levels up they keep 114, the input setup at SS keeps 75 ps or more, because the hold buffers also left those paths, and the worst read path gains 54 ps at SS (trials in the release 1.1 record).
 
 With the tree built and timed, the scan chains are stitched again in clock tree order.
 The walk starts at each clock port and takes, below every net, the branch with the latest mean arrival at FF first, so that a hop from one leaf to the next mostly launches no earlier than it captures.

@@ -241,7 +241,7 @@ Cell area (flow, taps counted)  10,437 um2      10,427 um2      10,385 um2
 
 These three ran with the routed ECO at 8 ps.
 A hold buffer counts under the worst path through the pin it protects, so with the macros clocked earlier some SRAM input pins count under their paths from the input ports, and the sum of the two classes fell from 1,972 to 1,411.
-The input setup fell less than the clock moved, because the hold buffers left those paths too.
+The input setup at SS did not fall with the earlier clock but rose from +53.1 to +75.0 ps, because the hold buffers left those paths too.
 Two levels up was taken: the inputs keep 114 buffers, and the input setup at SS keeps 25 ps above the 50 ps repair margin.
 
 The hold margins of the tree stage and of the repair on global routes, with the routed ECO at 7 ps (``8ba1830``, with ``hold_margin`` and ``route_hold_margin`` set as shown).
@@ -354,7 +354,7 @@ Other cells        0        0.0000        0.0
 Power did not fall in step with the hold buffers.
 The SI hold buffers of release 1.0.1 drew 0.11 mW, and in release 1.1 each register's output drives the next SI pin's wire itself, so the registers' switching rose from 1.300 to 1.332 mW and their internal power from 8.310 to 8.369 mW.
 The input port hold buffers drew 0.05 mW more.
-The total is 0.8 uW below release 1.0.1's, which meets the target by a margin far smaller than the clock network's own spread between trial layouts (0.14 mW in the trials below).
+The total is 0.8 uW below release 1.0.1's, which meets the target by a margin far smaller than the clock network's own spread between trial layouts (0.14 mW in the power trial above).
 
 Scan SI hold at FF on release 1.1's layout:
 
