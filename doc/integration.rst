@@ -258,12 +258,11 @@ What is not signed off
   notch, the notch edges show no marker (see the top-level routing trial
   in the runs). The stand-in has no obstructions of its own, so check the
   notch edges again with position setup's own abstract.
-* Sign-off's DRC runs the kit's deck on a fifth of the die's windows. For
-  release 1.0.1, further draws with other seeds brought the share of the
-  L's windows that the deck has seen to the figure in the release 1.0.1
-  record. Those draws judged release 1.0.1's layout. On the layout of
-  release 1.1 the deck has run on sign-off's own 72 of the die's 360
-  windows, and the rest of the die has not been checked by the deck.
+* Sign-off's DRC runs the kit's deck on a fifth of the die's windows.
+  Further draws with other seeds on the layout of release 1.1 brought the
+  share of the L's windows that the deck has seen to 217 of 306 (see the
+  release 1.1 record); the rest of the die has not been checked by the
+  deck.
 * The view timing comparison uses the layout tool's timer and the flow's
   extraction on both sides, not sign-off's, and covers SS and FF in
   functional mode only.

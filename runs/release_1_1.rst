@@ -445,8 +445,37 @@ Release run
      PASS  record       20 of 20 items passed, 0 s
      SIGNOFF PASS fowey_asu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+DRC over the die
+----------------
+
+Twelve further runs, ``signoff run signoff/fowey_asu.toml --only drc --seed N -j 4 --out build/signoff/drc_seedN`` for N = 1 to 12 (``make drc-draws``), judged the sixteenth run's layout, about 12 minutes each, the first ones beside the seventeenth and release runs.
+Together with the sign-off run's own draw they checked 217 of the 306 windows on the L (70.9%), and no run found a marker outside the rules that stock blocks break.
+
+=========  =======  ===  =======  ==========================  ==============
+Run        Windows  New  Covered  Markers beyond stock rules  Stock markers
+=========  =======  ===  =======  ==========================  ==============
+sign-off   72       72   72       0                           37,325
+seed 1     72       44   116      0                           39,112
+seed 2     72       29   145      0                           36,954
+seed 3     72       19   164      0                           37,413
+seed 4     72       10   174      0                           36,916
+seed 5     72       10   184      0                           36,716
+seed 6     72       11   195      0                           37,951
+seed 7     72       5    200      0                           39,178
+seed 8     72       3    203      0                           39,024
+seed 9     72       5    208      0                           36,986
+seed 10    72       3    211      0                           36,930
+seed 11    72       3    214      0                           35,847
+seed 12    72       3    217      0                           38,429
+=========  =======  ===  =======  ==========================  ==============
+
+As on release 1.0.1, 49 of the 89 windows left unchecked lie at least half over an SRAM, against 20 of the 217 checked, and 15 of the 34 windows on the south and north edge rows are among them.
+``runs/drc_windows_1_1.txt`` holds the script's output, with the windows that each run drew and those left unchecked.
+
 Not checked
 -----------
+
+* The DRC deck has not seen 89 of the L's 306 windows (29%), among them 15 of the 34 on the south and north edge rows.
 
 * The power target is met by 0.8 uW, far inside the 0.14 mW by which the clock network differed between two trial layouts.
 * The worst slew is 318.7 ps against the 320 ps limit, on the SE pin of a register clone (``u_scheduler.bypass_mode`` copy 1), fed by the ``scan_en`` tree.
