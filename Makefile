@@ -56,7 +56,8 @@ $(eval $(call layout_stage,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap.odb))
 $(eval $(call layout_stage,place,$(BUILD)/pdn.odb))
-$(eval $(call layout_stage,scan_stitch,$(BUILD)/place.odb))
+$(eval $(call layout_stage,spares,$(BUILD)/place.odb))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/spares.odb))
 $(eval $(call layout_stage,clone,$(BUILD)/scan_stitch.odb))
 $(eval $(call layout_stage,detail_place,$(BUILD)/clone.odb))
 
@@ -342,6 +343,7 @@ check:
 # database and netlist under check, with the parasitics and equivalence proof that go with them
 CHECK_DB := $(BUILD)/eco.odb
 CHECK_NETLIST := $(BUILD)/eco.v
+CHECK_DEF := $(BUILD)/eco.def
 CHECK_SPEF := $(BUILD)/eco.ss.spef
 CHECK_EQUIV := $(EQUIV_SYNTH_DIR)/pass
 CHECK_CHAINS := $(BUILD)/scan_chains.txt
@@ -366,7 +368,7 @@ show_failure_run = if $(3) > $(1) 2>&1; then echo "$(4) passed the check"; false
   else echo "$(4) did not run, see $(1)"; false; fi
 
 # Run every check even where one fails: make -k own-checks
-own-checks: check-scan check-unknown check-sram-reset check-vt check-fanout check-lane-balance check-views check-gds check-view-timing top-trial-views top-trial check-signed-off
+own-checks: check-spares check-scan check-unknown check-sram-reset check-vt check-fanout check-lane-balance check-views check-gds check-view-timing top-trial-views top-trial check-signed-off
 
 # Copy the kit's cell models under the netlist's names, because the platform has them under the RVT names alone.
 # Sequential cells come from LVT only, as in synthesis and layout.
@@ -551,6 +553,18 @@ check-lane-balance: $(call as_built,$(CHECK_DB))
 	awk '$$1 == "stage3" { $$2 = "-41.0" } { print }' $(CHECKS)/lane_balance_even.txt > $(CHECKS)/lane_balance_skewed.txt
 	$(call show_failure,$(CHECKS)/lane_balance_skewed.log,lane balance:,python3 scripts/check_lane_balance.py $(CHECKS)/lane_balance_skewed.txt,check-lane-balance: a report with stage3 61 ps behind)
 	python3 scripts/check_lane_balance.py $(CHECKS)/lane_balance.txt
+
+# spare clusters, their cells by type and the farthest row site from a complete cluster,
+# after a copy of the layout with one cluster's first NAND2 taken out
+SPARE_REPORT = python3 scripts/spare_report.py --settings flow/settings.tcl $(addprefix --lef ,$(GDS_LEFS))
+
+.PHONY: check-spares
+check-spares: $(call as_built,$(CHECK_DB))
+	@mkdir -p $(CHECKS)/spares
+	grep -v '^ *- spare_0_nand2_0 ' $(CHECK_DEF) > $(CHECKS)/spares/missing_nand2.def
+	$(call show_failure,$(CHECKS)/spares/missing_nand2.log,spares:,$(SPARE_REPORT) --def $(CHECKS)/spares/missing_nand2.def,check-spares: a layout with one cluster's NAND2 taken out)
+	rm $(CHECKS)/spares/missing_nand2.def
+	$(call run_check,$(CHECKS)/spares/spares.log,spares:,$(SPARE_REPORT) --def $(CHECK_DEF) --rst $(CHECKS)/spares/spares.rst)
 
 # router markers in the notch region, with the L outline and with the notch filled
 .PHONY: notch-markers

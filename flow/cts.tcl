@@ -51,6 +51,10 @@ report_corners cts restitched
 check_constrained_after_tree
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap
 
+# Clone again any register that setup repair left over the fan-out limit, on the same leaf and behind the same SI copy buffer.
+clone_registers $max_flop_fanout
+detailed_placement
+
 # hold at SS and FF
 repair_hold $hold_margin
 detailed_placement

@@ -137,8 +137,13 @@ proc sink_count {net} {
   return $count
 }
 
+# Spare flops are scan flops on no chain until an ECO uses them.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc is_scan_flop {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
+  return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]}]
 }
 
 # Loads of a net, counted through buffers

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/lib.tcl
 
-read_db $build_dir/place.odb
+read_db $build_dir/spares.odb
 
 # scan flops by clock domain
 set domains [dict create clk {} pclk {}]

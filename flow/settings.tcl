@@ -68,6 +68,24 @@ set clock_layers M4-M7
 # placement
 set place_density 0.66
 
+# spare cells
+# Clusters at the centres of grid cells of 34 um or less leave every row site within 24 um of one (half the diagonal),
+# inside the 25 um target, where no SRAM pushes a cluster aside.
+# Each holds twice what the release 1.2 change needs near one place: 8 gates a lane and 3 flops in the registers.
+set spare_pitch 34.0
+set spare_cluster_margin 4.0
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_mix {
+  nand2 NAND2x1_ASAP7_75t_L 3
+  nor2 NOR2x1_ASAP7_75t_L 3
+  inv INVx1_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 2
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  flop SDFHx1_ASAP7_75t_L 2
+}
+
 # scan
 set scan_chains 16
 set scan_apb_chains 1

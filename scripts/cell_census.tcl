@@ -69,6 +69,8 @@ set roles {
   macro          "SRAM macros"
   tap            "taps and end caps"
   filler         "fillers and decaps"
+  spare          "spare cells and their tie cells, unused (spare_)"
+  spare_used     "spare cells that the ECO wired into the logic (spare_)"
   other          "anything else"
 }
 set count [dict create]
@@ -81,6 +83,24 @@ set hold_masters [dict create]
 set others [dict create]
 set found 0
 set role_of [dict create]
+
+# A spare is used once an output drives a pin, or a flop's clock comes from a net other than its tie.
+proc spare_used {inst} {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial]} continue
+    if {[$iterm isOutputSignal] && [sink_count $net] > 0} {
+      return 1
+    }
+    if {[$iterm isInputSignal] && ![string match spare_*_tie [$net getName]] && [[$iterm getMTerm] getName] ne "SE"} {
+      return 1
+    }
+  }
+  return 0
+}
 
 # name the role of every instance
 set units [expr {double([[block] getDbUnitsPerMicron])}]
@@ -95,6 +115,8 @@ foreach inst [[block] getInsts] {
     set role tap
   } elseif {$type eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} $cell]} {
     set role filler
+  } elseif {[string match spare_* $name]} {
+    set role [expr {[spare_used $inst] ? "spare_used" : "spare"}]
   } elseif {[regexp {^hold[0-9]+$} $name]} {
     set role hold
     dict incr hold_masters $cell
@@ -149,12 +171,15 @@ foreach {role label} $roles {
   puts [format "census: %-70s %8d %10.1f" $label [dict get $count $role] [dict get $area $role]]
   incr total_count [dict get $count $role]
   set total_area [expr {$total_area + [dict get $area $role]}]
-  if {$role ni {macro tap filler}} {
+  if {$role ni {macro tap filler spare}} {
     incr logic_count [dict get $count $role]
   }
 }
 puts [format "census: %-70s %8d %10.1f" "all instances" $total_count $total_area]
-puts "census: $logic_count logic cells, without macros, taps and fill"
+puts "census: $logic_count logic cells, without macros, taps, fill and unused spares"
+set placed_area [expr {$total_area - [dict get $area macro] - [dict get $area filler]}]
+puts [format "census: cell area %.1f um2 with taps, %.1f um2 without the spares" $placed_area \
+  [expr {$placed_area - [dict get $area spare] - [dict get $area spare_used]}]]
 dict for {family number} $others {
   puts "census: other $family $number"
 }

@@ -20,6 +20,8 @@ CLASSES = [
     ("scan", "Scan enable tree and scan-out gates"),
     ("scan_copy", "SI copy buffers of clones"),
     ("logic", "Other logic"),
+    ("spare", "Spare cells, unused"),
+    ("spare_used", "Spare cells used by the ECO"),
     ("macro", "SRAM macros"),
     ("physical", "Taps and fill"),
 ]
@@ -58,6 +60,8 @@ def power_class(role, hold_class, cell, port, clock_ports):
         return "clock"
     if role == "hold":
         return f"hold_{hold_class or 'untimed'}"
+    if role in ("spare", "spare_used"):
+        return role
     if role == "macro":
         return "macro"
     if role in ("tap", "filler"):
