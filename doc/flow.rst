@@ -135,6 +135,21 @@ Each copy shares every input of its original (D, clock, SE, and SI through one b
 The original keeps its successor in the chain.
 A second pass after timing repair catches any register that repair left over the limit.
 
+Spare cells
+-----------
+
+After global placement, the spares stage puts clusters of spare cells on a grid over the rows, so that a later change can be made in the metal layers alone.
+The core is cut into equal cells no larger than 34 um, and each cell's centre, moved into the nearest row at least 4 um from the row's ends, takes a cluster unless another cluster lies within 17 um.
+Clusters therefore stand in every standard-cell region of the L and none over an SRAM or in the notch, and with a pitch of at most 34 um every row site lies within 24 um of one (half the diagonal), inside the 25 um target.
+The SRAM columns and the notch push some clusters aside, so ``make check-spares`` measures the farthest row site from a complete cluster on the final DEF.
+
+Each cluster holds three NAND2, three NOR2, two inverters, two BUFx2, an AOI21, an OAI21, an XOR2 and two SDFHx1 scan flops, all in LVT, and one TIELO cell.
+The mix is sized from the release 1.2 patch, which needs 62 gates and four flops: eight gates in one cluster for each lane's exponent compare, 11 more gates and two flops by the result FIFO, and 35 gates and two flops in the registers. Twice that fits in the clusters within reach of each of these places, so a second change of that size still finds spares.
+Every input of a spare is tied low through the cluster's tie cell, except the flops' SE pins, which are on ``scan_en`` before its buffer tree is built, so that using a spare flop adds no load to that tree.
+Outputs are left open, so no spare lies on a timed path.
+The spare gates are kept from repair with ``dont_touch``; the flops stay free, because the tree builder stops on a ``dont_touch`` flop, and nothing repairs a flop that has no path.
+Spares are named ``spare_CLUSTER_KIND_INDEX``, and the scan stitching, the restitch in the clock tree stage, cloning and the floorplan check's scan count leave them out, so they are on no chain in the base layout.
+
 Timing at placement
 -------------------
 
@@ -221,6 +236,24 @@ These are the differences that sign-off's hold slack showed against the flow's, 
 It removes the fill, opens an incremental global route, repairs setup and then hold to their margins and slew after the hold buffers, legalizes, and destroys the wires of every net whose cells are new, resized, moved or reconnected.
 The incremental global route and a detailed route then connect these nets again, and the rows are filled.
 When nothing is missed, the stage only saves the database again, extracts it and writes the final netlist and SPEF.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Release 1.2's change of function (STATUS.OVERFLOW and ID revision 2) is made on the base's routed database without touching the base layers.
+``make VARIANT=eco`` builds a copy of the sources with the patches of ``eco/`` applied, synthesizes it, and runs the ECO stage into ``build/metal_eco``, which has its own chain list (``scan_chains.txt``) and views.
+
+The patch is written in ``flow/metal_eco_patch.tcl`` as gates on nets that the base holds, found by instance, pin or port, not as whole fan-in cones.
+Its cut nets are the lanes' exponent bits where they enter the result FIFO, the stage 4 valid and bypass flags, the FIFO's stall register, the core and APB resets, the status handshake nets, the APB ports, and the read data registers' D nets.
+``flow/metal_eco.tcl`` maps each gate onto the nearest free spare of its kind, and each lane's exponent compare onto one cluster, because the exponent arrives late at SS and a compare spread over clusters missed setup by 332 ps.
+A used spare flop takes its clock from a net of its own domain: the registered event and the gather bit from the ungated ``clk`` leaf of the nearest register with the same clock source, the held bit from the leaf of the other status hold registers, and the sticky bit from the ``pclk`` leaf of the other sticky bits.
+Each used flop joins the chain of its domain right after the register whose place it was given, so the chains keep their domains and grow by one flop each where a spare joined.
+
+Only the patch's nets are routed, because the router also moves neighbours and clock trunks to make way.
+The stage turns every other routed net into special wiring with its own shapes, which the router keeps in place, routes the patch's nets, and writes their wiring into the DEF of the patched base (``flow/def_splice.py``).
+Nets that gained a pin keep their wires and get a branch; nets that lost one are routed anew.
+No cell is added, removed, moved or resized, fill included.
+``flow/metal_eco_finish.tcl`` then reads the spliced DEF, checks the wiring and the router's rules, writes the database, netlist and SPEF, and reports the patch's paths at each corner.
 
 GDS and views
 ~~~~~~~~~~~~~

@@ -298,9 +298,12 @@ Test ports
 ----------
 
 In functional mode ``scan_en`` and ``test_mode`` must be 0. In shift mode
-both are 1, both clocks run at 100 MHz, and every flop except the reset
-and crossing synchronizers lies on one of 16 chains from ``scan_in[i]``
-to ``scan_out[i]``. The scan flops have inverting outputs, so a chain
+both are 1, both clocks run at 100 MHz, and every functional flop except
+the reset and crossing synchronizers lies on one of 16 chains from
+``scan_in[i]`` to ``scan_out[i]``. The spare flops of the layout are on
+no chain until a metal-only change uses one. A used spare then joins a
+chain of its own clock domain, next to a register of that domain, and the
+chain list of that layout gives the new lengths. The scan flops have inverting outputs, so a chain
 inverts the data shifted through it an odd or even number of times, as
 listed in the layout reports. Each chain's end is gated by ``scan_en``,
 so ``scan_out`` is 0 whenever ``scan_en`` is 0, in the RTL and in the
