@@ -15,6 +15,50 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON := flow/settings.tcl flow/lib.tcl constraints/func.sdc
 FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_SDC=constraints/func.sdc FLOW_NETLIST=$(NETLIST)
 
+# metal-only ECO of release 1.2: sources with eco/*.patch applied, their synthesis and the layout made on the routed base
+ECO := build/eco
+ECO_LAYOUT := build/metal_eco
+ECO_NETLIST := $(ECO)/synth/$(TOP).v
+ECO_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
+
+# synthesized netlists' proofs against the RTL, in the real folder because the checker refuses links
+EQUIV_SYNTH_DIR := $(realpath build)/flow/equiv_synth
+ECO_EQUIV_SYNTH_DIR := $(realpath build)/eco/equiv_synth
+
+# Layout under check, the base's routed ECO or, with VARIANT=eco, the metal-only ECO. The own checks, faults, GDS,
+# views and records read these variables, and the base's layout stages do not.
+VARIANT ?= base
+ifeq ($(VARIANT),base)
+FINAL := eco
+FINAL_DIR := $(BUILD)
+DESIGN := design.json
+SOURCE_ROOT :=
+CHECK_SOURCES := $(SOURCES)
+CHECK_PROVED := $(NETLIST)
+CHECK_EQUIV := $(EQUIV_SYNTH_DIR)/pass
+VIEWS := build/views
+CHECKS := build/checks
+TRIAL := build/top_trial
+SIGNOFF_NAME := $(TOP)
+else ifeq ($(VARIANT),eco)
+FINAL := metal_eco
+FINAL_DIR := $(ECO_LAYOUT)
+DESIGN := $(ECO)/design.json
+SOURCE_ROOT := $(ECO)/src/
+CHECK_SOURCES = $(ECO_SOURCES)
+CHECK_PROVED := $(ECO_NETLIST)
+CHECK_EQUIV := $(ECO_EQUIV_SYNTH_DIR)/pass
+VIEWS := $(ECO_LAYOUT)/views
+CHECKS := build/checks_eco
+TRIAL := $(CHECKS)/top_trial
+SIGNOFF_NAME := $(TOP)_eco
+# Name the final stage to the layout tool's scripts and the view checks, which default to the base's.
+export FLOW_FINAL := $(FINAL)
+export FLOW_FINAL_DIR := $(FINAL_DIR)
+else
+$(error VARIANT is base or eco, not $(VARIANT))
+endif
+
 .PHONY: all synth floorplan place early equiv equiv-synth check-floorplan clean-flow FORCE
 
 all: place
@@ -34,11 +78,16 @@ synth: $(NETLIST)
 $(BUILD)/synth.sum: FORCE
 	$(call stamp,$@,design.json $(SOURCES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC))
 
+# $(call synthesize,FOLDER,SOURCES)
+define synthesize
+	@mkdir -p $(1)
+	@echo "synthesis: $(TOP) from $(words $(2)) sources"
+	$(SYNTH) $(TOP) $(1) "$(SYNTH_SDC)" $(2) 2>&1 | tee $(1)/synth.log
+	@grep -m1 '^ *[0-9]* *[0-9.]* cells' $(1)/cells.rpt | sed 's/^/synthesis: /'
+endef
+
 $(NETLIST): $(BUILD)/synth.sum
-	@mkdir -p $(BUILD)/synth
-	@echo "synthesis: $(TOP) from $(words $(SOURCES)) sources"
-	$(SYNTH) $(TOP) $(BUILD)/synth "$(SYNTH_SDC)" $(SOURCES) 2>&1 | tee $(BUILD)/synth/synth.log
-	@grep -m1 '^ *[0-9]* *[0-9.]* cells' $(BUILD)/synth/cells.rpt | sed 's/^/synthesis: /'
+	$(call synthesize,$(BUILD)/synth,$(SOURCES))
 
 # layout stages, each from the saved database of the one before
 # $(call layout_stage,STAGE,PREVIOUS_OUTPUT)
@@ -84,18 +133,60 @@ $(EQUIV_DIR)/pass: $(BUILD)/detail_place.odb $(BUILD)/synth.sum
 	sha256sum $(BUILD)/$(TOP).v > $@
 
 # equivalence of the synthesized netlist with the RTL, which continuous integration proves
-EQUIV_SYNTH_DIR := $(realpath build)/flow/equiv_synth
-
 equiv-synth: $(EQUIV_SYNTH_DIR)/pass
 
+# $(call prove_synthesis,FOLDER,NETLIST,SOURCES)
+define prove_synthesis
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(call equiv_reference,$(TOP),$(1)/in/ref.v,$(3))
+	$(call strip_scan_outputs,$(2),$(1)/in/net.v)
+	cp -r $(dir $(2))stages $(1)/in/stages
+	$(call equiv_job,$(TOP),$(1))
+	cd $(1) && $(EQUIV) job.yaml
+	sha256sum $(2) > $(1)/pass
+endef
+
 $(EQUIV_SYNTH_DIR)/pass: $(NETLIST) $(BUILD)/synth.sum
-	rm -rf $(EQUIV_SYNTH_DIR) && mkdir -p $(EQUIV_SYNTH_DIR)/in
-	$(call equiv_reference,$(TOP),$(EQUIV_SYNTH_DIR)/in/ref.v,$(SOURCES))
-	$(call strip_scan_outputs,$(NETLIST),$(EQUIV_SYNTH_DIR)/in/net.v)
-	cp -r $(BUILD)/synth/stages $(EQUIV_SYNTH_DIR)/in/stages
-	$(call equiv_job,$(TOP),$(EQUIV_SYNTH_DIR))
-	cd $(EQUIV_SYNTH_DIR) && $(EQUIV) job.yaml
-	sha256sum $(NETLIST) > $@
+	$(call prove_synthesis,$(EQUIV_SYNTH_DIR),$(NETLIST),$(SOURCES))
+
+# Copy the sources and apply every ECO patch in name order. The copy is made again whenever a patch or a copied file changes.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPY := design.json $(shell find rtl tb model tests doc -type f -not -path '*/__pycache__/*' -not -name '*.pyc' | sort)
+
+.PHONY: eco-source eco-synth eco-equiv-synth eco-bench
+
+eco-source: $(ECO)/design.json
+
+$(ECO)/source.sum: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) $(ECO_COPY))
+
+$(ECO)/design.json: $(ECO)/source.sum scripts/design_copy.py
+	rm -rf $(ECO)/src && mkdir -p $(ECO)/src
+	cp --parents $(ECO_COPY) $(ECO)/src/
+	@echo "eco source: $(words $(ECO_COPY)) files, $(words $(ECO_PATCHES)) patches"
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco source: applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO)/src < $$patch || exit 1; \
+	done
+	python3 scripts/design_copy.py $(ECO)/src/design.json $(ECO)/src/ $@
+
+# synthesis of the patched sources, with the base's script and constraints, and its proof against them
+eco-synth: $(ECO_NETLIST)
+
+$(ECO)/synth.sum: $(ECO)/design.json FORCE
+	$(call stamp,$@,$(ECO)/design.json $(ECO_SOURCES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC))
+
+$(ECO_NETLIST): $(ECO)/synth.sum
+	$(call synthesize,$(ECO)/synth,$(ECO_SOURCES))
+
+eco-equiv-synth: $(ECO_EQUIV_SYNTH_DIR)/pass
+
+$(ECO_EQUIV_SYNTH_DIR)/pass: $(ECO_NETLIST) $(ECO)/synth.sum
+	$(call prove_synthesis,$(ECO_EQUIV_SYNTH_DIR),$(ECO_NETLIST),$(ECO_SOURCES))
+
+# sign-off's RTL checks on the patched sources
+eco-bench: $(ECO)/design.json
+	$(SIGNOFF) signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_eco.rtl
 
 # Judge the build as it stands with AS_BUILT=1: the checks then rebuild none of their inputs,
 # as in the copies where sign-off plants the project's faults.
@@ -127,10 +218,33 @@ route: $(BUILD)/route.odb
 
 eco: $(BUILD)/eco.odb
 
+# Metal-only ECO on the routed database, into a folder of its own with its own chain list: the patch mapped onto
+# spares and its nets routed with every other net held, their wiring spliced into the base's DEF, then the views.
+# The patched synthesis is an input, so that a change of the patches remakes the stage.
+.PHONY: metal-eco
+
+metal-eco: $(ECO_LAYOUT)/metal_eco.odb
+
+METAL_ECO_INPUTS := $(BUILD)/eco.odb $(BUILD)/scan_chains.txt $(ECO_NETLIST) flow/metal_eco.tcl flow/metal_eco_patch.tcl \
+  flow/metal_eco_finish.tcl flow/def_splice.py $(FLOW_COMMON)
+METAL_ECO_ENV := $(FLOW_ENV) FLOW_FINAL=metal_eco FLOW_FINAL_DIR=$(ECO_LAYOUT)
+
+$(ECO_LAYOUT)/metal_eco.sum: $(BUILD)/eco.odb $(ECO_NETLIST) FORCE
+	$(call stamp,$@,$(METAL_ECO_INPUTS))
+
+$(ECO_LAYOUT)/metal_eco.odb: $(ECO_LAYOUT)/metal_eco.sum
+	@echo "layout: metal_eco"
+	$(METAL_ECO_ENV) $(PNR) flow/metal_eco.tcl > $(ECO_LAYOUT)/metal_eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/metal_eco.log; false; }
+	@grep -E '^metal eco: ([0-9]+ gates|group|router|[0-9]+ nets held)' $(ECO_LAYOUT)/metal_eco.log
+	python3 flow/def_splice.py $(ECO_LAYOUT)/patched.def $(ECO_LAYOUT)/routed_patch.def $(ECO_LAYOUT)/patch_nets.txt $(ECO_LAYOUT)/spliced.def
+	rm -f $(ECO_LAYOUT)/metal_eco.paths.rpt
+	$(METAL_ECO_ENV) $(PNR) flow/metal_eco_finish.tcl > $(ECO_LAYOUT)/finish.log 2>&1 || { tail -20 $(ECO_LAYOUT)/finish.log; false; }
+	@grep -E '^metal( eco|_eco): ' $(ECO_LAYOUT)/finish.log | grep -v registers
+
 # GDS from the final DEF and the cells' own layouts; the SRAMs have none and stay black boxes
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
-GDS := $(BUILD)/$(TOP).gds
+GDS := $(FINAL_DIR)/$(TOP).gds
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef
@@ -138,29 +252,28 @@ GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7s
 
 gds: $(GDS)
 
-$(BUILD)/gds.sum: $(BUILD)/eco.odb FORCE
-	$(call stamp,$@,$(BUILD)/eco.def flow/gds.py)
+$(FINAL_DIR)/gds.sum: $(FINAL_DIR)/$(FINAL).odb FORCE
+	$(call stamp,$@,$(FINAL_DIR)/$(FINAL).def flow/gds.py)
 
-$(GDS): $(BUILD)/gds.sum
+$(GDS): $(FINAL_DIR)/gds.sum
 	@echo "layout: gds"
-	$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/eco.def --top $(TOP) --tech $(PLATFORM)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --black-box fakeram --out $@ > $(BUILD)/gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/gds.log; false; }
-	@grep '^gds:' $(BUILD)/gds.log
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DIR)/$(FINAL).def --top $(TOP) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --black-box fakeram --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/gds.log; false; }
+	@grep '^gds:' $(FINAL_DIR)/gds.log
 
 # hand-off views: GDS, abstract, Liberty of each corner from a session of its own, netlist, SPEF and SDC
-VIEWS := build/views
 VIEW_CORNERS := ss tt ff
 
 views: $(VIEWS)/done
 
-$(BUILD)/views.sum: $(BUILD)/eco.odb FORCE
-	$(call stamp,$@,$(BUILD)/eco.odb flow/views.tcl flow/sdc_view.tcl scripts/lef_cutouts.py $(FLOW_COMMON) constraints/shift.sdc)
+$(FINAL_DIR)/views.sum: $(FINAL_DIR)/$(FINAL).odb FORCE
+	$(call stamp,$@,$(FINAL_DIR)/$(FINAL).odb flow/views.tcl flow/sdc_view.tcl scripts/lef_cutouts.py $(FLOW_COMMON) constraints/shift.sdc)
 
 # SDC views of each mode and corner, with every budget written out against the reference register chosen there
 VIEW_MODES := func shift
 
-$(VIEWS)/done: $(BUILD)/views.sum $(GDS)
+$(VIEWS)/done: $(FINAL_DIR)/views.sum $(GDS)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS)/func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
@@ -171,7 +284,7 @@ $(VIEWS)/done: $(BUILD)/views.sum $(GDS)
 	    FLOW_BUILD=$(BUILD) FLOW_SDC=constraints/$$mode.sdc FLOW_CORNER=$$corner FLOW_SDC_VIEW=$(VIEWS)/$(TOP)_$${mode}_$$corner.sdc \
 	      $(PNR) flow/sdc_view.tcl > $(VIEWS)/sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS)/sdc_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
-	  cp $(BUILD)/eco.$$corner.spef $(VIEWS)/$(TOP)_$$corner.spef; \
+	  cp $(FINAL_DIR)/$(FINAL).$$corner.spef $(VIEWS)/$(TOP)_$$corner.spef; \
 	done
 	rm $(VIEWS)/func_views.sdc
 	cp $(GDS) $(VIEWS)/
@@ -183,8 +296,8 @@ $(VIEWS)/done: $(BUILD)/views.sum $(GDS)
 # Read the views back against the specification, after a copy of the abstract with one descriptor pin moved into the notch
 # and a copy of an SDC view that still sources the procedures it was written with.
 # The netlist part compares the layout with the one that sign-off read, so it fails until sign-off has run on this layout.
-VIEWS_CHECKS := build/checks/views
-VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS) --flow $(BUILD) --logs $(VIEWS_CHECKS) --timer "$(PNR_CHECK)"
+VIEWS_CHECKS := $(CHECKS)/views
+VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS) --flow $(FINAL_DIR) --logs $(VIEWS_CHECKS) --timer "$(PNR_CHECK)"$(if $(SOURCE_ROOT), --rtl $(SOURCE_ROOT)rtl/$(TOP).sv)
 
 views: check-views
 
@@ -197,18 +310,19 @@ check-views: $(call as_built,$(VIEWS)/done)
 	$(call run_check,$(VIEWS_CHECKS)/views.log,views:,$(VIEWS_CHECK))
 
 # the layout of the views against the one that the last sign-off run read, and against a report of another layout
-SIGNOFF_REPORT := build/signoff/$(TOP)/report.json
+SIGNOFF_REPORT := build/signoff/$(SIGNOFF_NAME)/report.json
+SIGNED_OFF_DEF := $(subst /,\/,$(FINAL_DIR)/$(FINAL).def)
 
 check-signed-off: $(call as_built,$(VIEWS)/done)
 	@mkdir -p $(VIEWS_CHECKS)
-	sed 's/"build\/flow\/eco.def": "[0-9a-f]/"build\/flow\/eco.def": "x/' $(SIGNOFF_REPORT) > $(VIEWS_CHECKS)/other_report.json
+	sed 's/"$(SIGNED_OFF_DEF)": "[0-9a-f]/"$(SIGNED_OFF_DEF)": "x/' $(SIGNOFF_REPORT) > $(VIEWS_CHECKS)/other_report.json
 	$(call show_failure,$(VIEWS_CHECKS)/other_report.log,views:,$(VIEWS_CHECK) --parts signoff --signoff $(VIEWS_CHECKS)/other_report.json,check-signed-off: a report of another layout)
 	$(call run_check,$(VIEWS_CHECKS)/signed_off.log,views:,$(VIEWS_CHECK) --parts signoff --signoff $(SIGNOFF_REPORT))
 
 # GDS and abstract against the final DEF and the L, after a copy of the GDS with one fakeram_256x128 reference removed
 # The kit's cell layouts lie on a 0.25 nm grid, so the GDS keeps that database unit.
-GDS_CHECKS := build/checks/gds
-GDS_CHECK = $(KLAYOUT_PYTHON) scripts/check_gds.py --lef $(VIEWS)/$(TOP).lef --def $(BUILD)/eco.def --top $(TOP) \
+GDS_CHECKS := $(CHECKS)/gds
+GDS_CHECK = $(KLAYOUT_PYTHON) scripts/check_gds.py --lef $(VIEWS)/$(TOP).lef --def $(FINAL_DIR)/$(FINAL).def --top $(TOP) \
   --sram-masters fakeram_256x64,fakeram_256x128 --layer-properties $(PLATFORM)/KLayout/asap7.lyp --database-unit 0.00025
 
 .PHONY: check-gds
@@ -225,10 +339,10 @@ check-gds: $(call as_built,$(VIEWS)/done)
 
 # Port slack of the timing views against the flat block at SS and FF, one corner a session, within VIEW_TIMING_TOLERANCE ps,
 # after the FF view timed at SS and the SS view with the arcs of desc_ready 10 ps later, which must both fail.
-VIEW_TIMING_CHECKS := build/checks/view_timing
+VIEW_TIMING_CHECKS := $(CHECKS)/view_timing
 VIEW_TIMING_TOLERANCE ?= 5
 VIEW_TIMING_CORNERS ?= ss,ff
-VIEW_TIMING_CHECK = python3 scripts/compare_view_timing.py --timer "$(PNR_CHECK)" --flow $(BUILD) --views $(VIEWS) \
+VIEW_TIMING_CHECK = python3 scripts/compare_view_timing.py --timer "$(PNR_CHECK)" --flow $(FINAL_DIR) --views $(VIEWS) \
   --tolerance $(VIEW_TIMING_TOLERANCE)
 
 # the SS view with every delay of desc_ready 10 ps later
@@ -252,44 +366,56 @@ include tests/top_trial/top_trial.mk
 # generated tables of the integration notes, from the abstract, the chain list and the timing view check
 integration-tables: $(VIEWS)/done check-view-timing
 	python3 scripts/pin_table.py $(VIEWS)/$(TOP).lef doc/pins.rst
-	python3 scripts/scan_table.py $(BUILD)/scan_chains.txt doc/scan_chains.rst
+	python3 scripts/scan_table.py $(FINAL_DIR)/scan_chains.txt doc/scan_chains.rst
 	cp $(VIEW_TIMING_CHECKS)/view_timing.rst doc/view_timing.rst
 
 # clock insertion at the port registers and the share of gated flops, one corner a session
-report-integration: $(BUILD)/eco.odb
-	@mkdir -p build/checks
+report-integration: $(FINAL_DIR)/$(FINAL).odb
+	@mkdir -p $(CHECKS)
 	for corner in $(VIEW_CORNERS); do \
-	  $(FLOW_ENV) FLOW_CORNER=$$corner $(PNR_CHECK) scripts/report_integration.tcl > build/checks/integration_$$corner.log 2>&1 \
-	    || { tail -20 build/checks/integration_$$corner.log; exit 1; }; \
-	  grep '^integration:' build/checks/integration_$$corner.log; \
+	  $(FLOW_ENV) FLOW_CORNER=$$corner $(PNR_CHECK) scripts/report_integration.tcl > $(CHECKS)/integration_$$corner.log 2>&1 \
+	    || { tail -20 $(CHECKS)/integration_$$corner.log; exit 1; }; \
+	  grep '^integration:' $(CHECKS)/integration_$$corner.log; \
 	done
 
 # layout picture for the documents, without supply straps and fill
 picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/eco.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/eco.def PICTURE_WIDTH=400 PICTURE_PNG=$@ \
+doc/layout.png: $(FINAL_DIR)/$(FINAL).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(FINAL).def PICTURE_WIDTH=400 PICTURE_PNG=$@ \
 	  openroad -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; false; }
 
-# sign-off of the final layout, built from the checkout as it stands; SIGNOFF_ARGS=--record keeps its figures in runs/
+# Sign-off of both layouts, built from the checkout as it stands, each followed by its own checks. SIGNOFF_ARGS=--record
+# keeps the figures in runs/. The ECO's GDS, views and proof are made with VARIANT=eco, whose rules name its folders.
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_INPUTS := $(ECO_LAYOUT)/$(TOP).gds $(ECO_LAYOUT)/views/done $(ECO_EQUIV_SYNTH_DIR)/pass
 
-signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass
+$(if $(and $(filter signoff,$(MAKECMDGOALS)),$(filter-out base,$(VARIANT))),$(error make signoff judges both layouts, without VARIANT))
+
+.PHONY: eco-signoff-inputs
+
+eco-signoff-inputs: $(BUILD)/eco.odb
+	$(MAKE) VARIANT=eco $(ECO_SIGNOFF_INPUTS)
+
+signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass eco-signoff-inputs
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) -k own-checks; checks=$$?; \
-	  test $$verdict -eq 0 -a $$checks -eq 0
+	  signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS); eco_verdict=$$?; \
+	  $(MAKE) -k VARIANT=eco own-checks; eco_checks=$$?; \
+	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$eco_verdict -eq 0 -a $$eco_checks -eq 0
 
 # DRC on further windows: sign-off's drc check with other seeds, each in a folder of its own, and the windows
 # that these runs and the last sign-off run drew together
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
-DRC_WINDOWS = python3 scripts/drc_windows.py --def $(BUILD)/eco.def --macro-lef $(PLATFORM)/lef/fakeram_256x64.lef \
-  --macro-lef $(PLATFORM)/lef/fakeram_256x128.lef signoff=build/signoff/$(TOP) $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/signoff/drc_seed$(seed))
+DRC_OUT := build/signoff/$(SIGNOFF_NAME).drc_seed
+DRC_WINDOWS = python3 scripts/drc_windows.py --def $(CHECK_DEF) --macro-lef $(PLATFORM)/lef/fakeram_256x64.lef \
+  --macro-lef $(PLATFORM)/lef/fakeram_256x128.lef signoff=build/signoff/$(SIGNOFF_NAME) $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_OUT)$(seed))
 
 .PHONY: drc-draws drc-windows
 
 drc-draws: $(GDS)
 	for seed in $(DRC_SEEDS); do \
-	  $(SIGNOFF) signoff/$(TOP).toml --only drc --seed $$seed -j 4 --out build/signoff/drc_seed$$seed || exit 1; \
+	  $(SIGNOFF) signoff/$(SIGNOFF_NAME).toml --only drc --seed $$seed -j 4 --out $(DRC_OUT)$$seed || exit 1; \
 	done
 	$(DRC_WINDOWS)
 
@@ -341,16 +467,15 @@ check:
 .PHONY: own-checks check-scan check-unknown check-sram-reset check-vt check-fanout check-lane-balance records
 
 # database and netlist under check, with the parasitics and equivalence proof that go with them
-CHECK_DB := $(BUILD)/eco.odb
-CHECK_NETLIST := $(BUILD)/eco.v
-CHECK_DEF := $(BUILD)/eco.def
-CHECK_SPEF := $(BUILD)/eco.ss.spef
-CHECK_EQUIV := $(EQUIV_SYNTH_DIR)/pass
-CHECK_CHAINS := $(BUILD)/scan_chains.txt
-CHECKS := build/checks
-CHECK_ENV := $(FLOW_ENV) CHECK_DATABASE=$(CHECK_DB) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) CHECK_EQUIV=$(CHECK_EQUIV) CHECK_PROVED=$(NETLIST)
+CHECK_DB := $(FINAL_DIR)/$(FINAL).odb
+CHECK_NETLIST := $(FINAL_DIR)/$(FINAL).v
+CHECK_DEF := $(FINAL_DIR)/$(FINAL).def
+CHECK_SPEF := $(FINAL_DIR)/$(FINAL).ss.spef
+CHECK_CHAINS := $(FINAL_DIR)/scan_chains.txt
+CHECK_ENV := $(FLOW_ENV) CHECK_DATABASE=$(CHECK_DB) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) CHECK_EQUIV=$(CHECK_EQUIV) CHECK_PROVED=$(CHECK_PROVED)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-MEMORY_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
+MEMORY_MODELS := $(SOURCE_ROOT)tb/models/fakeram_256x64.v $(SOURCE_ROOT)tb/models/fakeram_256x128.v
+RTL_CELL_MODELS := $(SOURCE_ROOT)tb/models/ICGx1_ASAP7_75t_L.v $(SOURCE_ROOT)tb/models/AO22x1_ASAP7_75t_L.v
 
 $(shell mkdir -p $(CHECKS))
 
@@ -385,7 +510,7 @@ $(CHECKS)/cells/cells.f:
 # scan shift through every chain of the netlist, and through a copy with one flop bypassed
 check-scan: $(CHECKS)/cells/cells.f $(call as_built,$(CHECK_DB))
 	@mkdir -p $(CHECKS)/scan
-	{ cat $<; printf '%s\n' $(MEMORY_MODELS) tests/scan/scan_shift_tb.sv; } > $(CHECKS)/scan/files.f
+	{ cat $<; printf '%s\n' $(MEMORY_MODELS) $(SOURCE_ROOT)tests/scan/scan_shift_tb.sv; } > $(CHECKS)/scan/files.f
 	python3 scripts/check_scan_fault.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS)/scan/fault.v
 	$(call show_failure,$(CHECKS)/scan/fault.log,scan:,$(call check_gate_sim,$(CHECKS)/scan/files.f,scan_shift_tb,$(CHECKS)/scan/fault.v +chains=$(CHECK_CHAINS)),check-scan: a chain with one flop bypassed)
 	$(call run_check,$(CHECKS)/scan/scan.log,scan:,$(call check_gate_sim,$(CHECKS)/scan/files.f,scan_shift_tb,$(CHECK_NETLIST) +chains=$(CHECK_CHAINS)))
@@ -393,8 +518,8 @@ check-scan: $(CHECKS)/cells/cells.f $(call as_built,$(CHECK_DB))
 # control outputs after reset, on the RTL and on the netlist, and on the RTL with rst_n undriven
 check-unknown: $(CHECKS)/cells/cells.f $(call as_built,$(CHECK_DB))
 	@mkdir -p $(CHECKS)/unknown
-	printf '%s\n' $(SOURCES) $(MEMORY_MODELS) tb/models/ICGx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v tests/xcheck/unknown_outputs_tb.sv > $(CHECKS)/unknown/rtl.f
-	{ cat $<; printf '%s\n' $(MEMORY_MODELS) $(CHECK_NETLIST) tests/xcheck/unknown_outputs_tb.sv; } > $(CHECKS)/unknown/netlist.f
+	printf '%s\n' $(CHECK_SOURCES) $(MEMORY_MODELS) $(RTL_CELL_MODELS) $(SOURCE_ROOT)tests/xcheck/unknown_outputs_tb.sv > $(CHECKS)/unknown/rtl.f
+	{ cat $<; printf '%s\n' $(MEMORY_MODELS) $(CHECK_NETLIST) $(SOURCE_ROOT)tests/xcheck/unknown_outputs_tb.sv; } > $(CHECKS)/unknown/netlist.f
 	$(call show_failure,$(CHECKS)/unknown/float_reset.log,unknown:,$(call check_sim,$(CHECKS)/unknown/rtl.f,unknown_outputs_tb,+float_reset),check-unknown: the RTL with rst_n undriven)
 	status=0; \
 	echo "unknown: RTL"; \
@@ -408,7 +533,7 @@ check-unknown: $(CHECKS)/cells/cells.f $(call as_built,$(CHECK_DB))
 # The netlists' flops hold QN, so their all-zeros start is the RTL's all-ones and the other way round.
 .PHONY: check-sram-reset
 
-SRAM_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') tb/fowey_asu_sram_check.sv
+SRAM_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))') $(SOURCE_ROOT)tb/fowey_asu_sram_check.sv
 SRAM_CHECKS := $(CHECKS)/sram_reset
 SRAM_TEST := +test=reset_core
 SRAM_STARTS := unknown zeros ones seed1 seed2 seed3
@@ -417,8 +542,8 @@ SRAM_FAULTS ?= reset release unknown_enable unknown_address unknown_data
 
 # Run the bench on a copy with FAULT patched into the parent bank wrapper; it must fail with MESSAGE.
 # $(call sram_fault,FAULT,MESSAGE)
-sram_fault = patch -s -o - rtl/asu_sram_256x64.sv tests/sram_reset/fault_$(1).patch > $(SRAM_CHECKS)/fault_$(1).sv \
-  && sed 's|^rtl/asu_sram_256x64.sv$$|$(SRAM_CHECKS)/fault_$(1).sv|' $(SRAM_CHECKS)/rtl.f > $(SRAM_CHECKS)/fault_$(1).f \
+sram_fault = patch -s -o - $(SOURCE_ROOT)rtl/asu_sram_256x64.sv $(SOURCE_ROOT)tests/sram_reset/fault_$(1).patch > $(SRAM_CHECKS)/fault_$(1).sv \
+  && sed 's|^$(SOURCE_ROOT)rtl/asu_sram_256x64.sv$$|$(SRAM_CHECKS)/fault_$(1).sv|' $(SRAM_CHECKS)/rtl.f > $(SRAM_CHECKS)/fault_$(1).f \
   && { $(call show_failure,$(SRAM_CHECKS)/fault_$(1).log,sram:,$(call check_sim,$(SRAM_CHECKS)/fault_$(1).f,$(TOP)_tb,$(SRAM_TEST)),check-sram-reset: the $(1) fault); } \
   && { grep -q '$(2)' $(SRAM_CHECKS)/fault_$(1).log || { echo "check-sram-reset: the $(1) fault failed without '$(2)'"; false; }; }
 
@@ -431,11 +556,11 @@ sram_start = echo "sram: $(1), $(4) start"; \
 
 check-sram-reset: $(CHECKS)/cells/cells.f $(call as_built,$(CHECK_DB))
 	@mkdir -p $(SRAM_CHECKS)
-	@for netlist in $(NETLIST) $(CHECK_NETLIST); do \
+	@for netlist in $(CHECK_PROVED) $(CHECK_NETLIST); do \
 	  test -f $$netlist || { echo "sram: no netlist at $$netlist"; exit 1; }; \
 	done
-	printf '%s\n' $(SOURCES) $(MEMORY_MODELS) tb/models/ICGx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v $(SRAM_BENCH) > $(SRAM_CHECKS)/rtl.f
-	{ cat $<; printf '%s\n' $(MEMORY_MODELS) $(NETLIST) $(SRAM_BENCH); } > $(SRAM_CHECKS)/synth.f
+	printf '%s\n' $(CHECK_SOURCES) $(MEMORY_MODELS) $(RTL_CELL_MODELS) $(SRAM_BENCH) > $(SRAM_CHECKS)/rtl.f
+	{ cat $<; printf '%s\n' $(MEMORY_MODELS) $(CHECK_PROVED) $(SRAM_BENCH); } > $(SRAM_CHECKS)/synth.f
 	{ cat $<; printf '%s\n' $(MEMORY_MODELS) $(CHECK_NETLIST) $(SRAM_BENCH); } > $(SRAM_CHECKS)/final.f
 	@$(if $(filter reset,$(SRAM_FAULTS)),$(call sram_fault,reset,enabled in the core reset))
 	@$(if $(filter release,$(SRAM_FAULTS)),$(call sram_fault,release,enabled in the cycle the core reset ends))
@@ -500,14 +625,14 @@ CENSUS_ENV := $(CHECK_ENV) CHECK_SPEF_FF=$(CHECK_SPEF_FF)
 
 cell-census: $(call as_built,$(CHECK_DB))
 	@mkdir -p $(CHECKS)/census
-	sed -E 's/^(\s*[A-Za-z]\S*\s+)\\?(\S+\s*\()$$/\1\\renamed.\2/' $(NETLIST) > $(CHECKS)/census/renamed.v
+	sed -E 's/^(\s*[A-Za-z]\S*\s+)\\?(\S+\s*\()$$/\1\\renamed.\2/' $(CHECK_PROVED) > $(CHECKS)/census/renamed.v
 	$(call show_failure,$(CHECKS)/census/renamed.log,census:,$(CENSUS_ENV) CHECK_PROVED=$(CHECKS)/census/renamed.v $(PNR_CHECK) scripts/cell_census.tcl,cell-census: a netlist with every instance renamed)
 	$(call run_check,$(CHECKS)/census/census.log,census:,$(CENSUS_ENV) CENSUS_ROLES=$(CHECKS)/census/roles.tsv $(PNR_CHECK) scripts/cell_census.tcl)
 
 # Sign-off's power of the workload by class, from the census roles and sign-off's table of instances,
 # after a copy of that table with an instance that the layout does not hold.
 .PHONY: power-classes si-hold hold-compare
-SIGNOFF_RESULTS := build/signoff/$(TOP)
+SIGNOFF_RESULTS := build/signoff/$(SIGNOFF_NAME)
 POWER_CLASSES = python3 scripts/power_classes.py --roles $(CHECKS)/census/roles.tsv --report $(SIGNOFF_RESULTS)/report.json \
   --limits signoff/$(TOP).limits.toml
 
@@ -566,16 +691,29 @@ check-spares: $(call as_built,$(CHECK_DB))
 	rm $(CHECKS)/spares/missing_nand2.def
 	$(call run_check,$(CHECKS)/spares/spares.log,spares:,$(SPARE_REPORT) --def $(CHECK_DEF) --rst $(CHECKS)/spares/spares.rst)
 
+# the base's and the metal-only ECO's GDS layer by layer, after a copy of the base with one fakeram_256x128 removed
+GDS_COMPARE = $(KLAYOUT_PYTHON) scripts/gds_compare.py --layer-properties $(PLATFORM)/KLayout/asap7.lyp --metal '^(M[1-9]|V[1-9]) '
+GDS_COMPARE_DIR := build/checks_eco/gds_compare
+
+.PHONY: gds-compare
+gds-compare: $(call as_built,$(BUILD)/$(TOP).gds $(ECO_LAYOUT)/$(TOP).gds)
+	@mkdir -p $(GDS_COMPARE_DIR)
+	$(KLAYOUT_PYTHON) scripts/gds_fault.py $(BUILD)/$(TOP).gds $(GDS_COMPARE_DIR)/sram_removed.gds --drop-one fakeram_256x128
+	$(call show_failure,$(GDS_COMPARE_DIR)/sram_removed.log,gds compare:,$(GDS_COMPARE) $(BUILD)/$(TOP).gds $(GDS_COMPARE_DIR)/sram_removed.gds,gds-compare: a base with one fakeram_256x128 removed)
+	rm -f $(GDS_COMPARE_DIR)/sram_removed.gds
+	$(call run_check,$(GDS_COMPARE_DIR)/compare.log,gds compare:,$(GDS_COMPARE) $(BUILD)/$(TOP).gds $(ECO_LAYOUT)/$(TOP).gds --rst $(GDS_COMPARE_DIR)/gds_compare.rst)
+
 # router markers in the notch region, with the L outline and with the notch filled
 .PHONY: notch-markers
 notch-markers: $(call as_built,$(CHECK_DB))
 	$(CHECK_ENV) CHECK_REPORT_DIR=$(CHECKS)/notch $(PNR_CHECK) scripts/notch_markers.tcl 2>&1 | tee $(CHECKS)/notch_markers.log | grep '^notch markers'
 
 # records of the database under check: cells by role, power by class, hold paths, cloning, lane balance, notch markers, integration figures
-records: cell-census power-classes si-hold hold-compare clone-report lane-balance-record notch-markers report-integration integration-tables
+records: cell-census power-classes si-hold hold-compare clone-report lane-balance-record notch-markers report-integration integration-tables gds-compare
 
 # faults that sign-off plants in a copy of the build, each a bad input of one own check
-.PHONY: fault-pin-layer fault-scan-bypass fault-floating-output fault-vt-swap fault-merged-clones fault-slow-stage fault-notch-pin
+.PHONY: fault-pin-layer fault-scan-bypass fault-floating-output fault-vt-swap fault-merged-clones fault-slow-stage fault-notch-pin \
+  fault-eco-moved-cell
 
 fault-pin-layer:
 	$(FLOW_ENV) FAULT_DATABASE=$(BUILD)/detail_place.odb $(PNR_CHECK) tests/faults/pin_layer.tcl
@@ -597,3 +735,7 @@ fault-slow-stage:
 
 fault-notch-pin:
 	sed -i '0,/ 87.82 \(\S*\) 88.02 ;/s// 88.02 \1 88.22 ;/' $(VIEWS)/$(TOP).lef
+
+# a standard cell of the metal-only ECO moved by one site, which the frozen base layers must catch
+fault-eco-moved-cell:
+	$(FLOW_ENV) FAULT_DATABASE=$(ECO_LAYOUT)/metal_eco.odb $(PNR_CHECK) tests/faults/eco_moved_cell.tcl

@@ -47,6 +47,37 @@ To check the build as it stands without rebuilding anything, add ``AS_BUILT=1``.
 Logs and scratch files go to ``build/checks/``.
 The simulations and layout sessions run on four threads.
 
+Checking the metal-only ECO
+---------------------------
+
+Release 1.2 has a second layout, a metal-only ECO on the routed database that changes the function.
+You run an own check, a fault, the GDS, the views or a record on it by adding ``VARIANT=eco`` to the make command, for example ``make -k VARIANT=eco own-checks``.
+The check variables then name the ECO's files:
+
+===================  ===================================  =========================================
+Variable             ``VARIANT=base`` (the default)       ``VARIANT=eco``
+===================  ===================================  =========================================
+``CHECK_DB``         ``build/flow/eco.odb``               ``build/metal_eco/metal_eco.odb``
+``CHECK_NETLIST``    ``build/flow/eco.v``                 ``build/metal_eco/metal_eco.v``
+``CHECK_SPEF``       ``build/flow/eco.ss.spef``           ``build/metal_eco/metal_eco.ss.spef``
+``CHECK_CHAINS``     ``build/flow/scan_chains.txt``       ``build/metal_eco/scan_chains.txt``
+``CHECK_PROVED``     ``build/flow/synth/fowey_asu.v``     ``build/eco/synth/fowey_asu.v``
+``CHECK_EQUIV``      ``build/flow/equiv_synth/pass``      ``build/eco/equiv_synth/pass``
+``CHECK_SOURCES``    the files of ``design.json``         the files of ``build/eco/design.json``
+``VIEWS``            ``build/views``                      ``build/metal_eco/views``
+``CHECKS``           ``build/checks``                     ``build/checks_eco``
+``SIGNOFF_NAME``     ``fowey_asu``                        ``fowey_asu_eco``
+===================  ===================================  =========================================
+
+The ECO is built from a copy of ``rtl/``, ``tb/``, ``model/``, ``tests/``, ``doc/`` and ``design.json`` in ``build/eco/src/``, with every ``eco/*.patch`` applied by ``patch -p1`` in name order (``make eco-source``).
+``build/eco/design.json`` names the copied files, and the copy is made again whenever a patch or a copied file changes.
+``make eco-synth`` synthesizes the copy with the base's script and constraints, ``make eco-equiv-synth`` proves that netlist against the patched RTL, and ``make eco-bench`` runs sign-off's RTL checks on it with ``signoff/fowey_asu_eco.toml``.
+The unknown output and SRAM reset checks simulate the patched RTL and testbench.
+The clone report and the lane balance record still read the base's scan stitching, cloning and detailed placement databases, because the ECO keeps the base's placement.
+
+The layout tool's scripts and the view checks read the final stage's name and folder from ``FLOW_FINAL`` and ``FLOW_FINAL_DIR`` (``eco`` and ``build/flow`` when unset), which ``VARIANT=eco`` exports.
+``make signoff`` signs off both layouts, runs the own checks of each, and fails if any of the four fails.
+
 Scan shift
 ----------
 

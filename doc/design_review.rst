@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work, from the requirements and the
 plan alone, in three independent passes (ordinary traffic, limits with
 errors and mode changes, and the budgets). A second reading of the plan
-added S1 and S2, and the hold-buffer census of release 1.0.1 added S3. Each row gives the failing case as it was worked through,
+added S1 and S2, the hold-buffer census of release 1.0.1 added S3, and a reading of the release 1.2 plan (spare cells and a metal-only change) added E1 to E5. Each row gives the failing case as it was worked through,
 its severity, the fix taken into the specification, and the testbench run
 or layout run that covers it. Testbench runs are named by their
 ``+test=`` argument.
@@ -179,3 +179,53 @@ or layout run that covers it. Testbench runs are named by their
        inputs keep 114 hold buffers and at least 75 ps of setup at SS.
      - Sign-off's setup and hold at SS and FF in both modes, the cell
        census
+   * - E1
+     - The patch taken as whole fan-in cones cannot be built from spares.
+       The overflow register's cone runs back through the rounding stage
+       (the 101-bit shift, the 76-bit OR and the 25-bit add), several
+       hundred gates a lane, and read data bits 6, 8 and 9 pull in the
+       whole address decode and read mux, while no old gate may be removed.
+     - Serious
+     - The patch is cut at nets that both netlists hold (lane exponent,
+       valid and bypass, the FIFO stall, resets, handshake and APB nets,
+       read data D nets): 62 gates and 4 flops, from which the spare mix
+       is sized.
+     - The ECO's cells by type in the release 1.2 record (eighteenth run)
+   * - E2
+     - Spare scan flops stop the base flow: the stitch groups every SDFH by
+       its clock root, the restitch counts every scan flop, and the
+       floorplan check's scan count fails. A spare whose SE is tied and
+       wired later loads a ``scan_en`` tree with 1.3 ps of slew margin.
+     - Serious
+     - The scan code and checks leave spares out, spare SE pins are on
+       ``scan_en`` before its tree is built, and the interface
+       specification says which flops are on chains.
+     - The base's scan shift check (16 of 16) and floorplan check on the
+       layout with spares (eighteenth run)
+   * - E3
+     - An incremental detailed route moves neighbours and clock trunks, and
+       a moved trunk shifts every leaf below it while hold at FF has
+       8.6 ps. The frozen keep list covers cells, not wires.
+     - Serious
+     - Only the patch's nets are routed, every other net held as special
+       wiring, and a goal bounds ``nets_rerouted`` by the patch's net count.
+     - That goal in the ECO's sign-off (eighteenth run)
+   * - E4
+     - The own checks default to the base's database and chain file, so
+       they would pass on the base; the new status bit crosses from
+       ``clk`` to ``pclk`` through flops that the crossing table does not
+       name; ``apb_pwdata[6]`` stops being unread.
+     - Serious
+     - The ECO stage has its own name, folder and chain file, every own
+       check and fault runs on them, the spare flops' outputs carry the
+       RTL registers' names, and the allow list drops the bit.
+     - The ECO's sign-off, own checks and faults (eighteenth run)
+   * - E5
+     - Release 1.1's power target would be decided by placement noise: its
+       power stood 0.8 uW below release 1.0.1's, while the clock network
+       moved 0.14 mW between trial layouts.
+     - Minor
+     - The target is not carried into release 1.2. The spares' own power
+       is bounded at 0.1 mW, and the power of base and ECO is recorded by
+       class.
+     - The power table of the release 1.2 record

@@ -53,6 +53,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_sw
 
 # Clone again any register that setup repair left over the fan-out limit, on the same leaf and behind the same SI copy buffer.
 clone_registers $max_flop_fanout
+separate_net_names
 detailed_placement
 
 # hold at SS and FF

@@ -345,15 +345,18 @@ proc corner_liberty {corner} {
   return [lmap file $::liberty_files {string map [list _SS_ _${tag}_] $file}]
 }
 
-# Open a stage with a timing corner for each name, the slow one first.
-proc open_corners {stage corners} {
+# Open a stage with a timing corner for each name, the slow one first, from the build folder or FOLDER.
+proc open_corners {stage corners {folder ""}} {
   define_corners {*}$corners
   foreach corner $corners {
     foreach file [corner_liberty $corner] {
       read_liberty -corner $corner $file
     }
   }
-  read_db $::build_dir/$stage.odb
+  if {$folder eq ""} {
+    set folder $::build_dir
+  }
+  read_db $folder/$stage.odb
   read_constraints
   set_dont_use $::dont_use
 }

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/lib.tcl
 source flow/metal_eco_patch.tcl
 
-set eco_dir $::env(FLOW_ECO_DIR)
+set eco_dir $final_dir
 read_db $build_dir/eco.odb
 
 # Find an instance by its name as the netlist gives it, with or without escaped brackets.

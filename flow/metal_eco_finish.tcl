@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/lib.tcl
 
-set eco_dir $::env(FLOW_ECO_DIR)
+set eco_dir $final_dir
 
 # the spliced layout, with a timing corner for each name
 define_corners {*}$timing_corners

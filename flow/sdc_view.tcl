@@ -9,8 +9,9 @@ set corner $::env(FLOW_CORNER)
 foreach file [corner_liberty $corner] {
   read_liberty $file
 }
-read_db $build_dir/eco.odb
-read_spef $build_dir/eco.$corner.spef
+puts "views: reading $final_dir/$final_stage.odb at $corner"
+read_db $final_dir/$final_stage.odb
+read_spef $final_dir/$final_stage.$corner.spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

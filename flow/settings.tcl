@@ -107,6 +107,10 @@ set lane_stages {
   stage5 {u_output.*beat*}
 }
 
+# final layout, the routed ECO unless FLOW_FINAL and FLOW_FINAL_DIR name the metal-only ECO
+set final_stage [expr {[info exists ::env(FLOW_FINAL)] ? $::env(FLOW_FINAL) : "eco"}]
+set final_dir [expr {[info exists ::env(FLOW_FINAL_DIR)] ? $::env(FLOW_FINAL_DIR) : "build/flow"}]
+
 # timing corners of the back end, slow first
 set timing_corners {ss ff}
 set corner_tags {ss SS tt TT ff FF}

@@ -10,8 +10,9 @@ set views_dir $::env(FLOW_VIEWS)
 foreach file [corner_liberty $corner] {
   read_liberty $file
 }
-read_db $build_dir/eco.odb
-read_spef $build_dir/eco.$corner.spef
+puts "views: reading $final_dir/$final_stage.odb at $corner"
+read_db $final_dir/$final_stage.odb
+read_spef $final_dir/$final_stage.$corner.spef
 
 # The SDC copy has no set_driving_cell, so that no model writer can count the port's driver into every arc.
 # This layout tool's writer gives the same view with the drivers kept.

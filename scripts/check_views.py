@@ -385,12 +385,12 @@ def verilog_instances(path):
     return {name: (master, " ".join(text)) for name, (master, text) in instances.items()}
 
 
-def check_netlist(views, flow):
+def check_netlist(views, flow, stage):
     print("views: netlists", flush=True)
     timing = os.path.join(views, "fowey_asu.v")
     physical = os.path.join(views, "fowey_asu_physical.v")
-    final = os.path.join(flow, "eco.v")
-    layout = os.path.join(flow, "eco.def")
+    final = os.path.join(flow, f"{stage}.v")
+    layout = os.path.join(flow, f"{stage}.def")
 
     signed_off = verilog_instances(final)
     expected = {name: cell for name, cell in signed_off.items() if not PHYSICAL_ONLY.match(cell[0])}
@@ -410,13 +410,14 @@ def check_netlist(views, flow):
             f"{len(cells ^ instances)} differ")
 
 
-def check_signed_off(flow, signoff):
+def check_signed_off(flow, stage, signoff):
     print("views: signed-off layout", flush=True)
-    layout = os.path.join(flow, "eco.def")
+    layout = os.path.join(flow, f"{stage}.def")
     if not os.path.exists(signoff):
         verdict("signed-off layout", False, f"no sign-off report {signoff}, run sign-off first")
         return
-    recorded = json.load(open(signoff)).get("inputs", {}).get("build/flow/eco.def")
+    # Sign-off keys its inputs by the path in its configuration, which is the layout's path from the project root.
+    recorded = json.load(open(signoff)).get("inputs", {}).get(layout)
     current = sha256(layout)
     verdict("signed-off layout", recorded == current,
             f"{layout} sha256 {current[:12]}, sign-off read {str(recorded)[:12]}")
@@ -439,7 +440,9 @@ def check_files(views):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", default="build/views")
-    parser.add_argument("--flow", default="build/flow")
+    parser.add_argument("--flow", default=os.environ.get("FLOW_FINAL_DIR", "build/flow"), help="folder of the final layout")
+    parser.add_argument("--stage", default=os.environ.get("FLOW_FINAL", "eco"), help="stage name of the final layout")
+    parser.add_argument("--rtl", default="rtl/fowey_asu.sv", help="RTL of the top, for its ports")
     parser.add_argument("--lef", help="abstract to check instead of the one in the views")
     parser.add_argument("--signoff", default="build/signoff/fowey_asu/report.json")
     parser.add_argument("--timer", help="command line of the timer session")
@@ -453,7 +456,7 @@ def main():
     if "files" in parts:
         check_files(arguments.views)
     gds = os.path.join(arguments.views, "fowey_asu.gds")
-    ports = check_abstract(arguments.lef or os.path.join(arguments.views, "fowey_asu.lef"), "rtl/fowey_asu.sv", settings, gds)
+    ports = check_abstract(arguments.lef or os.path.join(arguments.views, "fowey_asu.lef"), arguments.rtl, settings, gds)
     if "constraints" in parts or "liberty" in parts:
         if not arguments.timer:
             raise SystemExit("views: FAIL timer: no --timer command for the timer sessions")
@@ -462,9 +465,9 @@ def main():
         if "liberty" in parts:
             check_liberty(arguments.views, arguments.timer, arguments.logs, ports, modes)
     if "netlist" in parts:
-        check_netlist(arguments.views, arguments.flow)
+        check_netlist(arguments.views, arguments.flow, arguments.stage)
     if "signoff" in parts:
-        check_signed_off(arguments.flow, arguments.signoff)
+        check_signed_off(arguments.flow, arguments.stage, arguments.signoff)
 
     print(f"views: {'FAIL' if failures else 'pass'}, {failures} failed", flush=True)
     sys.exit(1 if failures else 0)

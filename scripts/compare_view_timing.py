@@ -71,7 +71,8 @@ def time_corner(arguments, corner, view):
     flat_log = os.path.join(arguments.logs, f"flat_{corner}.log")
     print(f"view timing: {corner} flat block, log {flat_log}", flush=True)
     flat_lines = run_session(arguments.timer, {
-        "FLOW_BUILD": arguments.flow, "FLOW_SDC": arguments.sdc, "FLOW_CORNER": corner, "VIEW_TIMING_TASK": "flat",
+        "FLOW_BUILD": arguments.flow, "FLOW_FINAL_DIR": arguments.flow, "FLOW_FINAL": arguments.stage,
+        "FLOW_SDC": arguments.sdc, "FLOW_CORNER": corner, "VIEW_TIMING_TASK": "flat",
     }, flat_log)
     if flat_lines is None:
         return None, None, f"the flat session at {corner} stopped, see {flat_log}"
@@ -105,7 +106,8 @@ def time_corner(arguments, corner, view):
     view_log = os.path.join(arguments.logs, f"view_{corner}.log")
     print(f"view timing: {corner} view {view}, log {view_log}", flush=True)
     view_lines = run_session(arguments.timer, {
-        "FLOW_BUILD": arguments.flow, "FLOW_SDC": arguments.sdc, "FLOW_CORNER": corner, "VIEW_TIMING_TASK": "view",
+        "FLOW_BUILD": arguments.flow, "FLOW_FINAL_DIR": arguments.flow, "FLOW_FINAL": arguments.stage,
+        "FLOW_SDC": arguments.sdc, "FLOW_CORNER": corner, "VIEW_TIMING_TASK": "view",
         "VIEW_TIMING_LIB": view, "VIEW_TIMING_ABSTRACT": arguments.abstract,
         "VIEW_TIMING_WRAPPER": os.path.join(arguments.logs, f"wrapper_{corner}.v"),
         "VIEW_TIMING_REFERENCE": " ".join(f"{clock} {early} {late}" for clock, (early, late) in references.items()),
@@ -175,7 +177,8 @@ def rst_table(results):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--timer", required=True, help="command line of the timer sessions")
-    parser.add_argument("--flow", default="build/flow")
+    parser.add_argument("--flow", default=os.environ.get("FLOW_FINAL_DIR", "build/flow"), help="folder of the final layout")
+    parser.add_argument("--stage", default=os.environ.get("FLOW_FINAL", "eco"), help="stage name of the final layout")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--abstract", help="default: fowey_asu.lef of the views")

@@ -46,12 +46,12 @@ proc rising_arrival {pin clock} {
 
 if {$task eq "flat"} {
   # read the routed block at this corner alone
-  puts "view timing: flat block at $corner"
+  puts "view timing: flat block $final_dir/$final_stage.odb at $corner"
   foreach file [corner_liberty $corner] {
     read_liberty $file
   }
-  read_db $build_dir/eco.odb
-  read_spef $build_dir/eco.$corner.spef
+  read_db $final_dir/$final_stage.odb
+  read_spef $final_dir/$final_stage.$corner.spef
 
   # Read the parasitics before the constraints, as sign-off does, so that the reference pins are chosen on routed wires.
   set ::clock_tree_built 1

@@ -3,7 +3,14 @@
 source flow/settings.tcl
 source flow/lib.tcl
 
-set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "eco"}]
+# the final layout, or the stage FLOW_STAGE of the build folder
+if {[info exists ::env(FLOW_STAGE)]} {
+  set stage $::env(FLOW_STAGE)
+  set folder $build_dir
+} else {
+  set stage $final_stage
+  set folder $final_dir
+}
 set output $::env(FLOW_HOLD_TABLE)
 
 proc fail {message} {
@@ -13,12 +20,12 @@ proc fail {message} {
 
 # open the routed database as the ECO stage does, every corner with its own extraction
 set ::clock_tree_built 1
-puts "flow hold: reading $build_dir/$stage.odb with $sdc_file"
-open_corners $stage $timing_corners
+puts "flow hold: reading $folder/$stage.odb with $sdc_file"
+open_corners $stage $timing_corners $folder
 set_propagated_clock [all_clocks]
-if {[file exists $build_dir/$stage.[lindex $timing_corners 0].spef]} {
+if {[file exists $folder/$stage.[lindex $timing_corners 0].spef]} {
   foreach corner $timing_corners {
-    read_spef -corner $corner $build_dir/$stage.$corner.spef
+    read_spef -corner $corner $folder/$stage.$corner.spef
   }
 } else {
   puts "flow hold: no extraction of $stage, wires estimated from placement"

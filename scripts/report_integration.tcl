@@ -7,9 +7,10 @@ set corner $::env(FLOW_CORNER)
 
 # open the routed block at this corner alone
 set ::clock_tree_built 1
-open_corners eco [list $corner]
+puts "integration: reading $final_dir/$final_stage.odb at $corner"
+open_corners $final_stage [list $corner] $final_dir
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $build_dir/eco.$corner.spef
+read_spef -corner $corner $final_dir/$final_stage.$corner.spef
 
 # registers that capture input ports or launch output ports
 set port_cells [dict create]

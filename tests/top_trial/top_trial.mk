@@ -4,8 +4,7 @@
 
 # abstract under trial and the layout it was written from
 TRIAL_LEF ?= $(VIEWS)/$(TOP).lef
-TRIAL_DATABASE ?= $(BUILD)/eco.odb
-TRIAL := build/top_trial
+TRIAL_DATABASE ?= $(FINAL_DIR)/$(FINAL).odb
 TRIAL_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 TRIAL_ENV := FLOW_BUILD=$(TRIAL) FLOW_SDC=constraints/func.sdc
 

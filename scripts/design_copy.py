@@ -1,0 +1,38 @@
+#!/usr/bin/env python3
+# Design description of a patched copy
+
+import argparse
+import json
+import os
+
+# entries that name files, as (table, key)
+FILE_ENTRIES = ((None, "files"), ("bench", "files"), ("bench", "data"), (None, "spec"), (None, "model"))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design", help="design.json of the copy")
+    parser.add_argument("folder", help="the copy's folder from the project root")
+    parser.add_argument("out")
+    arguments = parser.parse_args()
+    design = json.load(open(arguments.design))
+
+    # prefix every file entry with the copy's folder
+    for table_name, key in FILE_ENTRIES:
+        table = design if table_name is None else design.get(table_name, {})
+        if key not in table:
+            raise SystemExit(f"eco source: FAIL {arguments.design} has no {'.'.join(filter(None, (table_name, key)))}")
+        value = table[key]
+        if isinstance(value, list):
+            table[key] = [os.path.join(arguments.folder, item) for item in value]
+        else:
+            table[key] = os.path.join(arguments.folder, value)
+
+    with open(arguments.out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    print(f"eco source: {arguments.out} names {len(design['files'])} sources under {arguments.folder}")
+
+
+if __name__ == "__main__":
+    main()

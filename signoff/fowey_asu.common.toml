@@ -1,0 +1,124 @@
+# Fowey-ASU sign-off configuration of both layouts
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs with the project's overwrite models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# scan added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# scan ports in functional mode, held at half a period like APB
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# shift budgets: 4 ns of the 10 ns period outside the block on each side, scan_en included
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# functional ports keep their functional budgets in shift
+[[timing.port]]
+name = ["desc_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["pw_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["cr_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# structure
+[[allow]]
+what = "unread_input"
+names = [
+  "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]", "desc_data[96]", "desc_data[97]",
+  "desc_data[98]", "desc_data[99]", "desc_data[100]", "desc_data[101]", "desc_data[102]", "desc_data[103]",
+  "desc_data[104]", "desc_data[105]", "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]",
+  "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]",
+  "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]",
+  "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]",
+]
+reason = "reserved descriptor bits, which neither a PRIM nor a VERT uses"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "res_data[64]", "res_data[65]", "res_data[66]", "res_data[67]", "res_data[68]", "res_data[69]",
+  "res_data[70]", "res_data[71]", "res_data[72]", "res_data[73]", "res_data[74]", "res_data[75]",
+  "res_data[76]", "res_data[77]", "res_data[78]", "res_data[79]", "res_data[80]", "res_data[81]",
+  "res_data[82]", "res_data[83]", "res_data[84]", "res_data[85]", "res_data[86]", "res_data[87]",
+  "res_data[88]", "res_data[89]", "res_data[90]", "res_data[91]", "res_data[92]", "res_data[93]",
+  "res_data[94]", "res_data[95]", "res_data[96]", "res_data[97]", "res_data[98]", "res_data[99]",
+  "res_data[100]", "res_data[101]", "res_data[102]", "res_data[103]", "res_data[104]", "res_data[105]",
+  "res_data[106]", "res_data[107]", "res_data[108]", "res_data[109]", "res_data[110]", "res_data[111]",
+  "res_data[112]", "res_data[113]", "res_data[114]", "res_data[115]", "res_data[116]", "res_data[117]",
+  "res_data[118]", "res_data[119]", "res_data[120]", "res_data[121]", "res_data[122]", "res_data[123]",
+  "res_data[124]", "res_data[125]", "res_data[126]", "res_data[127]", "res_mask[2]", "res_mask[3]",
+  "res_first[2]", "res_first[3]",
+]
+reason = "result words and flags above LANES, which are always 0 at two lanes"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset port enters only its own two-flop synchronizer, which asserts and releases that domain's reset at its clock edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_request", "u_regs.cfg_ack", "u_regs.status_request", "u_regs.status_ack", "u_core_reset_sync.second_stage"]
+reason = "request and acknowledge toggles of the two register handshakes, and the core reset state read by the APB side, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_hold_*"]
+reason = "configuration held stable while its request is open, captured by the core when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_hold_*"]
+reason = "status snapshot held stable while its request is open, captured by the APB side when the synchronized request changes"
