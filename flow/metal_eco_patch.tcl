@@ -103,10 +103,12 @@ lappend patch_gates \
   status_write nor2 {A write_live_n B select_status_n}
 
 # sticky bit: cleared by a write of 1, set by a capture of the held bit, a capture winning
+# Bit 6 of the write data was unread in the base, so it gets its port buffer here.
 lappend patch_gates \
+  pwdata6_buffer buf {A pwdata6} \
   capture xor2 {A request_sync_n B ack_n} \
   hold_value inv {A hold_n} \
-  sticky_kept aoi21 {A1 status_write A2 pwdata6 B sticky_n} \
+  sticky_kept aoi21 {A1 status_write A2 pwdata6_buffer B sticky_n} \
   sticky_hold_n aoi21 {A1 capture A2 hold_value B sticky_kept} \
   sticky_next nor2 {A sticky_hold_n B prst}
 
@@ -121,13 +123,14 @@ lappend patch_gates \
   prdata9_old_n inv {A prdata9_old} \
   prdata9_next oai21 {A1 prst A2 select_id_n B prdata9_old_n}
 
-# flops: name, D, clock, the register whose chain place it follows, and its output net, named after the RTL register;
+# flops: name, D, clock, the register whose chain place it follows, and its QN net, named after the RTL register
+# with _n, since it carries the complement;
 # the later of two flops after one register takes the place next to it
 set patch_flops {
-  event {event_next gather_clock u_output.stall$_SDFF_PP0_ event_overflow event_n}
-  gather {gather_next gather_clock u_output.stall$_SDFF_PP0_ u_regs.error_gather[6] gather_n}
-  hold {hold_next hold_clock u_regs.status_hold_errors[5]$_DFF_P_ u_regs.status_hold_errors[6] hold_n}
-  sticky {sticky_next sticky_clock u_regs.status_sticky[5]$_SDFF_PP0_ u_regs.status_sticky[6] sticky_n}
+  event {event_next gather_clock u_output.stall$_SDFF_PP0_ event_overflow_n event_n}
+  gather {gather_next gather_clock u_output.stall$_SDFF_PP0_ u_regs.error_gather_n[6] gather_n}
+  hold {hold_next hold_clock u_regs.status_hold_errors[5]$_DFF_P_ u_regs.status_hold_errors_n[6] hold_n}
+  sticky {sticky_next sticky_clock u_regs.status_sticky[5]$_SDFF_PP0_ u_regs.status_sticky_n[6] sticky_n}
 }
 
 # register inputs that move to a patch net

@@ -17,7 +17,7 @@ reason = "the function changes in metal alone, so every cell, fill and pin of th
 # nets that the ECO routes: the patch's own nets, as the ECO stage lists them in patch_nets.txt
 [[goal]]
 figure = "nets_rerouted"
-max = 129
+max = 130
 
 # structure
 [[allow]]
