@@ -5,11 +5,33 @@ Fowey-ASU is delivered as a hard block for the setup unit. You place one
 copy per raster engine, with position setup abutting its notch. This page
 lists what you need to connect and time it.
 
+Release 1.2
+-----------
+
+The hand-off of release 1.2 is the metal-only ECO's layout, which differs
+from the base layout in metal and vias alone (see *Implementation flow*,
+Metal-only ECO). It adds one register bit and one revision:
+
+=================  ======================================================================
+Register           Release 1.2
+=================  ======================================================================
+ID                 Reads 0xA5A0_0202. Bits 15:8 are the revision: 1 on the base layers,
+                   2 after this change. Bits 7:0 give the lanes (2).
+STATUS.OVERFLOW    Bit 6, write 1 to clear, reset 0. Set when a lane result rounds to a
+                   signed infinity while none of its operands is an infinity or a NaN.
+                   It follows the reset and latency rules of the six error bits.
+=================  ======================================================================
+
+Writes to STATUS bits 31:7 are ignored. *Fowey-ASU interface* (Registers)
+gives the full register map of the patched design, in the specification
+that ``make eco-source`` writes to ``build/eco/src/doc/``.
+
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout into
-``build/views/``.
+``make VARIANT=eco views`` builds the hand-off views of release 1.2 from a
+clean checkout into ``build/metal_eco/views/``, and ``make views`` those of
+the base layout into ``build/views/``.
 
 ================================  =========================================================================================
 File                              Contents

@@ -62,11 +62,47 @@ proc nearest_leaf {reference x y} {
   return [[$best findITerm CLK] getNet]
 }
 
+# Nets of the same polarity in the buffer and inverter tree below a net
+proc same_polarity_nets {net {parity 0}} {
+  set found [expr {$parity ? {} : [list $net]}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $cell]} continue
+    set inner [output_net $inst]
+    if {$inner ne "NULL"} {
+      lappend found {*}[same_polarity_nets $inner [expr {[string match INV* $cell] ? 1 - $parity : $parity}]]
+    }
+  }
+  return $found
+}
+
+# Net of that tree whose nearest load lies closest to an instance, so that a far spare takes a branch of its own
+proc nearest_tree_net {root inst} {
+  lassign [centre $inst] x y
+  set best $root
+  set best_distance 1e9
+  foreach net [same_polarity_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
+      lassign [centre [$iterm getInst]] lx ly
+      set distance [expr {hypot($lx - $x, $ly - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  puts [format "metal eco: %s takes %s, a load %.1f um away" [$inst getName] [$best getName] $best_distance]
+  return $best
+}
+
 # Resolve a cut net of the patch table to a net of the base.
 proc resolve_cut {spec} {
   lassign $spec kind name pin
   switch -- $kind {
-    pin - leaf {
+    pin - leaf - tree {
       set net [[find_pin $name $pin] getNet]
     }
     source {
@@ -334,7 +370,11 @@ foreach {name kind pins} $patch_gates {
     if {![dict exists $nets $symbol]} {
       error "metal eco: $name reads $symbol, which nothing drives"
     }
-    move_pin [$inst findITerm $pin] [dict get $nets $symbol]
+    set net [dict get $nets $symbol]
+    if {[dict exists $cut_nets $symbol] && [lindex [dict get $cut_nets $symbol] 0] eq "tree"} {
+      set net [nearest_tree_net $net $inst]
+    }
+    move_pin [$inst findITerm $pin] $net
   }
   puts "metal eco: $name ($kind) on [$inst getName]"
 }

@@ -1,12 +1,13 @@
 # Release 1.2 patch: STATUS.OVERFLOW and the ID revision
 
 # Nets of the base layout that the patch reads or replaces, found by instance, pin or port.
-# pin: the net on a pin; leaf: the clock net on a pin, taken from the register nearest each flop that reads it
+# pin: the net on a pin; tree: the net on a pin, or the net of the same polarity in its buffer and inverter tree
+# nearest each gate that reads it; leaf: the clock net on a pin, taken from the register nearest each flop that reads it
 # with the same clock source; source: the net on a pin, followed back through buffers to the logic that drives it;
 # port: the port's net, or the output of its input buffer.
 set cut_nets {
   status_start {pin u_regs.u_status_hold_gate.u_icg ENA}
-  rst {pin u_core_reset_sync.u_bypass Y}
+  rst {tree u_core_reset_sync.u_bypass Y}
   prst {pin u_apb_reset_sync.u_bypass Y}
   stall_n {pin u_output.stall$_SDFF_PP0_ QN}
   pready_n {pin u_regs.apb_pready_reg$_SDFF_PP0_ QN}
