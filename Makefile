@@ -711,13 +711,30 @@ gds-compare: $(call as_built,$(BUILD)/$(TOP).gds $(ECO_LAYOUT)/$(TOP).gds)
 	rm -f $(GDS_COMPARE_DIR)/sram_removed.gds
 	$(call run_check,$(GDS_COMPARE_DIR)/compare.log,gds compare:,$(GDS_COMPARE) $(BUILD)/$(TOP).gds $(ECO_LAYOUT)/$(TOP).gds --rst $(GDS_COMPARE_DIR)/gds_compare.rst)
 
+# slack of every endpoint that the metal-only ECO moved, from the two sign-off reports, in both modes at SS and FF,
+# after a copy of the ECO's table with a slack that is not a number
+TOUCHED_DIR := build/checks_eco/touched_paths
+TOUCHED = python3 scripts/touched_paths.py --base build/signoff/$(TOP)/timing/$$mode/$$tag/sta.tsv
+
+.PHONY: touched-paths
+touched-paths:
+	@mkdir -p $(TOUCHED_DIR)
+	awk -F '\t' 'BEGIN { OFS = "\t" } $$1 == "slack" && !done { $$5 = "slack?"; done = 1 } { print }' \
+	  build/signoff/$(TOP)_eco/timing/func/SS/sta.tsv > $(TOUCHED_DIR)/broken.tsv
+	$(call show_failure,$(TOUCHED_DIR)/broken.log,touched paths:,mode=func tag=SS; $(TOUCHED) --eco $(TOUCHED_DIR)/broken.tsv,touched-paths: a table with a slack that is not a number)
+	for item in func:SS shift:SS func:FF shift:FF; do \
+	  IFS=: read mode tag <<< "$$item"; \
+	  $(call run_check,$(TOUCHED_DIR)/$${mode}_$$tag.log,touched paths:,$(TOUCHED) --eco build/signoff/$(TOP)_eco/timing/$$mode/$$tag/sta.tsv \
+	    --label "$$mode $$tag" --rst $(TOUCHED_DIR)/$${mode}_$$tag.rst) || exit 1; \
+	done
+
 # router markers in the notch region, with the L outline and with the notch filled
 .PHONY: notch-markers
 notch-markers: $(call as_built,$(CHECK_DB))
 	$(CHECK_ENV) CHECK_REPORT_DIR=$(CHECKS)/notch $(PNR_CHECK) scripts/notch_markers.tcl 2>&1 | tee $(CHECKS)/notch_markers.log | grep '^notch markers'
 
 # records of the database under check: cells by role, power by class, hold paths, cloning, lane balance, notch markers, integration figures
-records: cell-census power-classes si-hold hold-compare clone-report lane-balance-record notch-markers report-integration integration-tables gds-compare
+records: cell-census power-classes si-hold hold-compare clone-report lane-balance-record notch-markers report-integration integration-tables gds-compare touched-paths
 
 # faults that sign-off plants in a copy of the build, each a bad input of one own check
 .PHONY: fault-pin-layer fault-scan-bypass fault-floating-output fault-vt-swap fault-merged-clones fault-slow-stage fault-notch-pin \
