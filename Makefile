@@ -397,7 +397,8 @@ $(if $(and $(filter signoff,$(MAKECMDGOALS)),$(filter-out base,$(VARIANT))),$(er
 eco-signoff-inputs: $(BUILD)/eco.odb
 	$(MAKE) VARIANT=eco $(ECO_SIGNOFF_INPUTS)
 
-# The two layouts are judged side by side, each with its log in build/, which is printed when both have ended.
+# The two layouts are judged side by side, each with its log in build/, which is printed when both have ended. Their own
+# checks then run one after the other: both share the base layout's stamp files, which two makes side by side would race on.
 SIGNOFF_LOGS := build/signoff_$(TOP)
 signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass eco-signoff-inputs
 	mkdir -p $(SIGNOFF_LOGS)
@@ -405,9 +406,8 @@ signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass eco-signoff-inputs
 	  signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
 	  wait $$base; verdict=$$?; wait $$eco; eco_verdict=$$?; \
 	  cat $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco.log; \
-	  $(MAKE) -k own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & base=$$!; \
-	  $(MAKE) -k VARIANT=eco own-checks > $(SIGNOFF_LOGS)/own_checks_eco.log 2>&1 & eco=$$!; \
-	  wait $$base; checks=$$?; wait $$eco; eco_checks=$$?; \
+	  $(MAKE) -k own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1; checks=$$?; \
+	  $(MAKE) -k VARIANT=eco own-checks > $(SIGNOFF_LOGS)/own_checks_eco.log 2>&1; eco_checks=$$?; \
 	  cat $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/own_checks_eco.log; \
 	  echo "signoff: base $$verdict, base own checks $$checks, ECO $$eco_verdict, ECO own checks $$eco_checks (0 is a pass)"; \
 	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$eco_verdict -eq 0 -a $$eco_checks -eq 0
