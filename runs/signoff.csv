@@ -3,17 +3,35 @@ fowey_asu,bench_cycles,4229
 fowey_asu,bench_first_result_latency,12
 fowey_asu,bench_lanes,2
 fowey_asu,bench_wide_line_cycles,32
-fowey_asu,cell_area_um2,10271.7
+fowey_asu,cell_area_um2,10331.5
 fowey_asu,core_area_um2,30478
 fowey_asu,die_area_um2,33708.8
-fowey_asu,excepted_endpoints,27132
+fowey_asu,excepted_endpoints,27134
 fowey_asu,exceptions,17
-fowey_asu,hold_slack_ns,0.008629
+fowey_asu,hold_slack_ns,0.010645
 fowey_asu,max_delays_ns,16
 fowey_asu,period_ns,1
-fowey_asu,power_mw,58.0296
-fowey_asu,setup_slack_ns,0.068156
+fowey_asu,power_mw,58.0499
+fowey_asu,setup_slack_ns,0.062633
 fowey_asu,synth_cells,55158
-fowey_asu,timed_endpoints,67308
+fowey_asu,timed_endpoints,67313
 fowey_asu,wide_line_rate_excess,0
-fowey_asu,wire_length_um,476919
+fowey_asu,wire_length_um,478422
+fowey_asu_eco,bench_cycles,4229
+fowey_asu_eco,bench_first_result_latency,12
+fowey_asu_eco,bench_lanes,2
+fowey_asu_eco,bench_wide_line_cycles,32
+fowey_asu_eco,cell_area_um2,10331.5
+fowey_asu_eco,core_area_um2,30478
+fowey_asu_eco,die_area_um2,33708.8
+fowey_asu_eco,excepted_endpoints,27146
+fowey_asu_eco,exceptions,17
+fowey_asu_eco,hold_slack_ns,0.009443
+fowey_asu_eco,max_delays_ns,16
+fowey_asu_eco,period_ns,1
+fowey_asu_eco,power_mw,58.0712
+fowey_asu_eco,setup_slack_ns,0.041123
+fowey_asu_eco,synth_cells,55002
+fowey_asu_eco,timed_endpoints,67333
+fowey_asu_eco,wide_line_rate_excess,0
+fowey_asu_eco,wire_length_um,480862
