@@ -12,7 +12,7 @@ TOP := fowey_asu
 BUILD := build/flow
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST := $(BUILD)/synth/$(TOP).v
-FLOW_COMMON := flow/settings.tcl flow/lib.tcl constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl flow/lib.tcl constraints/func.sdc $(FLOW_HOOKS)
 FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_SDC=constraints/func.sdc FLOW_NETLIST=$(NETLIST)
 
 # metal-only ECO of release 1.2: sources with eco/*.patch applied, their synthesis and the layout made on the routed base

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/lib.tcl
+source $::env(FLOW_HOOKS)
 source flow/metal_eco_patch.tcl
 
 set eco_dir $final_dir
@@ -467,6 +468,6 @@ puts "metal eco: $held nets held as special wiring"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -allow_congestion
-detailed_route -output_drc $eco_dir/route.drc.rpt -no_timing -bridge_antennas -verbose 1
+route_patch_nets $eco_dir/route.drc.rpt
 puts "metal eco: router violations [router_violations $eco_dir/route.drc.rpt]"
 write_def $eco_dir/routed_patch.def

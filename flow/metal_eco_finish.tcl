@@ -1,6 +1,7 @@
 # Metal-only ECO, database and views
 
 source flow/settings.tcl
+source $::env(FLOW_HOOKS)
 source flow/lib.tcl
 
 set eco_dir $final_dir
@@ -23,8 +24,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # wiring and rules as the router sees them
-puts "metal eco: wiring faults [check_wiring]"
-detailed_route -check_only -output_drc $eco_dir/metal_eco.drc.rpt -verbose 0
+puts "metal eco: wiring faults [check_routed_wiring $eco_dir/metal_eco.drc.rpt]"
 puts "metal eco: router violations [router_violations $eco_dir/metal_eco.drc.rpt]"
 puts "metal eco: antenna violations [check_antennas -report_file $eco_dir/metal_eco.antenna.rpt]"
 check_placement -verbose
