@@ -61,7 +61,7 @@ def main():
                 touched.append((slack, None, endpoint, startpoint))
             elif abs(slack - before[0]) >= arguments.threshold:
                 touched.append((slack, before[0], endpoint, startpoint))
-        touched.sort()
+        touched.sort(key=lambda item: (item[0], item[2]))
         new = sum(1 for item in touched if item[1] is None)
         worst_base = min(item[0] for item in base[check].values())
         worst_eco = min(item[0] for item in eco[check].values())
