@@ -84,7 +84,17 @@ set others [dict create]
 set found 0
 set role_of [dict create]
 
-# A spare is used once an output drives a pin, or a flop's clock comes from a net other than its tie.
+# A net driven by a tie cell: the spares' own tie, or one that timing repair put in its place
+proc tied_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A spare is used once an output drives a pin, or an input (a flop's clock among them) comes from a net that no tie drives.
 proc spare_used {inst} {
   if {[string match TIE* [[$inst getMaster] getName]]} {
     return 0
@@ -95,7 +105,7 @@ proc spare_used {inst} {
     if {[$iterm isOutputSignal] && [sink_count $net] > 0} {
       return 1
     }
-    if {[$iterm isInputSignal] && ![string match spare_*_tie [$net getName]] && [[$iterm getMTerm] getName] ne "SE"} {
+    if {[$iterm isInputSignal] && ![tied_net $net] && [[$iterm getMTerm] getName] ne "SE"} {
       return 1
     }
   }
