@@ -33,6 +33,11 @@ Run                                       Stage reached  WNS (ps)    TNS (ps)   
 ``release_1_1.rst``, sixteenth            sign-off       +68.2       0            +8.6         0         0                  10,272
 ``release_1_1.rst``, seventeenth          sign-off       +68.2       0            +8.6         0         0                  10,272
 ``release_1_1.rst``, release              release        +68.2       0            +8.6         0         0                  10,272
+``release_1_2.rst``, eighteenth base       sign-off       +62.6       0            +10.6        0         0                  10,331
+``release_1_2.rst``, eighteenth ECO        sign-off       +41.1       0            +9.4         0         0                  10,331
+``release_1_2.rst``, nineteenth base       sign-off       +62.6       0            +10.6        0         0                  10,331
+``release_1_2.rst``, nineteenth ECO        sign-off       +41.1       0            +9.4         0         0                  10,331
+``release_1_2.rst``, release base/ECO      release        +62.6/+41.1 0            +10.6/+9.4   0         0                  10,331
 ========================================  =============  ==========  ===========  ===========  ========  =================  ==============
 
 ``lanes.rst`` records the choice of the lane count from the first synthesis, which reached no layout.
@@ -43,3 +48,4 @@ Release 1.0's commit ``67b5774`` carries the tenth run's record in ``signoff.csv
 ``release_1_0_1.rst`` records the record run of release 1.0.1 (fourteenth), the clean run of the release commit without ``--record`` (fifteenth), the release run on that build and the further DRC draws.
 ``top_trial.rst`` records the top-level routing trial of the abstract.
 ``release_1_1.rst`` records the measurements on release 1.0.1 that decided release 1.1 (power by class, the scan SI hold paths, the flow's hold slack against sign-off's), the trials of the SRAM clock feed, the hold margins and power, the record run of release 1.1 (sixteenth), the clean run of the release commit without ``--record`` (seventeenth), the release run on that build and the further DRC draws on its layout.
+``release_1_2.rst`` records release 1.2: spare cells in the base layers and the metal-only ECO of the overflow bit and the new ID, the record run (eighteenth), the clean run of the release commit (nineteenth) and the release runs of both configurations. Its generated tables are in ``release_1_2/``.
