@@ -9,6 +9,33 @@ built for 1.0 GHz at SS (0.63 V, 100 C), with two extrapolation lanes.
 
 <img src="doc/layout.png" alt="Routed layout of fowey_asu" width="320">
 
+**Release 1.2** is commit `ff7584b`, which holds the eighteenth sign-off
+run's record in `runs/signoff.csv` for both configurations. It adds thirty
+spare cell clusters to the base layers and makes a change of function in
+metal only: STATUS.OVERFLOW (bit 6, RW1C) and ID `0xA5A0_0202`
+(*Fowey-ASU interface*, Registers). The RTL, testbench and test cases of
+the base stay as in 1.1; the change stands as patches in `eco/`, which
+`make` applies to a copy, and the metal-only ECO stage maps it onto the
+spares of the base's routed database and routes its 130 nets with every
+other net held. The base signs off as `fowey_asu`
+(`signoff/fowey_asu.toml`) and the ECO as `fowey_asu_eco`
+(`signoff/fowey_asu_eco.toml`, with a `[frozen]` table against the base).
+**The hand-off is the ECO's layout** (`build/metal_eco/`, views in
+`build/metal_eco/views/`). `make signoff` with `--record` on a clean
+checkout of `5573031` ended in SIGNOFF PASS for both (eighteenth run), its
+record was committed as `ff7584b`, and on a clean checkout of `ff7584b` a
+plain `make signoff` ended in SIGNOFF PASS for both with `record` passing
+and every own check passing on both layouts (nineteenth run), and
+`signoff run ... --release` then passed on the same build for both
+configurations with nothing open. The commits after `ff7584b` move two
+router commands of the ECO stage into the layout tool hooks (same
+commands), correct two record scripts and add records and documents; no
+clean run of them was made. `runs/release_1_2.rst` gives the spare plan,
+the patch, the layer comparison, the touched paths and power by class;
+the figures in the table below are the nineteenth run's base layout, with
+the ECO's where it differs. The tools and the step each runs are listed
+in `tools/README.rst`.
+
 **Release 1.1** is commit `af3e4d4`, which holds the sixteenth sign-off
 run's record in `runs/signoff.csv`. It changes no RTL, no timing target and no
 constraint, and it takes four fifths of release 1.0.1's hold buffers out
@@ -64,8 +91,8 @@ needs a reason from a report, a review finding or a failing test.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup slack at SS, functional mode | at least 0, with the 50 ps repair margin kept | +68.2 ps | met |
-| Hold slack at SS, TT and FF, both modes | at least 0 | +8.6 ps worst (FF), +15.6 ps at TT, +28.3 ps at SS | met |
+| Setup slack at SS, functional mode | at least 0, with the 50 ps repair margin kept | +62.6 ps base, +41.1 ps ECO (1.1: +68.2 ps) | met |
+| Hold slack at SS, TT and FF, both modes | at least 0 | base +10.6 ps worst (FF), +16.8 at TT, +31.5 at SS; ECO +9.4, +15.2, +29.2 ps | met |
 | Port registers from the mean clock arrival | 50 ps | 22.4 ps at SS (sign-off clocks check) | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | worst slew 318.7 ps against 320 ps | met |
 | Static IR drop per rail | 3% | 1.67% on VSS, 1.24% on VDD | met |
@@ -76,6 +103,9 @@ needs a reason from a report, a review finding or a failing test.
 | Hold buffers (release 1.1) | at most 5,000 (`make cell-census`) | 1,967, against 9,961 in release 1.0.1 | met |
 | Cell area (release 1.1) | at most 10,450 um2 | 10,272 um2, against 10,778 um2 | met |
 | Power (release 1.1) | below release 1.0.1's 58.030 mW | 58.0296 mW, against 58.0304 mW | met, by 0.8 uW |
+| Spare cells (release 1.2) | every site within 25 um of a complete cluster, at most 2% of cell area and 0.1 mW | 30 of 30 clusters, farthest site 22.05 um, 480 cells 0.56%, 0.001 mW | met |
+| Hold buffers, cell area without spares (release 1.2) | at most 5,000; at most 10,450 um2 | 2,087; 10,273 um2 | met |
+| Metal-only ECO (release 1.2) | `frozen` against the base, `nets_rerouted` within the patch's 130 | 0 cells added, removed, moved or resized; 130 nets | met |
 | Cells | about 50,000 (ceiling 100,000) | 55,158 synthesized, 61,392 after layout | met |
 | Utilization over the L | 54% starting | 54.0% from the netlist | met |
 | Wide line | 64 / LANES + 0.67 cycles | 32.00 cycles at two lanes | met |
@@ -83,10 +113,10 @@ needs a reason from a report, a review finding or a failing test.
 | Lane latency | exactly 5 cycles | 5 (lane unit testbench) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | met |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | met |
-| SLVT share | at most 32% of cells | 10.7% | met |
+| SLVT share | at most 32% of cells | 10.2% | met |
 | Flop fanout after cloning | at most 24, with equivalence | 24 | met |
-| Lane stage balance | within 60 ps | 24.9 ps (41.8 ps and 53.5 ps lane by lane) | met |
-| Scan shift through every chain | all 16 | 16 of 16, 12,881 flops | met |
+| Lane stage balance | within 60 ps | 31.3 ps on both layouts (1.1: 24.9 ps) | met |
+| Scan shift through every chain | all 16 | 16 of 16, 12,881 flops (ECO 12,885) | met |
 | No unknown control output after reset | none | none on the RTL and the netlist | met |
 | No SRAM access in a core reset | none | none in 18 runs of the RTL and both netlists | met |
 | Hand-off views | read back against the specification | views, GDS, timing views within 2.7 ps of flat timing, top-level route to every pin with no marker | met |
@@ -94,6 +124,13 @@ needs a reason from a report, a review finding or a failing test.
 The pending list is `tb/pending`, beside the testbench that the sign-off lock holds, and it is empty.
 
 ### Open items and known weaknesses
+
+* Release 1.2: no further DRC draws were made on the release layout, so
+  the 89 windows of the L that sign-off's DRC has never drawn stay
+  undrawn (about 40 further seeds were asked for). Power is 58.050 mW on
+  the base and 58.071 mW on the ECO, 20 uW above 1.1's, within the clock
+  network's spread between layouts. The ECO's setup slack at SS is
+  +41.1 ps, on the overflow bit's event register.
 
 * One mutant of the delta unit survives every test. It reads the
   one-below compare as 0, which changes no start while the scheduler puts
