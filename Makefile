@@ -6,13 +6,33 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-$(shell mkdir -p build/flow)
-
 TOP := fowey_asu
+
+# Layout under check: the 1.0 GHz base, its metal-only ECO (VARIANT=eco) or the 1.1 GHz speed grade (VARIANT=g1100).
+# The base and the ECO share the base's layout stages; the speed grade has its own sources, stages and folder.
+VARIANT ?= base
+GRADE := build/g1100
+GRADE_PERIOD_NS := 0.909
+ifeq ($(VARIANT),g1100)
+BUILD := $(GRADE)/flow
+SOURCE_DESIGN := $(GRADE)/design.json
+LIMITS := signoff/$(TOP)_1100.limits.toml
+GRADE_SETTINGS := flow/settings_1100.tcl
+export CLK_PERIOD_PS := 909
+else
 BUILD := build/flow
-SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SOURCE_DESIGN := design.json
+LIMITS := signoff/$(TOP).limits.toml
+GRADE_SETTINGS :=
+export CLK_PERIOD_PS := 1000
+endif
+export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
+
+$(shell mkdir -p $(BUILD))
+
+SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SOURCE_DESIGN)"))["files"]))')
 NETLIST := $(BUILD)/synth/$(TOP).v
-FLOW_COMMON := flow/settings.tcl flow/lib.tcl constraints/func.sdc $(FLOW_HOOKS)
+FLOW_COMMON := flow/settings.tcl $(GRADE_SETTINGS) flow/lib.tcl constraints/func.sdc $(FLOW_HOOKS)
 FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_SDC=constraints/func.sdc FLOW_NETLIST=$(NETLIST)
 
 # metal-only ECO of release 1.2: sources with eco/*.patch applied, their synthesis and the layout made on the routed base
@@ -22,18 +42,17 @@ ECO_NETLIST := $(ECO)/synth/$(TOP).v
 ECO_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
 
 # synthesized netlists' proofs against the RTL, in the real folder because the checker refuses links
-EQUIV_SYNTH_DIR := $(realpath build)/flow/equiv_synth
+EQUIV_SYNTH_DIR := $(realpath build)/$(BUILD:build/%=%)/equiv_synth
 ECO_EQUIV_SYNTH_DIR := $(realpath build)/eco/equiv_synth
 
-# Layout under check, the base's routed ECO or, with VARIANT=eco, the metal-only ECO. The own checks, faults, GDS,
-# views and records read these variables, and the base's layout stages do not.
-VARIANT ?= base
+# Final layout of each variant, the routed ECO of the base or of the speed grade, or the metal-only ECO. The own checks,
+# faults, GDS, views and records read these variables, and the layout stages do not.
 ifeq ($(VARIANT),base)
 FINAL := eco
 FINAL_DIR := $(BUILD)
 DESIGN := design.json
 SOURCE_ROOT :=
-CHECK_SOURCES := $(SOURCES)
+CHECK_SOURCES = $(SOURCES)
 CHECK_PROVED := $(NETLIST)
 CHECK_EQUIV := $(EQUIV_SYNTH_DIR)/pass
 VIEWS := build/views
@@ -55,8 +74,22 @@ SIGNOFF_NAME := $(TOP)_eco
 # Name the final stage to the layout tool's scripts and the view checks, which default to the base's.
 export FLOW_FINAL := $(FINAL)
 export FLOW_FINAL_DIR := $(FINAL_DIR)
+else ifeq ($(VARIANT),g1100)
+FINAL := eco
+FINAL_DIR := $(BUILD)
+DESIGN := $(SOURCE_DESIGN)
+SOURCE_ROOT := $(GRADE)/src/
+CHECK_SOURCES = $(SOURCES)
+CHECK_PROVED := $(NETLIST)
+CHECK_EQUIV := $(EQUIV_SYNTH_DIR)/pass
+VIEWS := $(GRADE)/views
+CHECKS := build/checks_1100
+TRIAL := $(CHECKS)/top_trial
+SIGNOFF_NAME := $(TOP)_1100
+export FLOW_FINAL := $(FINAL)
+export FLOW_FINAL_DIR := $(FINAL_DIR)
 else
-$(error VARIANT is base or eco, not $(VARIANT))
+$(error VARIANT is base, eco or g1100, not $(VARIANT))
 endif
 
 .PHONY: all synth floorplan place early equiv equiv-synth check-floorplan clean-flow FORCE
@@ -75,8 +108,8 @@ endef
 SYNTH_SDC := constraints/func.sdc constraints/synth.sdc
 synth: $(NETLIST)
 
-$(BUILD)/synth.sum: FORCE
-	$(call stamp,$@,design.json $(SOURCES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC))
+$(BUILD)/synth.sum: $(SOURCE_DESIGN) FORCE
+	$(call stamp,$@,$(SOURCE_DESIGN) $(SOURCES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC))
 
 # $(call synthesize,FOLDER,SOURCES)
 define synthesize
@@ -116,10 +149,10 @@ place: $(BUILD)/detail_place.odb
 
 # sign-off's early checks on the placed design
 early: $(BUILD)/detail_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/detail_place.def --out build/signoff/$(TOP).early
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(BUILD)/detail_place.def --out build/signoff/$(SIGNOFF_NAME).early
 
 # equivalence of the placed netlist with the RTL, in the real folder because the checker refuses links
-EQUIV_DIR := $(realpath build)/flow/equiv
+EQUIV_DIR := $(realpath build)/$(BUILD:build/%=%)/equiv
 
 equiv: $(EQUIV_DIR)/pass
 
@@ -169,6 +202,31 @@ $(ECO)/design.json: $(ECO)/source.sum scripts/design_copy.py
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO)/src < $$patch || exit 1; \
 	done
 	python3 scripts/design_copy.py $(ECO)/src/design.json $(ECO)/src/ $@
+
+# Sources of the 1.1 GHz speed grade: the same copy with the ECO patches and then the grade's own applied in name order,
+# and a design description that gives clk the grade's period.
+GRADE_PATCHES := $(sort $(wildcard grade_1100/*.patch))
+
+.PHONY: grade-source grade-bench
+
+grade-source: $(GRADE)/design.json
+
+$(GRADE)/source.sum: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) $(GRADE_PATCHES) $(ECO_COPY))
+
+$(GRADE)/design.json: $(GRADE)/source.sum scripts/design_copy.py
+	rm -rf $(GRADE)/src && mkdir -p $(GRADE)/src
+	cp --parents $(ECO_COPY) $(GRADE)/src/
+	@echo "grade source: $(words $(ECO_COPY)) files, $(words $(ECO_PATCHES) $(GRADE_PATCHES)) patches"
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do \
+	  echo "grade source: applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(GRADE)/src < $$patch || exit 1; \
+	done
+	python3 scripts/design_copy.py $(GRADE)/src/design.json $(GRADE)/src/ $@ --period clk=$(GRADE_PERIOD_NS)
+
+# sign-off's RTL checks on the grade's sources at its clock
+grade-bench: $(GRADE)/design.json
+	$(SIGNOFF) signoff/$(TOP)_1100.toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_1100.rtl
 
 # synthesis of the patched sources, with the base's script and constraints, and its proof against them
 eco-synth: $(ECO_NETLIST)
@@ -642,7 +700,7 @@ cell-census: $(call as_built,$(CHECK_DB))
 .PHONY: power-classes si-hold hold-compare
 SIGNOFF_RESULTS := build/signoff/$(SIGNOFF_NAME)
 POWER_CLASSES = python3 scripts/power_classes.py --roles $(CHECKS)/census/roles.tsv --report $(SIGNOFF_RESULTS)/report.json \
-  --limits signoff/$(TOP).limits.toml
+  --limits $(LIMITS)
 
 power-classes: cell-census
 	@mkdir -p $(CHECKS)/power

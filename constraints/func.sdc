@@ -3,7 +3,9 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# Take the period in ps from CLK_PERIOD_PS, because each speed grade of the block sets its own.
+set core_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
 
 # APB clock
@@ -83,7 +85,7 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 # core reset, timed from the clock edge so that the synchronizer's first stage has an arrival
 set_input_delay {*}$core 0 [get_ports rst_n]
 # Bound rst_n to one core period instead of timing it to a clock, because it asserts asynchronously and is released through the two-flop synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # Drop hold on rst_n, because the synchronizer absorbs any arrival time.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -96,9 +98,9 @@ set_false_path -hold -from [get_ports presetn]
 
 # clk and pclk crossings
 # Bound every crossing to one core period, because each request and acknowledge passes a two-flop synchronizer while its data is held stable, and the data must settle before the synchronized request is seen two cycles later.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Bound the crossings from the APB side alike, for the same reason.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Drop hold on the crossings, because the clocks are asynchronous and the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Drop hold on the crossings from the APB side, for the same reason.

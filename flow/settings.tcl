@@ -147,3 +147,9 @@ set route_hold_margin 5
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+
+# speed grade
+# Read the grade's own settings last, so that they take the place of the lines above.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

@@ -1,13 +1,4 @@
-# Fowey-ASU sign-off configuration of both layouts
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Fowey-ASU sign-off configuration of every layout
 
 # SRAMs with the project's overwrite models
 [[macro]]

@@ -3,6 +3,16 @@
 include = ["signoff/fowey_asu.limits.toml", "signoff/fowey_asu.common.toml"]
 design = "build/eco/design.json"
 
+# modes, with the core period in ps
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/eco/synth/fowey_asu.v"
 def = "build/metal_eco/metal_eco.def"
