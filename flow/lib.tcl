@@ -232,8 +232,13 @@ proc unbuffer {net} {
     odb::dbInst_destroy $inst
     if {$inner eq "NULL"} continue
     unbuffer $inner
+    # Lift the keep of an SI copy buffer while it moves to the net, because timing repair may have buffered its input
+    # and the database connects no kept cell.
     foreach leaf [$inner getITerms] {
+      set kept [[$leaf getInst] isDoNotTouch]
+      [$leaf getInst] setDoNotTouch 0
       $leaf connect $net
+      [$leaf getInst] setDoNotTouch $kept
     }
     foreach port [$inner getBTerms] {
       $port connect $net
