@@ -443,32 +443,43 @@ doc/layout.png: $(FINAL_DIR)/$(FINAL).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(FINAL).def PICTURE_WIDTH=400 PICTURE_PNG=$@ \
 	  openroad -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; false; }
 
-# Sign-off of both layouts, built from the checkout as it stands, each followed by its own checks. SIGNOFF_ARGS=--record
-# keeps the figures in runs/. The ECO's GDS, views and proof are made with VARIANT=eco, whose rules name its folders.
+# Sign-off of the three layouts, built from the checkout as it stands, each followed by its own checks. SIGNOFF_ARGS=--record
+# keeps the figures in runs/. The ECO's and the speed grade's GDS, views and proofs are made with VARIANT=eco and
+# VARIANT=g1100, whose rules name their folders. The grade's footprint is held against the ECO's layout.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 5
 ECO_SIGNOFF_INPUTS := $(ECO_LAYOUT)/$(TOP).gds $(ECO_LAYOUT)/views/done $(ECO_EQUIV_SYNTH_DIR)/pass
+GRADE_SIGNOFF_INPUTS := $(GRADE)/flow/$(TOP).gds $(GRADE)/views/done $(realpath build)/g1100/flow/equiv_synth/pass
 
-$(if $(and $(filter signoff,$(MAKECMDGOALS)),$(filter-out base,$(VARIANT))),$(error make signoff judges both layouts, without VARIANT))
+$(if $(and $(filter signoff,$(MAKECMDGOALS)),$(filter-out base,$(VARIANT))),$(error make signoff judges every layout, without VARIANT))
 
-.PHONY: eco-signoff-inputs
+.PHONY: eco-signoff-inputs grade-signoff-inputs
 
 eco-signoff-inputs: $(BUILD)/eco.odb
 	$(MAKE) VARIANT=eco $(ECO_SIGNOFF_INPUTS)
 
-# The two layouts are judged side by side, each with its log in build/, which is printed when both have ended. Their own
-# checks then run one after the other: both share the base layout's stamp files, which two makes side by side would race on.
+grade-signoff-inputs:
+	$(MAKE) VARIANT=g1100 $(GRADE_SIGNOFF_INPUTS)
+
+# The three layouts are judged side by side with SIGNOFF_JOBS jobs each, each with its log in build/, which is printed
+# when all have ended. The grade's own checks then run beside the base's and the ECO's, which run one after the other
+# because both share the base layout's stamp files, which two makes side by side would race on.
 SIGNOFF_LOGS := build/signoff_$(TOP)
-signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass eco-signoff-inputs
+signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass eco-signoff-inputs grade-signoff-inputs
 	mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
-	  signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
-	  wait $$base; verdict=$$?; wait $$eco; eco_verdict=$$?; \
-	  cat $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco.log; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	  signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	  signoff run signoff/$(TOP)_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
+	  wait $$base; verdict=$$?; wait $$eco; eco_verdict=$$?; wait $$grade; grade_verdict=$$?; \
+	  cat $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco.log $(SIGNOFF_LOGS)/grade.log; \
+	  $(MAKE) -k VARIANT=g1100 own-checks > $(SIGNOFF_LOGS)/own_checks_1100.log 2>&1 & grade_run=$$!; \
 	  $(MAKE) -k own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1; checks=$$?; \
 	  $(MAKE) -k VARIANT=eco own-checks > $(SIGNOFF_LOGS)/own_checks_eco.log 2>&1; eco_checks=$$?; \
-	  cat $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/own_checks_eco.log; \
-	  echo "signoff: base $$verdict, base own checks $$checks, ECO $$eco_verdict, ECO own checks $$eco_checks (0 is a pass)"; \
-	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$eco_verdict -eq 0 -a $$eco_checks -eq 0
+	  wait $$grade_run; grade_checks=$$?; \
+	  cat $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/own_checks_eco.log $(SIGNOFF_LOGS)/own_checks_1100.log; \
+	  echo "signoff: base $$verdict, base own checks $$checks, ECO $$eco_verdict, ECO own checks $$eco_checks," \
+	    "1.1 GHz grade $$grade_verdict, grade own checks $$grade_checks (0 is a pass)"; \
+	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$eco_verdict -eq 0 -a $$eco_checks -eq 0 -a $$grade_verdict -eq 0 -a $$grade_checks -eq 0
 
 # DRC on further windows: sign-off's drc check with other seeds, each in a folder of its own, and the windows
 # that these runs and the last sign-off run drew together
@@ -559,7 +570,8 @@ show_failure_run = if $(3) > $(1) 2>&1; then echo "$(4) passed the check"; false
   else echo "$(4) did not run, see $(1)"; false; fi
 
 # Run every check even where one fails: make -k own-checks
-own-checks: check-spares check-scan check-unknown check-sram-reset check-vt check-fanout check-lane-balance check-views check-gds check-view-timing top-trial-views top-trial check-signed-off
+own-checks: check-spares check-scan check-unknown check-sram-reset check-vt check-fanout check-lane-balance check-views check-gds check-view-timing top-trial-views top-trial check-signed-off \
+  $(if $(filter g1100,$(VARIANT)),check-footprint)
 
 # Copy the kit's cell models under the netlist's names, because the platform has them under the RVT names alone.
 # Sequential cells come from LVT only, as in synthesis and layout.
@@ -822,3 +834,37 @@ fault-notch-pin:
 # a standard cell of the metal-only ECO moved by one site, which the frozen base layers must catch
 fault-eco-moved-cell:
 	$(FLOW_ENV) FAULT_DATABASE=$(ECO_LAYOUT)/metal_eco.odb $(PNR_CHECK) tests/faults/eco_moved_cell.tcl
+
+# worst setup slack at SS of each path class on a stage's database, against the flow's repair margin
+# CLASS_STAGE names the stage, CLASS_SPEF its parasitics (none: estimated from placement)
+CLASS_STAGE ?= cts
+CLASS_SPEF ?=
+CLASS_DIR := $(CHECKS)/timing_classes
+
+.PHONY: timing-classes
+timing-classes: $(call as_built,$(BUILD)/$(CLASS_STAGE).odb)
+	@mkdir -p $(CLASS_DIR)
+	$(call run_check,$(CLASS_DIR)/$(CLASS_STAGE).log,timing classes:,$(FLOW_ENV) CHECK_DATABASE=$(BUILD)/$(CLASS_STAGE).odb CHECK_SPEF=$(CLASS_SPEF) \
+	  CLASS_TABLE=$(CLASS_DIR)/$(CLASS_STAGE).tsv $(PNR_CHECK) scripts/timing_classes.tcl)
+
+# the class tables of CLASS_TABLES (LABEL=TSV ...) side by side, after a copy of the first with a slack that is not a number
+CLASS_TABLES ?= $(CLASS_STAGE)=$(CLASS_DIR)/$(CLASS_STAGE).tsv
+CLASS_FIRST = $(word 2,$(subst =, ,$(firstword $(CLASS_TABLES))))
+
+.PHONY: timing-class-table
+timing-class-table:
+	@mkdir -p $(CLASS_DIR)
+	awk -F '\t' 'BEGIN { OFS = "\t" } NR == 2 { $$2 = "slack?" } { print }' $(CLASS_FIRST) > $(CLASS_DIR)/broken.tsv
+	$(call show_failure,$(CLASS_DIR)/broken.log,timing classes:,python3 scripts/timing_classes.py broken=$(CLASS_DIR)/broken.tsv,timing-class-table: a table with a slack that is not a number)
+	$(call run_check,$(CLASS_DIR)/table.log,timing classes:,python3 scripts/timing_classes.py $(CLASS_TABLES) --rst $(CLASS_DIR)/classes.rst)
+
+# the grade's abstract against the 1.0 GHz hand-off's, macro, size, pins and pin shapes, after a copy with one pin moved
+FOOTPRINT_REFERENCE := $(ECO_LAYOUT)/views/$(TOP).lef
+FOOTPRINT_CHECKS := $(CHECKS)/footprint
+
+.PHONY: check-footprint
+check-footprint: $(call as_built,$(VIEWS)/done)
+	@mkdir -p $(FOOTPRINT_CHECKS)
+	sed '0,/ 87.82 \(\S*\) 88.02 ;/s// 88.02 \1 88.22 ;/' $(VIEWS)/$(TOP).lef > $(FOOTPRINT_CHECKS)/moved_pin.lef
+	$(call show_failure,$(FOOTPRINT_CHECKS)/moved_pin.log,footprint:,python3 scripts/compare_footprint.py $(FOOTPRINT_REFERENCE) $(FOOTPRINT_CHECKS)/moved_pin.lef,check-footprint: an abstract with one descriptor pin moved)
+	$(call run_check,$(FOOTPRINT_CHECKS)/footprint.log,footprint:,python3 scripts/compare_footprint.py $(FOOTPRINT_REFERENCE) $(VIEWS)/$(TOP).lef)
