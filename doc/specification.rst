@@ -261,6 +261,59 @@ held by the project's own checks (see *Own checks*).
      - at most 3%
      - This block's share of the hierarchy's drop
 
+Speed grades
+------------
+
+The block comes in two speed grades that share one footprint, so either
+drops into the same slot of the GPU floorplan. The 1.1 GHz grade is a
+layout of its own of the release 1.2 function (STATUS.OVERFLOW, ID
+``0xA5A0_0202``), built for the faster part, whose raster engines run at
+1.1 GHz at the same SS corner (0.63 V, 100 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - ``clk`` period (functional)
+     - 1.0 ns
+     - 0.909 ns
+   * - ``pclk`` period, scan shift period
+     - 5.0 ns, 10 ns
+     - 5.0 ns, 10 ns
+   * - Port budgets, uncertainty
+     - as above
+     - as above, in ns
+   * - SRAM power in the static drop (``fakeram_256x64``, ``fakeram_256x128``)
+     - 2.5 mW, 4.0 mW
+     - 2.75 mW, 4.4 mW
+   * - Power on the workload
+     - no goal
+     - at most 65.9 mW
+   * - Standard-cell area without spares
+     - no goal
+     - at most 11,300 um2
+   * - Hold buffers
+     - no goal
+     - at most 5,000
+   * - Die area, outline, pins and pin order
+     - the L above
+     - those of the 1.0 GHz grade's release 1.2 layout
+
+The port budgets stay in ns at 1.1 GHz, because the neighbours keep the
+delays given above, and the shift mode keeps the same ns. With a 0.909 ns
+period a 550 ps credit budget leaves about 280 ps inside the block, so the
+ports still go straight into a register or come straight out of one.
+
+The power goal is the 1.0 GHz hand-off's switching power (39.15 mW) at
+1.1 GHz with 5% more energy per result (45.2 mW), its leakage (0.92 mW)
+and the SRAM figures of the table (19.8 mW). Every other target of
+*Implementation targets* holds for both grades. The lane stays exactly
+five cycles and the first result at most 12 cycles, so the rate per cycle
+is the same and the rate per second rises by a tenth.
+
 Floorplan
 ---------
 
