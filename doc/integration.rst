@@ -26,6 +26,31 @@ Writes to STATUS bits 31:7 are ignored. *Fowey-ASU interface* (Registers)
 gives the full register map of the patched design, in the specification
 that ``make eco-source`` writes to ``build/eco/src/doc/``.
 
+Speed grades
+------------
+
+The block comes in two speed grades of one footprint: the 1.0 GHz grade
+(the release 1.2 hand-off above) and the 1.1 GHz grade, a layout of its
+own of the same function for the faster part. Both have the same outline,
+pins, pin order and pin shapes, so one slot of the floorplan and one
+abstract serve either, and ID reads 0xA5A0_0202 in both. You read exactly
+one grade's views, because both hold the cell ``fowey_asu``.
+
+=======================  ============================  ======================================
+Item                     1.0 GHz grade                 1.1 GHz grade
+=======================  ============================  ======================================
+Build                    ``make VARIANT=eco views``    ``make VARIANT=g1100 views``
+Folder                   ``build/metal_eco/views/``    ``build/g1100/views/``
+Liberty library names    ``fowey_asu_ss`` and so on    ``fowey_asu_1100_ss`` and so on
+``clk`` in the SDC view  ``-period 1000``              ``-period 909``
+Sign-off configuration   ``fowey_asu_eco``             ``fowey_asu_1100``
+=======================  ============================  ======================================
+
+The file names inside each folder are the same. Check the library name in
+each Liberty file and the ``clk`` period of the functional SDC views before
+you time the top. The port budgets of both grades are the same in ps, so
+the neighbours' constraints need no change.
+
 Views
 -----
 

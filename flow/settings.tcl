@@ -107,6 +107,10 @@ set lane_stages {
   stage5 {u_output.*beat*}
 }
 
+# hand-off views
+# Name the timing views' libraries after the speed grade, because both grades' views hold the same cell.
+set view_library fowey_asu
+
 # final layout, the routed ECO unless FLOW_FINAL and FLOW_FINAL_DIR name the metal-only ECO
 set final_stage [expr {[info exists ::env(FLOW_FINAL)] ? $::env(FLOW_FINAL) : "eco"}]
 set final_dir [expr {[info exists ::env(FLOW_FINAL_DIR)] ? $::env(FLOW_FINAL_DIR) : "build/flow"}]

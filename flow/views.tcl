@@ -21,7 +21,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # timing view of this corner
-write_timing_model -library_name fowey_asu_$corner $views_dir/fowey_asu_$corner.lib
+write_timing_model -library_name ${view_library}_$corner $views_dir/fowey_asu_$corner.lib
 puts "views: wrote fowey_asu_$corner.lib"
 
 # abstract and netlists, once
