@@ -67,7 +67,7 @@ index 2b11eda..e11e500 100644
      """Exact value of a finite classified operand."""
      if x.cls == ZERO:
 diff --git a/tb/README.rst b/tb/README.rst
-index 31666fd..28e116e 100644
+index 31666fd..d97ae27 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -73,6 +73,15 @@ STATUS reads are compared with the error bits that the model must see set.
@@ -120,17 +120,23 @@ index 31666fd..28e116e 100644
  ``+test=random +seed=1`` and 2    A long mix of all legal traffic with ACTIVE_LANES,          R2 to R8
                                    OPEN_PRIMS and result port changes.
  ================================  ==========================================================  ========
-@@ -137,6 +164,18 @@ value of u and of v is given to two VERTs in a row of a primitive with an
+@@ -137,6 +164,24 @@ value of u and of v is given to two VERTs in a row of a primitive with an
  odd count, and the run fails unless at least 60 beats start a vertex above
  word 0.
  
-+The overflow run starts its timed cases at cycles that are a multiple of
-+60 ns, where the clocks and the status round trip repeat their phase, so it
-+needs a ``clk`` period that divides 60 ns. It finds the ``pclk`` edge at which
-+a timed overflow reaches STATUS with three trains of back-to-back reads that
-+start one edge apart. It then writes 1 one edge before that edge, at it and
-+one edge after it, which must leave the bit set, set and clear, and it fails
-+if the edge has moved when it is found again. Of the 30 results taken two
++The overflow run times its cases from a reference, the first ``clk`` edge
++after a ``pclk`` rising edge whose count is a multiple of 12. The status round
++trip lasts three ``pclk`` cycles, so it meets every reference at the same
++point, but ``clk`` can lie anywhere within one period of that ``pclk`` edge.
++An overflow whose VERT comes close to a status transfer start can therefore
++reach STATUS one round trip early or late. To avoid this, the run first
++measures with trains of reads the shortest delay after the reference at which
++the overflow waits for the next transfer, and it gives the VERT of every
++later train half a round trip more. It finds the ``pclk`` edge at which this
++overflow reaches STATUS with three trains of back-to-back reads that start one
++edge apart. It then writes 1 one edge before that edge, at it and one edge
++after it, which must leave the bit set, set and clear, and it fails if the
++edge has moved when it is found again. Of the 30 results taken two
 +cycles before a core reset, at least 10 must be lost and at least one kept,
 +because a status transfer starts only once in a round trip of about 15
 +cycles. The case of the full result FIFO takes its depth of four beats from
@@ -139,7 +145,7 @@ index 31666fd..28e116e 100644
  Running a run
  -------------
  
-@@ -164,5 +203,5 @@ each extra read of that bank, up to 14 edges with all three in one bank,
+@@ -164,5 +209,5 @@ each extra read of that bank, up to 14 edges with all three in one bank,
  which is above the bound of *Fowey-ASU interface*. Those cases are left out
  until the bound or the design is settled. How long ``pw_ready`` stays low
  for the a0 read reserve has no bound in the specification, so each run only
@@ -168,10 +174,14 @@ index a65b96f..f495fe1 100644
 +
  endpackage
 diff --git a/tb/fowey_asu_tb.sv b/tb/fowey_asu_tb.sv
-index f9998f5..c343d62 100644
+index f9998f5..adff90b 100644
 --- a/tb/fowey_asu_tb.sv
 +++ b/tb/fowey_asu_tb.sv
-@@ -34,8 +34,10 @@ module fowey_asu_tb;
+@@ -31,11 +31,14 @@ module fowey_asu_tb;
+ 
+   always @(posedge clk) begin
+     cycle <= cycle + 1;
++    bench.clk_count++;
      -> bench.clk_edge;
    end
  
@@ -183,7 +193,7 @@ index f9998f5..c343d62 100644
  
    // ---------------------------------------------------------------------------
    // design
-@@ -639,9 +641,13 @@ module fowey_asu_tb;
+@@ -639,9 +642,13 @@ module fowey_asu_tb;
        "reset_core": bench.run_reset_core();
        "reset_apb": bench.run_reset_apb();
        "limits": bench.run_limits();
@@ -199,7 +209,7 @@ index f9998f5..c343d62 100644
        default: bench.fail($sformatf("unknown test %s", bench.test_name));
      endcase
 diff --git a/tb/fowey_asu_tb_pkg.sv b/tb/fowey_asu_tb_pkg.sv
-index a8c06dd..c4d7292 100644
+index a8c06dd..c21073b 100644
 --- a/tb/fowey_asu_tb_pkg.sv
 +++ b/tb/fowey_asu_tb_pkg.sv
 @@ -15,7 +15,7 @@ package fowey_asu_tb_pkg;
@@ -302,15 +312,16 @@ index a8c06dd..c4d7292 100644
        for (int w = n; w < 4; w++)
          check(first[w] === 1'b0, $sformatf("res_first[%0d] set outside res_mask %b", w, mask));
        check(last === any_last, $sformatf("res_last %b, expected %b (primitive %0d)", last, any_last, prim));
-@@ -1000,6 +1032,7 @@ package fowey_asu_tb_pkg;
+@@ -1000,6 +1032,8 @@ package fowey_asu_tb_pkg;
      // clock edges and port state, kept by the module
      event   clk_edge;
      event   pclk_edge;
++    longint clk_count = 0;
 +    longint pclk_count = 0;
      real    clk_period_ns = 1.0;
      logic   rst_level = 1'b0;
      logic   ports_busy = 1'b0;
-@@ -1024,6 +1057,27 @@ package fowey_asu_tb_pkg;
+@@ -1024,6 +1058,27 @@ package fowey_asu_tb_pkg;
        return int'($ceil(real'(pclk_cycles) * PCLK_PERIOD_NS / clk_period_ns));
      endfunction
  
@@ -338,7 +349,7 @@ index a8c06dd..c4d7292 100644
      function logic busy();
        return desc_items.size() > 0 || pw_items.size() > 0 || cr_items.size() > 0 || expected.size() > 0 ||
               model_queue.size() > 0 || held_beats.size() > 0 || ports_busy;
-@@ -1130,7 +1184,11 @@ package fowey_asu_tb_pkg;
+@@ -1130,7 +1185,11 @@ package fowey_asu_tb_pkg;
          else if (!status_may[i])
            check(!data[i], $sformatf("%s: STATUS bit %0d set, expected clear (read %h)", what, i, data));
        end
@@ -351,7 +362,7 @@ index a8c06dd..c4d7292 100644
                                                             data));
        check(!data[16], $sformatf("%s: STATUS.CORE_RESET set out of core reset (read %h)", what, data));
        if (expect_idle)
-@@ -1140,6 +1198,8 @@ package fowey_asu_tb_pkg;
+@@ -1140,6 +1199,8 @@ package fowey_asu_tb_pkg;
      task clear_status(input logic [31:0] bits, input string what);
        write_expect(ADDR_STATUS, bits, what);
        status_must &= ~bits;
@@ -360,7 +371,7 @@ index a8c06dd..c4d7292 100644
      endtask
  
      task set_mode(input logic [31:0] value, input string what);
-@@ -1702,6 +1762,7 @@ package fowey_asu_tb_pkg;
+@@ -1702,6 +1763,7 @@ package fowey_asu_tb_pkg;
        read_expect(ADDR_ID, ID_VALUE, '1, "ID after APB reset");
        read_expect(ADDR_STATUS, 32'h0, ~(ST_IDLE | ST_HELD_SLOT | ST_PRIM_WAIT), "STATUS after APB reset");
        status_must = '0;
@@ -368,7 +379,7 @@ index a8c06dd..c4d7292 100644
        settle();
        active_lanes = lanes;
        core_max_count = 32;
-@@ -2104,11 +2165,10 @@ package fowey_asu_tb_pkg;
+@@ -2104,11 +2166,10 @@ package fowey_asu_tb_pkg;
        return delta_sub(d, {~a0[31], a0[30:0]});
      endfunction
  
@@ -383,7 +394,7 @@ index a8c06dd..c4d7292 100644
        logic [63:0] used;
        used = '0;
        for (int i = 0; i < 3; i++) begin
-@@ -2123,7 +2183,14 @@ package fowey_asu_tb_pkg;
+@@ -2123,7 +2184,14 @@ package fowey_asu_tb_pkg;
          plan_slot_stamp[slots[i]] = ++plan_stamp;
        end
        tag = alloc_tag();
@@ -399,7 +410,7 @@ index a8c06dd..c4d7292 100644
        for (int k = 0; k < verts; k++)
          plan_vert_gap(tag, u[32 * k +: 32], v[32 * k +: 32], k == verts - 1,
                        pick_gap(desc_gap_percent, desc_gap_max));
-@@ -2463,6 +2530,476 @@ package fowey_asu_tb_pkg;
+@@ -2463,6 +2531,527 @@ package fowey_asu_tb_pkg;
        final_checks("apb");
      endtask
  
@@ -410,8 +421,11 @@ index a8c06dd..c4d7292 100644
 +    localparam logic [31:0] WEIGHT_TWO = 32'h4000_0000;
 +    localparam logic [31:0] WEIGHT_MINUS_FOUR = 32'hC080_0000;
 +
-+    int     reference_cycles = 60;
++    // pclk edges from one reference to the next, four status round trips
++    localparam int REFERENCE_EDGES = 12;
++
 +    longint reference_cycle = 0;
++    int     train_delay = 20;
 +
 +    // Parents whose components in hot overflow with both weights at 2.0 or
 +    // -4.0 and stay finite at 1.0. The others give small results.
@@ -432,23 +446,31 @@ index a8c06dd..c4d7292 100644
 +      open_fixed(a0, a1, a2, count, tag);
 +    endtask
 +
-+    // Wait for a cycle number that is a multiple of 60 ns. The clocks and the
-+    // status round trip repeat their phase there, so a case that starts at the
-+    // same offset from it meets the status transfers at the same point.
++    // Wait for a pclk rising edge whose count is a multiple of 12, and then
++    // for the next clk edge. Every such pclk edge meets the status round trip
++    // at the same point, but clk can lie anywhere within one period of it.
 +    task wait_reference();
-+      @(clk_edge);
-+      while (now_cycle % reference_cycles != 0)
-+        @(clk_edge);
++      wait_pclk_edges(1);
++      while (pclk_count % REFERENCE_EDGES != 0)
++        wait_pclk_edges(1);
++      wait_clk_edges(1);
 +      reference_cycle = now_cycle;
 +    endtask
 +
-+    // Count the edges, because a wait on the event alone can end at once
-+    // in one simulator when it follows a wait on clk_edge.
++    // Count the edges, because a wait on one clock's event alone can end at
++    // once in one simulator when it follows a wait on the other's.
 +    task wait_pclk_edges(input int n);
 +      longint target;
 +      target = pclk_count + n;
 +      while (pclk_count < target)
 +        @(pclk_edge);
++    endtask
++
++    task wait_clk_edges(input int n);
++      longint target;
++      target = clk_count + n;
++      while (clk_count < target)
++        @(clk_edge);
 +    endtask
 +
 +    task wait_cycle(input longint target);
@@ -480,7 +502,7 @@ index a8c06dd..c4d7292 100644
 +    endtask
 +
 +    // A train of n back-to-back STATUS accesses pushed lead pclk edges after
-+    // the reference, with one VERT of an overflow on the reference's cycle 20.
++    // the reference, with one VERT of an overflow train_delay cycles after it.
 +    // Access write_at writes 1 to OVERFLOW and the others read bit 6 into seen.
 +    task overflow_train(input int tag, input int lead, input int write_at, input int n, output logic [15:0] seen);
 +      apb_request_t request;
@@ -494,7 +516,7 @@ index a8c06dd..c4d7292 100644
 +        request.relaxed = 1'b0;
 +        apb_requests.push_back(request);
 +      end
-+      wait_cycle(reference_cycle + 20);
++      wait_cycle(reference_cycle + train_delay);
 +      plan_vert_gap(tag, WEIGHT_TWO, WEIGHT_TWO, 1'b0, 0);
 +      seen = '0;
 +      for (int i = 0; i < n; i++) begin
@@ -508,28 +530,70 @@ index a8c06dd..c4d7292 100644
 +      wait_idle(4);
 +    endtask
 +
++    // first read of a train of ten reads that sees the overflow
++    task first_overflow_read(input int tag, input int lead, input string what, output int first);
++      logic [15:0] seen;
++      logic        steady;
++      overflow_train(tag, lead, -1, 10, seen);
++      first = -1;
++      for (int i = 9; i >= 0; i--)
++        if (seen[i])
++          first = i;
++      steady = first > 0;
++      for (int i = 0; i < 10; i++)
++        if (seen[i] != (i >= first))
++          steady = 1'b0;
++      check(steady, $sformatf("%s: train %0d read STATUS.OVERFLOW as %b, expected clear and then set", what, lead,
++                              seen[9:0]));
++      clear_overflow(what);
++    endtask
++
++    // A VERT close to a status transfer start can go with either transfer,
++    // depending on where clk lies against pclk. Find the shortest delay after
++    // the reference at which the overflow waits for the next transfer, and
++    // put the trains' VERT half a round trip of three pclk cycles later.
++    task place_overflow_vert(input int tag);
++      int span;
++      int low;
++      int high;
++      int middle;
++      int first_low;
++      int first_high;
++      int first;
++      span = pclk_in_clk(3);
++      low = 20;
++      high = low + span + 1;
++      train_delay = low;
++      first_overflow_read(tag, 0, "VERT placement", first_low);
++      train_delay = high;
++      first_overflow_read(tag, 0, "VERT placement", first_high);
++      check(first_low > 0 && first_high > first_low,
++            $sformatf("VERT placement: a VERT %0d cycles later was first seen at read %0d, not after read %0d",
++                      high - low, first_high, first_low));
++
++      // bisect for the first delay seen at a later read
++      while (high - low > 1) begin
++        middle = (low + high) / 2;
++        train_delay = middle;
++        first_overflow_read(tag, 0, "VERT placement", first);
++        if (first > first_low)
++          high = middle;
++        else
++          low = middle;
++      end
++      train_delay = high + span / 2;
++      note($sformatf("overflow: a VERT %0d cycles after the reference waits for the next transfer, trains use %0d",
++                     high, train_delay));
++    endtask
++
 +    // Find the access, counted in pclk edges of the trains, at which the
 +    // train's overflow is in STATUS. Three trains start one edge apart, and
 +    // access i of the train with lead j samples STATUS at edge j + 3i.
 +    task find_overflow_edge(input int tag, input string what, output int found);
-+      logic [15:0] seen;
-+      int          first [3];
-+      int          least;
-+      logic        steady;
-+      for (int j = 0; j < 3; j++) begin
-+        overflow_train(tag, j, -1, 10, seen);
-+        first[j] = -1;
-+        for (int i = 9; i >= 0; i--)
-+          if (seen[i])
-+            first[j] = i;
-+        steady = first[j] > 0;
-+        for (int i = 0; i < 10; i++)
-+          if (seen[i] != (i >= first[j]))
-+            steady = 1'b0;
-+        check(steady, $sformatf("%s: train %0d read STATUS.OVERFLOW as %b, expected clear and then set", what, j,
-+                                seen[9:0]));
-+        clear_overflow(what);
-+      end
++      int first [3];
++      int least;
++      for (int j = 0; j < 3; j++)
++        first_overflow_read(tag, j, what, first[j]);
 +
 +      // The three trains must first see the bit at three consecutive edges.
 +      // The earliest is found once every train has run, because a value kept
@@ -566,9 +630,6 @@ index a8c06dd..c4d7292 100644
 +
 +      note("overflow: ID");
 +      read_expect(ADDR_ID, 32'hA5A0_0202, '1, "overflow: ID");
-+      reference_cycles = int'(60.0 / clk_period_ns);
-+      if (real'(reference_cycles) * clk_period_ns != 60.0)
-+        fail($sformatf("overflow: the clk period of %0.3f ns does not divide 60 ns", clk_period_ns));
 +      ready_mode = READY_ALWAYS;
 +      set_gaps(0, 0, 0, 0, 0, 0);
 +      status_may = '0;
@@ -721,6 +782,7 @@ index a8c06dd..c4d7292 100644
 +      note($sformatf("overflow: found in STATUS by reads that began up to %0d cycles after the result", latest));
 +
 +      note("overflow: a write of 1 in the pclk cycle at which a new overflow arrives");
++      place_overflow_vert(tag);
 +      find_overflow_edge(tag, "overflow edge", edge_first);
 +      for (int shift = -1; shift <= 1; shift++) begin
 +        int target;
@@ -876,7 +938,7 @@ index a8c06dd..c4d7292 100644
      // -------------------------------------------------------------------------
      // random mix of legal traffic
  
-@@ -2489,6 +3026,8 @@ package fowey_asu_tb_pkg;
+@@ -2489,6 +3078,8 @@ package fowey_asu_tb_pkg;
            10: begin
              read_value(ADDR_STATUS, data, "random");
              check(data[3:0] == 4'h0, $sformatf("random: error bits in STATUS %h", data));
