@@ -447,7 +447,7 @@ doc/layout.png: $(FINAL_DIR)/$(FINAL).odb flow/picture.tcl
 # keeps the figures in runs/. The ECO's and the speed grade's GDS, views and proofs are made with VARIANT=eco and
 # VARIANT=g1100, whose rules name their folders. The grade's footprint is held against the ECO's layout.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 6
 ECO_SIGNOFF_INPUTS := $(ECO_LAYOUT)/$(TOP).gds $(ECO_LAYOUT)/views/done $(ECO_EQUIV_SYNTH_DIR)/pass
 GRADE_SIGNOFF_INPUTS := $(GRADE)/flow/$(TOP).gds $(GRADE)/views/done $(realpath build)/g1100/flow/equiv_synth/pass
 
@@ -461,22 +461,24 @@ eco-signoff-inputs: $(BUILD)/eco.odb
 grade-signoff-inputs:
 	$(MAKE) VARIANT=g1100 $(GRADE_SIGNOFF_INPUTS)
 
-# The three layouts are judged side by side with SIGNOFF_JOBS jobs each, each with its log in build/, which is printed
-# when all have ended. The grade's own checks then run beside the base's and the ECO's, which run one after the other
-# because both share the base layout's stamp files, which two makes side by side would race on.
+# The two 1.0 GHz layouts are judged side by side with SIGNOFF_JOBS jobs each, and the grade after them, beside their
+# own checks: three sign-off runs side by side ran out of memory. The base's and the ECO's own checks run one after the
+# other, because both share the base layout's stamp files, which two makes side by side would race on. Each log is in
+# build/ and is printed when its group has ended.
 SIGNOFF_LOGS := build/signoff_$(TOP)
 signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass eco-signoff-inputs grade-signoff-inputs
 	mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
 	  signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
-	  signoff run signoff/$(TOP)_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
-	  wait $$base; verdict=$$?; wait $$eco; eco_verdict=$$?; wait $$grade; grade_verdict=$$?; \
-	  cat $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco.log $(SIGNOFF_LOGS)/grade.log; \
-	  $(MAKE) -k VARIANT=g1100 own-checks > $(SIGNOFF_LOGS)/own_checks_1100.log 2>&1 & grade_run=$$!; \
+	  wait $$base; verdict=$$?; wait $$eco; eco_verdict=$$?; \
+	  cat $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco.log; \
+	  { signoff run signoff/$(TOP)_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/grade.log 2>&1; grade_verdict=$$?; \
+	    $(MAKE) -k VARIANT=g1100 own-checks > $(SIGNOFF_LOGS)/own_checks_1100.log 2>&1; \
+	    echo "$$grade_verdict $$?" > $(SIGNOFF_LOGS)/grade.status; } & grade_run=$$!; \
 	  $(MAKE) -k own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1; checks=$$?; \
 	  $(MAKE) -k VARIANT=eco own-checks > $(SIGNOFF_LOGS)/own_checks_eco.log 2>&1; eco_checks=$$?; \
-	  wait $$grade_run; grade_checks=$$?; \
-	  cat $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/own_checks_eco.log $(SIGNOFF_LOGS)/own_checks_1100.log; \
+	  wait $$grade_run; read grade_verdict grade_checks < $(SIGNOFF_LOGS)/grade.status; \
+	  cat $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/own_checks_eco.log $(SIGNOFF_LOGS)/own_checks_1100.log; \
 	  echo "signoff: base $$verdict, base own checks $$checks, ECO $$eco_verdict, ECO own checks $$eco_checks," \
 	    "1.1 GHz grade $$grade_verdict, grade own checks $$grade_checks (0 is a pass)"; \
 	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$eco_verdict -eq 0 -a $$eco_checks -eq 0 -a $$grade_verdict -eq 0 -a $$grade_checks -eq 0
@@ -868,3 +870,8 @@ check-footprint: $(call as_built,$(VIEWS)/done)
 	sed '0,/ 87.82 \(\S*\) 88.02 ;/s// 88.02 \1 88.22 ;/' $(VIEWS)/$(TOP).lef > $(FOOTPRINT_CHECKS)/moved_pin.lef
 	$(call show_failure,$(FOOTPRINT_CHECKS)/moved_pin.log,footprint:,python3 scripts/compare_footprint.py $(FOOTPRINT_REFERENCE) $(FOOTPRINT_CHECKS)/moved_pin.lef,check-footprint: an abstract with one descriptor pin moved)
 	$(call run_check,$(FOOTPRINT_CHECKS)/footprint.log,footprint:,python3 scripts/compare_footprint.py $(FOOTPRINT_REFERENCE) $(VIEWS)/$(TOP).lef)
+
+# leakage of the database under check at SS and TT, for the records
+.PHONY: leakage
+leakage: $(call as_built,$(CHECK_DB))
+	$(call run_check,$(CHECKS)/leakage.log,leakage:,$(CHECK_ENV) $(PNR_CHECK) scripts/leakage.tcl)
