@@ -17,6 +17,24 @@ fowey_asu,synth_cells,55158
 fowey_asu,timed_endpoints,67313
 fowey_asu,wide_line_rate_excess,0
 fowey_asu,wire_length_um,478422
+fowey_asu_1100,bench_cycles,4252
+fowey_asu_1100,bench_first_result_latency,12
+fowey_asu_1100,bench_lanes,2
+fowey_asu_1100,bench_wide_line_cycles,32
+fowey_asu_1100,cell_area_um2,10451.4
+fowey_asu_1100,core_area_um2,30478
+fowey_asu_1100,die_area_um2,33708.8
+fowey_asu_1100,excepted_endpoints,27216
+fowey_asu_1100,exceptions,17
+fowey_asu_1100,hold_slack_ns,0.006148
+fowey_asu_1100,max_delays_ns,15.909
+fowey_asu_1100,period_ns,0.909
+fowey_asu_1100,power_mw,64.3769
+fowey_asu_1100,setup_slack_ns,0.031134
+fowey_asu_1100,synth_cells,55639
+fowey_asu_1100,timed_endpoints,67508
+fowey_asu_1100,wide_line_rate_excess,0
+fowey_asu_1100,wire_length_um,492618
 fowey_asu_eco,bench_cycles,4229
 fowey_asu_eco,bench_first_result_latency,12
 fowey_asu_eco,bench_lanes,2
