@@ -76,7 +76,16 @@ The unknown output and SRAM reset checks simulate the patched RTL and testbench.
 The clone report and the lane balance record still read the base's scan stitching, cloning and detailed placement databases, because the ECO keeps the base's placement.
 
 The layout tool's scripts and the view checks read the final stage's name and folder from ``FLOW_FINAL`` and ``FLOW_FINAL_DIR`` (``eco`` and ``build/flow`` when unset), which ``VARIANT=eco`` exports.
-``make signoff`` signs off both layouts, runs the own checks of each, and fails if any of the four fails.
+``make signoff`` signs off the three layouts, runs the own checks of each, and fails if any of the six fails.
+
+Checking the 1.1 GHz grade
+--------------------------
+
+``VARIANT=g1100`` names the 1.1 GHz grade's files in the same way: ``build/g1100/flow/eco.odb`` and the files beside it, the grade's synthesis and proof in ``build/g1100/flow``, its sources in ``build/g1100/src``, views in ``build/g1100/views``, checks in ``build/checks_1100`` and the sign-off name ``fowey_asu_1100``.
+Every own check and fault runs on the grade's database and chain file, and the grade adds one check, ``make VARIANT=g1100 check-footprint``.
+It compares the grade's abstract with the 1.2 hand-off's (``build/metal_eco/views/fowey_asu.lef``): macro, class, size, origin, the pin set, and every pin's direction, use, layer and rectangles.
+It fails on a copy of the grade's abstract with one descriptor pin moved into the notch.
+Sign-off's ``frozen`` check holds the outline, pins, pin order and ports of the grade's DEF against the hand-off's.
 
 Scan shift
 ----------

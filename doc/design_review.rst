@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work, from the requirements and the
 plan alone, in three independent passes (ordinary traffic, limits with
 errors and mode changes, and the budgets). A second reading of the plan
-added S1 and S2, the hold-buffer census of release 1.0.1 added S3, and a reading of the release 1.2 plan (spare cells and a metal-only change) added E1 to E5. Each row gives the failing case as it was worked through,
+added S1 and S2, the hold-buffer census of release 1.0.1 added S3, and a reading of the release 1.2 plan (spare cells and a metal-only change) added E1 to E5, and a reading of the release 1.3 plan (a 1.1 GHz speed grade) added G1 to G5. Each row gives the failing case as it was worked through,
 its severity, the fix taken into the specification, and the testbench run
 or layout run that covers it. Testbench runs are named by their
 ``+test=`` argument.
@@ -229,3 +229,57 @@ or layout run that covers it. Testbench runs are named by their
        is bounded at 0.1 mW, and the power of base and ECO is recorded by
        class.
      - The power table of the release 1.2 record
+   * - G1
+     - The overflow run of the function bench started its timed cases from
+       a 60 ns phase repeat of ``clk`` and ``pclk``. At 0.909 ns no whole
+       number of periods makes 60 ns, so the run stopped at its first case
+       and the grade could pass no bench, gate-level or mutant check.
+     - Serious
+     - The run counts from measured ``pclk`` edges: each timed case starts
+       at the first ``clk`` edge after every twelfth ``pclk`` edge, and the
+       VERT of the edge trains is placed half a round trip from a transfer
+       start found by bisection. Every case and check is kept.
+     - ``+test=overflow`` and ``+test=errors`` at 1.0, 0.95 and 0.909 ns;
+       the grade's and the ECO's bench, gate-level and mutant checks
+       (twentieth run)
+   * - G2
+     - The timing plan of the grade started from the base's slack, counted
+       no repair margin and took moving slack between lane stages and
+       useful skew as sources of slack. The 1.2 hand-off's overflow event
+       had +41.1 ps at 1.0 GHz, so -49.9 ps at 0.909 ns.
+     - Serious
+     - A placed and clock-tree trial at 0.909 ns tabulated every path class
+       against the 50 ps repair margin before any fix. The overflow event
+       is the grade's one RTL change; the SRAM clock feed and synthesis
+       effort were tried and left as they were.
+     - The class tables of the release 1.3 record and the grade's sign-off
+       (twentieth run)
+   * - G3
+     - A power goal of 67.0 mW scaled the whole 58.07 mW by 1.1 x 1.05,
+       the fixed SRAM figures and leakage included, which allowed 11.6%
+       more energy per result instead of 5%.
+     - Minor
+     - The SRAM figures scale with the clock (2.75 and 4.4 mW, also in the
+       static drop), and the goal is 39.15 x 1.1 x 1.05 + 0.92 + 19.8 =
+       65.9 mW.
+     - The grade's ``power_mw`` goal (twentieth run)
+   * - G4
+     - Port budgets given as shares of the period would leave the
+       neighbours 32 to 50 ps less than the specification's delays at
+       0.909 ns, while the shift mode keeps ns, so each port would have two
+       contracts.
+     - Serious
+     - The budgets stay in ns as the specification gives them, and the
+       functional constraints differ from the 1.0 GHz grade's only in the
+       period.
+     - The grade's ``sdc`` and ``slack`` checks (twentieth run)
+   * - G5
+     - The die-area goal bounds only the bounding box, so pins, pin order
+       and the L could move while one abstract is said to serve both
+       grades.
+     - Serious
+     - The grade's configuration holds a ``[frozen]`` table against the
+       1.2 hand-off's layout (outline, pins, pin order, ports), and an own
+       check compares the two abstracts' size, pins and pin shapes.
+     - ``frozen`` in the grade's sign-off and ``make VARIANT=g1100
+       check-footprint`` (twentieth run)

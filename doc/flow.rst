@@ -255,6 +255,20 @@ Nets that gained a pin keep their wires and get a branch; nets that lost one are
 No cell is added, removed, moved or resized, fill included.
 ``flow/metal_eco_finish.tcl`` then reads the spliced DEF, checks the wiring and the router's rules, writes the database, netlist and SPEF, and reports the patch's paths at each corner.
 
+The 1.1 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 GHz grade is a fresh layout of the release 1.2 function, in the footprint of the 1.2 hand-off.
+``make VARIANT=g1100`` builds it into ``build/g1100``: a copy of the sources with the patches of ``eco/`` and then those of ``grade_1100/`` applied, a design description that gives ``clk`` 0.909 ns, its synthesis, and every layout stage from the floorplan on in ``build/g1100/flow``.
+The grade differs from the 1.0 GHz grade in three places only.
+
+* The functional constraints take the period from ``CLK_PERIOD_PS``, which the Makefile exports per grade (1000 or 909) and each sign-off configuration sets in its ``func`` mode, so the budgets and every other line are shared.
+* ``grade_1100/overflow_event.patch`` registers each lane's FIFO write and exponent before the overflow compare, because the compare, the lane OR and the stall term behind the rounding stage left the event register below the repair margin at 0.909 ns (see the release 1.3 record).
+* ``flow/settings_1100.tcl``, which the settings read last, names the timing view libraries ``fowey_asu_1100_<corner>``.
+
+The floorplan, pins, power grid, spare clusters, scan chains, clock gating, SRAM clock feed (two tree levels up) and the 50 ps setup repair margin are those of the 1.0 GHz grade.
+``make VARIANT=g1100 timing-classes CLASS_STAGE=cts`` tabulates the worst setup slack at SS of each path class on a stage's database (lane stages per lane, ``res_ready``, the overflow event, SRAM inputs and reads, scheduler, delta unit, clock-gate enables, ports), and ``make timing-class-table CLASS_TABLES="LABEL=TSV ..."`` sets such tables side by side against the repair margin.
+
 GDS and views
 ~~~~~~~~~~~~~
 
@@ -348,13 +362,13 @@ Release 1.0 (``67b5774``) is such a commit: its record was committed after it.
 
 You release in this order:
 
-1. Run ``make signoff SIGNOFF_ARGS="--record -j 6"`` on a clean checkout with an empty build folder.
+1. Run ``make signoff SIGNOFF_ARGS="--record"`` on a clean checkout with an empty build folder.
    The run must end in SIGNOFF PASS with every own check passing.
 2. Commit ``runs/signoff.csv`` with the run's record and the documents that quote its figures.
    That commit is the release, and its design files are those of step 1's checkout.
-3. On a clean checkout of the release commit, with an empty build folder, run ``make signoff SIGNOFF_ARGS="-j 6"`` without ``--record``.
+3. On a clean checkout of the release commit, with an empty build folder, run ``make signoff`` without ``--record``.
    It must end in SIGNOFF PASS, ``record`` included, with every own check passing.
-4. On the same build, run ``signoff run signoff/fowey_asu.toml --release -j 6 --out build/signoff/release``, which must pass with nothing open.
+4. On the same build, run ``signoff run signoff/NAME.toml --release --out build/signoff/release_NAME`` for each configuration (``fowey_asu``, ``fowey_asu_eco``, ``fowey_asu_1100``), which must pass with nothing open.
 5. Run the extra DRC draws on the same build with ``make drc-draws``, which runs ``--only drc --seed N`` for each seed in ``DRC_SEEDS``, each with its own ``--out``, and sums the windows that they and the sign-off run drew (``scripts/drc_windows.py``).
    Record the runs of steps 3 to 5 in ``runs/``.
 
