@@ -5,9 +5,38 @@ every synthetic vertex of a widened line or a dilated triangle it computes
 each attribute as a0 + u(a1 - a0) + v(a2 - a0) in FP32, with both products
 and the addend in one fused sum and one rounding, bit-exact with the
 project's Python model. It is one flat ASAP7 block with six SRAM macros,
-built for 1.0 GHz at SS (0.63 V, 100 C), with two extrapolation lanes.
+built for 1.0 GHz at SS (0.63 V, 100 C), with two extrapolation lanes, and
+in a 1.1 GHz speed grade of the same footprint.
 
 <img src="doc/layout.png" alt="Routed layout of fowey_asu" width="320">
+
+**Release 1.3** is commit `66b4343`, which holds the twentieth sign-off
+run's record in `runs/signoff.csv` for three configurations. It adds the
+1.1 GHz speed grade, `fowey_asu_1100` (`signoff/fowey_asu_1100.toml`): a
+fresh layout of the release 1.2 function, synthesized and laid out for
+`clk` at 0.909 ns, in the outline, pins and pin order of the 1.2 hand-off,
+which a `[frozen]` table and an abstract comparison hold. The grade has one
+RTL change of its own, `grade_1100/overflow_event.patch`, which registers
+each lane's FIFO write and exponent before the overflow compare; its
+settings are `flow/settings_1100.tcl` and its build folder `build/g1100/`.
+**The grade's hand-off is `build/g1100/flow/` with views in
+`build/g1100/views/`**; the 1.0 GHz grade's hand-off stays the 1.2 ECO's
+layout. The function bench's overflow run now counts from measured `pclk`
+edges, so it passes at 1.0 and 0.909 ns. The 1.2 base and ECO rebuild with
+release 1.2's final DEF hashes. `make signoff` with `--record` on a clean
+checkout of `f4a2465` ended in SIGNOFF PASS for the base and the ECO; the
+grade's run was stopped by the kernel for want of memory and passed when
+run again on the same build (twentieth run). Its record was committed as
+`66b4343`, which also makes `make signoff` sign off the grade after the
+other two. On a clean checkout of `66b4343`, a plain `make signoff` ended
+in SIGNOFF PASS for the base and the ECO with `record` passing and every
+own check of the three layouts passing; the grade's sign-off, stopped for
+want of memory beside two release runs, passed with `record` when run
+again on the same build (twenty-first run). `signoff run ... --release`
+then passed on that build for all three configurations with nothing
+open. `runs/release_1_3.rst` gives
+the path class tables before and after, the trials, and the grade's
+figures, which the table below gives beside the 1.0 GHz grade's.
 
 **Release 1.2** is commit `ff7584b`, which holds the eighteenth sign-off
 run's record in `runs/signoff.csv` for both configurations. It adds thirty
@@ -121,16 +150,59 @@ needs a reason from a report, a review finding or a failing test.
 | No SRAM access in a core reset | none | none in 18 runs of the RTL and both netlists | met |
 | Hand-off views | read back against the specification | views, GDS, timing views within 2.7 ps of flat timing, top-level route to every pin with no marker | met |
 
+The 1.1 GHz grade (`fowey_asu_1100`, twentieth run; targets of *Fowey-ASU
+specification*, Speed grades):
+
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Setup slack at SS, functional, at 0.909 ns | at least 0, with the 50 ps repair margin kept | +31.1 ps (delta unit) | met |
+| Hold slack at SS, TT and FF, both modes | at least 0 | +6.1 ps at FF, +13.6 at TT, +19.7 at SS | met |
+| Power on the workload | at most 65.9 mW | 64.377 mW | met |
+| Static IR drop per rail | 3% | 1.54% | met |
+| SLVT share | at most 32% | 15.7% | met |
+| Flop fanout after cloning | at most 24, with equivalence | 24 | met |
+| Lane stage balance | within 60 ps | 27.6 ps | met |
+| Hold buffers | at most 5,000 | 1,494 | met |
+| Cell area without spares | at most 11,300 um2 | 10,393.2 um2 | met |
+| Spare cells | as in 1.2 | 30 of 30 clusters, farthest site 22.05 um, 0.56% of area, 0.001 mW | met |
+| Footprint | `frozen` against the 1.2 hand-off, same abstract | outline, pins, pin order, ports unchanged; 666 pins and 682 pin shapes equal (`make VARIANT=g1100 check-footprint`) | met |
+| Slew | 320 ps | 279.8 ps at SS | met |
+| Lane latency, first result, wide line | 5 cycles, at most 12, at most 32.67 | 5, 12, 32.00 | met |
+| Mutants, coverage | 85% and 70% control; 90% | 96.7% and 95.0%; 99.7% lines, 99.5% branches | met |
+| Scan shift, unknown outputs, SRAM reset, views, timing views, top trial | as for the 1.0 GHz grade | all passed | met |
+
 The pending list is `tb/pending`, beside the testbench that the sign-off lock holds, and it is empty.
 
 ### Open items and known weaknesses
 
-* Release 1.2: no further DRC draws were made on the release layout, so
-  the 89 windows of the L that sign-off's DRC has never drawn stay
-  undrawn (about 40 further seeds were asked for). Power is 58.050 mW on
-  the base and 58.071 mW on the ECO, 20 uW above 1.1's, within the clock
-  network's spread between layouts. The ECO's setup slack at SS is
-  +41.1 ps, on the overflow bit's event register.
+* Release 1.3, DRC: five further sign-off draws (seeds 13 to 17) on the
+  1.2 hand-off's layout and its sign-off draw cover 183 of the L's 306
+  windows on that layout (`runs/drc_windows_1_2_handoff.txt`), and the
+  grade's sign-off draw with one further seed covers 112
+  (`runs/drc_windows_1_3_grade.txt`), with no marker beyond the stock
+  rules. About 40 further seeds were asked for on each layout: a draw took
+  25 to 40 minutes beside the sign-off runs, and draws beside three
+  sign-off runs ran the machine out of memory. With release 1.1's draws on
+  its own layout, 74 windows have never been drawn on any layout, most of
+  them over the SRAMs and on the die's corners and edge rows.
+* Release 1.3, grade timing: the delta unit (+26.9 ps in the flow,
+  +31.1 ps at sign-off), `res_ready` (+45.4 ps) and the SRAM inputs
+  (+49.4 ps) stay below the flow's 50 ps repair margin, above zero. Feeding
+  the SRAMs one tree level later cost 336 hold buffers on their inputs and
+  19 ps of their setup slack, so the feed stays two levels up.
+* Release 1.3, bench: the testbench rounds the half period to 1 ps, so the
+  grade's runs clock `clk` at 0.910 ns; the overflow run's reference rests
+  on a status round trip of three `pclk` cycles (periods below about
+  1.67 ns). At 0.909 ns one more branch of the delta unit
+  (`asu_delta.sv` line 485) goes uncovered.
+* Release 1.3, twentieth run: three sign-off runs side by side with DRC
+  draws beside them ran out of memory and the grade's run was stopped;
+  it was run again on the same build. `make signoff` now signs off the
+  grade after the two 1.0 GHz layouts.
+* Release 1.2: power is 58.050 mW on the base and 58.071 mW on the ECO,
+  20 uW above 1.1's, within the clock network's spread between layouts.
+  The ECO's setup slack at SS is +41.1 ps, on the overflow bit's event
+  register.
 
 * One mutant of the delta unit survives every test. It reads the
   one-below compare as 0, which changes no start while the scheduler puts
@@ -192,10 +264,12 @@ command, which is the project's sign-off.
 | `make place` | Synthesis to detailed placement |
 | `make eco` | The clock tree, routing and the ECO stage on the routed database |
 | `make views` | GDS, LEF, Liberty, timing and physical netlists, SPEF and SDC in `build/views/`, read back against the specification |
-| `make signoff` | Every stage to GDS and the views of both layouts, then the full sign-off and the own checks of each |
+| `make signoff` | Every stage to GDS and the views of the three layouts, then the full sign-off and the own checks of each |
 | `make own-checks` | The project's own checks: scan shift, unknown outputs, SRAM reset, Vt mix, flop fanout, lane balance, views, GDS, timing views against flat timing, top-level routing trial |
 | `make drc-draws` | Sign-off's DRC with each seed in `DRC_SEEDS`, and the windows that all runs drew |
 | `make records` | The records of the final database, after sign-off has judged it: cells by role, power by class, scan SI hold paths, the flow's hold slack against sign-off's, cloning, lane balance, notch markers, integration figures |
+| `make VARIANT=g1100 TARGET` | The same on the 1.1 GHz grade: its sources, synthesis, layout stages, views, own checks and faults in `build/g1100/`, and `check-footprint` |
+| `make VARIANT=g1100 timing-classes CLASS_STAGE=cts` | Worst setup slack at SS of each path class on a stage's database |
 | `make VARIANT=eco TARGET` | An own check, fault, record, the GDS or the views on the metal-only ECO of release 1.2 instead of the base layout (see `doc/checks.rst`) |
 | `make eco-source`, `make eco-synth`, `make eco-equiv-synth`, `make eco-bench` | The sources with `eco/*.patch` applied, their synthesis, its equivalence with them, and sign-off's RTL checks on them |
 
