@@ -8,17 +8,25 @@ include tools/tools.mk
 
 TOP := fowey_asu
 
-# Layout under check: the 1.0 GHz base, its metal-only ECO (VARIANT=eco) or the 1.1 GHz speed grade (VARIANT=g1100).
-# The base and the ECO share the base's layout stages; the speed grade has its own sources, stages and folder.
+# Layout under check: the 1.0 GHz base, its metal-only ECO (VARIANT=eco), the 1.1 GHz speed grade (VARIANT=g1100) or
+# the three-lane derivative (VARIANT=3lane). The base and the ECO share the base's layout stages; the speed grade and
+# the derivative each have their own sources, settings, stages and folder.
 VARIANT ?= base
 GRADE := build/g1100
 GRADE_PERIOD_NS := 0.909
+DERIVATIVE := build/3lane
 ifeq ($(VARIANT),g1100)
 BUILD := $(GRADE)/flow
 SOURCE_DESIGN := $(GRADE)/design.json
 LIMITS := signoff/$(TOP)_1100.limits.toml
 GRADE_SETTINGS := flow/settings_1100.tcl
 export CLK_PERIOD_PS := 909
+else ifeq ($(VARIANT),3lane)
+BUILD := $(DERIVATIVE)/flow
+SOURCE_DESIGN := $(DERIVATIVE)/design.json
+LIMITS := signoff/$(TOP)_3lane.limits.toml
+GRADE_SETTINGS := flow/settings_3lane.tcl
+export CLK_PERIOD_PS := 1000
 else
 BUILD := build/flow
 SOURCE_DESIGN := design.json
@@ -88,8 +96,22 @@ TRIAL := $(CHECKS)/top_trial
 SIGNOFF_NAME := $(TOP)_1100
 export FLOW_FINAL := $(FINAL)
 export FLOW_FINAL_DIR := $(FINAL_DIR)
+else ifeq ($(VARIANT),3lane)
+FINAL := eco
+FINAL_DIR := $(BUILD)
+DESIGN := $(SOURCE_DESIGN)
+SOURCE_ROOT := $(DERIVATIVE)/src/
+CHECK_SOURCES = $(SOURCES)
+CHECK_PROVED := $(NETLIST)
+CHECK_EQUIV := $(EQUIV_SYNTH_DIR)/pass
+VIEWS := $(DERIVATIVE)/views
+CHECKS := build/checks_3lane
+TRIAL := $(CHECKS)/top_trial
+SIGNOFF_NAME := $(TOP)_3lane
+export FLOW_FINAL := $(FINAL)
+export FLOW_FINAL_DIR := $(FINAL_DIR)
 else
-$(error VARIANT is base, eco or g1100, not $(VARIANT))
+$(error VARIANT is base, eco, g1100 or 3lane, not $(VARIANT))
 endif
 
 .PHONY: all synth floorplan place early equiv equiv-synth check-floorplan clean-flow FORCE
@@ -227,6 +249,35 @@ $(GRADE)/design.json: $(GRADE)/source.sum scripts/design_copy.py
 # sign-off's RTL checks on the grade's sources at its clock
 grade-bench: $(GRADE)/design.json
 	$(SIGNOFF) signoff/$(TOP)_1100.toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_1100.rtl
+
+# Sources of the three-lane derivative: the same copy with the ECO patches and then the derivative's own applied in
+# name order, which set the lane count, carry the changes that its rate needs and give its bench the values that
+# follow from the lane count.
+DERIVATIVE_PATCHES := $(sort $(wildcard three_lane/*.patch))
+
+.PHONY: derivative-source derivative-bench derivative-bench-quick
+
+derivative-source: $(DERIVATIVE)/design.json
+
+$(DERIVATIVE)/source.sum: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) $(DERIVATIVE_PATCHES) $(ECO_COPY))
+
+$(DERIVATIVE)/design.json: $(DERIVATIVE)/source.sum scripts/design_copy.py
+	rm -rf $(DERIVATIVE)/src && mkdir -p $(DERIVATIVE)/src
+	cp --parents $(ECO_COPY) $(DERIVATIVE)/src/
+	@echo "derivative source: $(words $(ECO_COPY)) files, $(words $(ECO_PATCHES) $(DERIVATIVE_PATCHES)) patches"
+	for patch in $(ECO_PATCHES) $(DERIVATIVE_PATCHES); do \
+	  echo "derivative source: applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(DERIVATIVE)/src < $$patch || exit 1; \
+	done
+	python3 scripts/design_copy.py $(DERIVATIVE)/src/design.json $(DERIVATIVE)/src/ $@
+
+# sign-off's RTL checks on the derivative's sources, and the lock, design and bench alone, which continuous integration runs
+derivative-bench: $(DERIVATIVE)/design.json
+	$(SIGNOFF) signoff/$(TOP)_3lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_3lane.rtl
+
+derivative-bench-quick: $(DERIVATIVE)/design.json
+	$(SIGNOFF) signoff/$(TOP)_3lane.toml --only lock,design,bench --out build/signoff/$(TOP)_3lane.bench
 
 # synthesis of the patched sources, with the base's script and constraints, and its proof against them
 eco-synth: $(ECO_NETLIST)

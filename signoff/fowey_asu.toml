@@ -1,6 +1,6 @@
 # Fowey-ASU sign-off configuration
 
-include = ["signoff/fowey_asu.limits.toml", "signoff/fowey_asu.common.toml"]
+include = ["signoff/fowey_asu.limits.toml", "signoff/fowey_asu.common.toml", "signoff/fowey_asu.two_lane.toml"]
 design = "design.json"
 
 # modes, with the core period in ps

@@ -1,6 +1,6 @@
 # Fowey-ASU 1.1 GHz speed grade sign-off configuration
 
-include = ["signoff/fowey_asu_1100.limits.toml", "signoff/fowey_asu.common.toml"]
+include = ["signoff/fowey_asu_1100.limits.toml", "signoff/fowey_asu.common.toml", "signoff/fowey_asu.two_lane.toml"]
 design = "build/g1100/design.json"
 
 # modes, with the core period in ps
