@@ -11,12 +11,10 @@ import subprocess
 import sys
 
 import lef_cutouts
+import outline
 
-# frozen outline of the specification, um
-WIDTH = 191.484
-HEIGHT = 176.04
-NOTCH_X = 127.656
-NOTCH_Y = 88.02
+# frozen outline of the layout under check, um
+WIDTH, HEIGHT, NOTCH_X, NOTCH_Y = outline.outline()
 
 # pins stay 2 um from the corners, and an M5 pin may step east off a link strap
 PIN_MARGIN = 2.0

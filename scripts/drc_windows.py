@@ -10,11 +10,10 @@ import sys
 
 import klayout.db as db
 
-# frozen outline of the specification, um
-WIDTH = 191.484
-HEIGHT = 176.04
-NOTCH_X = 127.656
-NOTCH_Y = 88.02
+import outline
+
+# frozen outline of the layout under check, um
+WIDTH, HEIGHT, NOTCH_X, NOTCH_Y = outline.outline()
 
 # sign-off divides the die's bounding box into this grid of windows
 COLUMNS = 20
@@ -98,6 +97,8 @@ def main():
     parser.add_argument("runs", nargs="+", help="LABEL=FOLDER of a sign-off run with a drc folder")
     parser.add_argument("--def", dest="def_path", help="final DEF, to count the windows over the SRAMs")
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of an SRAM macro")
+    parser.add_argument("--earlier", action="append", default=[],
+                        help="record of this script on the same layout, whose runs count as drawn before these")
     arguments = parser.parse_args()
 
     failed = []
@@ -106,6 +107,24 @@ def main():
     print(f"drc windows: {COLUMNS} x {ROWS} windows over {WIDTH} x {HEIGHT} um, "
           f"{sum(in_l(c, r) for c in range(COLUMNS) for r in range(ROWS))} of them on the L", flush=True)
     print(f"{'run':<12} {'windows':>8} {'new':>5} {'covered':>8} {'violations':>11} {'stock':>7}  verdict")
+
+    # runs of earlier records, by the windows that they list
+    grid = f"drc windows: {COLUMNS} x {ROWS} windows over {WIDTH} x {HEIGHT} um,"
+    for record in arguments.earlier:
+        lines = open(record).read().splitlines()
+        if not any(line.startswith(grid) for line in lines):
+            failed.append(f"{record}: not a record of the same window grid")
+            continue
+        runs = [re.fullmatch(r"drc windows: (\S+) drew ((?:\d+,\d+ ?)*)", line) for line in lines]
+        runs = [match for match in runs if match]
+        if not runs:
+            failed.append(f"{record}: no run lists its windows")
+        for match in runs:
+            label = f"{match.group(1)}*"
+            windows = {tuple(int(value) for value in item.split(",")) for item in match.group(2).split()}
+            new = windows - covered
+            covered |= windows
+            print(f"{label:<12} {len(windows):>8} {len(new):>5} {len(covered):>8} {'-':>11} {'-':>7}  earlier", flush=True)
     for argument in arguments.runs:
         label, folder = argument.split("=", 1)
         drc = os.path.join(folder, "drc")
@@ -159,7 +178,9 @@ def main():
         over = [window for window in missing if macro_share(*window, macros) >= 0.5]
         print(f"drc windows: {len(over)} of the {len(missing)} not checked windows lie at least half over an SRAM, "
               f"against {sum(macro_share(*window, macros) >= 0.5 for window in covered)} of the {len(covered)} checked")
-    print("drc windows: markers by rule, all runs: " + ", ".join(f"{rule} {count}" for rule, count in sorted(rules_total.items())))
+    if arguments.earlier:
+        print("drc windows: runs marked * come from " + ", ".join(arguments.earlier) + ", by the windows that they list")
+    print("drc windows: markers by rule, these runs: " + ", ".join(f"{rule} {count}" for rule, count in sorted(rules_total.items())))
     if failed:
         print("drc windows: FAIL " + "; ".join(failed))
         sys.exit(1)

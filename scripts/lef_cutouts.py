@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+import outline
+
 METALS = [f"M{level}" for level in range(1, 10)]
 SUPPLY_USES = ("POWER", "GROUND")
 EPSILON = 1e-4
@@ -289,8 +291,9 @@ def pair(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
-    parser.add_argument("--die", type=pair, default=(191.484, 176.04), help="width,height in um")
-    parser.add_argument("--notch", type=pair, default=(127.656, 88.02), help="notch corner x,y in um")
+    width, height, notch_x, notch_y = outline.outline()
+    parser.add_argument("--die", type=pair, default=(width, height), help="width,height in um")
+    parser.add_argument("--notch", type=pair, default=(notch_x, notch_y), help="notch corner x,y in um")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--gds", help="layout whose metal of other nets the cut-outs must keep under obstructions")
     parser.add_argument("--restore", action="store_true", help="put the obstructions back over that metal first")

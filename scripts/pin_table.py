@@ -4,9 +4,10 @@
 import argparse
 import re
 
-# frozen notch corner, um
-NOTCH_X = 127.656
-NOTCH_Y = 88.02
+import outline
+
+# frozen notch corner of the layout under check, um
+NOTCH_X, NOTCH_Y = outline.outline()[2:]
 
 
 def natural_key(name):
