@@ -38,6 +38,13 @@ export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
 
 $(shell mkdir -p $(BUILD))
 
+# sed edit that moves the first descriptor pin on the notch's south edge 0.2 um north, into the notch, for the faults
+ifeq ($(VARIANT),3lane)
+NOTCH_PIN_EDIT := 0,/ 92.95 \(\S*\) 93.15 ;/s// 93.15 \1 93.35 ;/
+else
+NOTCH_PIN_EDIT := 0,/ 87.82 \(\S*\) 88.02 ;/s// 88.02 \1 88.22 ;/
+endif
+
 SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SOURCE_DESIGN)"))["files"]))')
 NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_COMMON := flow/settings.tcl $(GRADE_SETTINGS) flow/lib.tcl constraints/func.sdc $(FLOW_HOOKS)
@@ -412,7 +419,7 @@ views: check-views
 
 check-views: $(call as_built,$(VIEWS)/done)
 	@mkdir -p $(VIEWS_CHECKS)
-	sed '0,/ 87.82 \(\S*\) 88.02 ;/s// 88.02 \1 88.22 ;/' $(VIEWS)/fowey_asu.lef > $(VIEWS_CHECKS)/notch_pin.lef
+	sed '$(NOTCH_PIN_EDIT)' $(VIEWS)/fowey_asu.lef > $(VIEWS_CHECKS)/notch_pin.lef
 	$(call show_failure,$(VIEWS_CHECKS)/notch_pin.log,views:,$(VIEWS_CHECK) --parts abstract --lef $(VIEWS_CHECKS)/notch_pin.lef,check-views: an abstract with one descriptor pin in the notch)
 	{ grep "^source" constraints/func.sdc; cat $(VIEWS)/$(TOP)_func_ss.sdc; } > $(VIEWS_CHECKS)/$(TOP)_func_ss.sdc
 	$(call show_failure,$(VIEWS_CHECKS)/sourcing_sdc.log,views:,$(VIEWS_CHECK) --parts constraints --sdc $(VIEWS_CHECKS)/$(TOP)_func_ss.sdc,check-views: an SDC view that sources the budget procedures)
@@ -494,17 +501,19 @@ doc/layout.png: $(FINAL_DIR)/$(FINAL).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(FINAL).def PICTURE_WIDTH=400 PICTURE_PNG=$@ \
 	  openroad -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; false; }
 
-# Sign-off of the three layouts, built from the checkout as it stands, each followed by its own checks. SIGNOFF_ARGS=--record
-# keeps the figures in runs/. The ECO's and the speed grade's GDS, views and proofs are made with VARIANT=eco and
-# VARIANT=g1100, whose rules name their folders. The grade's footprint is held against the ECO's layout.
+# Sign-off of the four layouts, built from the checkout as it stands, each followed by its own checks. SIGNOFF_ARGS=--record
+# keeps the figures in runs/. The ECO's, the speed grade's and the derivative's GDS, views and proofs are made with
+# VARIANT=eco, VARIANT=g1100 and VARIANT=3lane, whose rules name their folders. The grade's footprint is held against the
+# ECO's layout.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
 ECO_SIGNOFF_INPUTS := $(ECO_LAYOUT)/$(TOP).gds $(ECO_LAYOUT)/views/done $(ECO_EQUIV_SYNTH_DIR)/pass
 GRADE_SIGNOFF_INPUTS := $(GRADE)/flow/$(TOP).gds $(GRADE)/views/done $(realpath build)/g1100/flow/equiv_synth/pass
+DERIVATIVE_SIGNOFF_INPUTS := $(DERIVATIVE)/flow/$(TOP).gds $(DERIVATIVE)/views/done $(realpath build)/3lane/flow/equiv_synth/pass
 
 $(if $(and $(filter signoff,$(MAKECMDGOALS)),$(filter-out base,$(VARIANT))),$(error make signoff judges every layout, without VARIANT))
 
-.PHONY: eco-signoff-inputs grade-signoff-inputs
+.PHONY: eco-signoff-inputs grade-signoff-inputs derivative-signoff-inputs
 
 eco-signoff-inputs: $(BUILD)/eco.odb
 	$(MAKE) VARIANT=eco $(ECO_SIGNOFF_INPUTS)
@@ -512,27 +521,41 @@ eco-signoff-inputs: $(BUILD)/eco.odb
 grade-signoff-inputs:
 	$(MAKE) VARIANT=g1100 $(GRADE_SIGNOFF_INPUTS)
 
-# The two 1.0 GHz layouts are judged side by side with SIGNOFF_JOBS jobs each, and the grade after them, beside their
-# own checks: three sign-off runs side by side ran out of memory. The base's and the ECO's own checks run one after the
-# other, because both share the base layout's stamp files, which two makes side by side would race on. Each log is in
-# build/ and is printed when its group has ended.
+derivative-signoff-inputs:
+	$(MAKE) VARIANT=3lane $(DERIVATIVE_SIGNOFF_INPUTS)
+
+# At most two sign-off runs go side by side, with SIGNOFF_JOBS jobs each, because a run takes 8 to 10 GB and three ran out
+# of memory: the two 1.0 GHz layouts first, then the grade and the derivative, each followed by its own checks, beside
+# the own checks of the first two. The base's and the ECO's own checks run one after the other, because both share the
+# base layout's stamp files, which two makes side by side would race on. Each log is in build/ and is printed when its
+# group has ended.
 SIGNOFF_LOGS := build/signoff_$(TOP)
-signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass eco-signoff-inputs grade-signoff-inputs
+
+# $(call signoff_then_checks,CONFIGURATION,VARIANT,LOG_NAME): sign-off and then the own checks, their two exit codes in a status file
+signoff_then_checks = { signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(3).log 2>&1; run_verdict=$$?; \
+  $(MAKE) -k VARIANT=$(2) own-checks > $(SIGNOFF_LOGS)/own_checks_$(3).log 2>&1; \
+  echo "$$run_verdict $$?" > $(SIGNOFF_LOGS)/$(3).status; }
+
+signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass eco-signoff-inputs grade-signoff-inputs derivative-signoff-inputs
 	mkdir -p $(SIGNOFF_LOGS)
+	rm -f $(SIGNOFF_LOGS)/*.status
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
 	  signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
 	  wait $$base; verdict=$$?; wait $$eco; eco_verdict=$$?; \
 	  cat $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco.log; \
-	  { signoff run signoff/$(TOP)_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/grade.log 2>&1; grade_verdict=$$?; \
-	    $(MAKE) -k VARIANT=g1100 own-checks > $(SIGNOFF_LOGS)/own_checks_1100.log 2>&1; \
-	    echo "$$grade_verdict $$?" > $(SIGNOFF_LOGS)/grade.status; } & grade_run=$$!; \
+	  $(call signoff_then_checks,$(TOP)_1100,g1100,grade) & grade_run=$$!; \
+	  $(call signoff_then_checks,$(TOP)_3lane,3lane,3lane) & derivative_run=$$!; \
 	  $(MAKE) -k own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1; checks=$$?; \
 	  $(MAKE) -k VARIANT=eco own-checks > $(SIGNOFF_LOGS)/own_checks_eco.log 2>&1; eco_checks=$$?; \
-	  wait $$grade_run; read grade_verdict grade_checks < $(SIGNOFF_LOGS)/grade.status; \
-	  cat $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/own_checks_eco.log $(SIGNOFF_LOGS)/own_checks_1100.log; \
+	  wait $$grade_run; wait $$derivative_run; \
+	  read grade_verdict grade_checks < $(SIGNOFF_LOGS)/grade.status || grade_verdict=lost; \
+	  read derivative_verdict derivative_checks < $(SIGNOFF_LOGS)/3lane.status || derivative_verdict=lost; \
+	  cat $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/3lane.log $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/own_checks_eco.log \
+	    $(SIGNOFF_LOGS)/own_checks_grade.log $(SIGNOFF_LOGS)/own_checks_3lane.log; \
 	  echo "signoff: base $$verdict, base own checks $$checks, ECO $$eco_verdict, ECO own checks $$eco_checks," \
-	    "1.1 GHz grade $$grade_verdict, grade own checks $$grade_checks (0 is a pass)"; \
-	  test $$verdict -eq 0 -a $$checks -eq 0 -a $$eco_verdict -eq 0 -a $$eco_checks -eq 0 -a $$grade_verdict -eq 0 -a $$grade_checks -eq 0
+	    "1.1 GHz grade $$grade_verdict, grade own checks $$grade_checks, three-lane derivative $$derivative_verdict," \
+	    "derivative own checks $$derivative_checks (0 is a pass)"; \
+	  test "$$verdict $$checks $$eco_verdict $$eco_checks $$grade_verdict $$grade_checks $$derivative_verdict $$derivative_checks" = "0 0 0 0 0 0 0 0"
 
 # DRC on further windows: sign-off's drc check with other seeds, each in a folder of its own, and the windows
 # that these runs and the last sign-off run drew together
@@ -581,7 +604,7 @@ test-bench:
 	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).rtl
 
 # everything that continuous integration runs, each group to the end even where one fails, with a count
-CHECK_GROUPS := test-model test-units test-bench place check-floorplan equiv-synth early
+CHECK_GROUPS := test-model test-units test-bench derivative-bench-quick place check-floorplan equiv-synth early
 
 check:
 	@passed=0; failed=""; \
@@ -882,7 +905,7 @@ fault-slow-stage:
 	$(FLOW_ENV) FAULT_DATABASE=$(CHECK_DB) FAULT_SPEF=$(CHECK_SPEF) $(PNR_CHECK) tests/faults/slow_stage.tcl
 
 fault-notch-pin:
-	sed -i '0,/ 87.82 \(\S*\) 88.02 ;/s// 88.02 \1 88.22 ;/' $(VIEWS)/$(TOP).lef
+	sed -i '$(NOTCH_PIN_EDIT)' $(VIEWS)/$(TOP).lef
 
 # a standard cell of the metal-only ECO moved by one site, which the frozen base layers must catch
 fault-eco-moved-cell:
@@ -918,7 +941,7 @@ FOOTPRINT_CHECKS := $(CHECKS)/footprint
 .PHONY: check-footprint
 check-footprint: $(call as_built,$(VIEWS)/done)
 	@mkdir -p $(FOOTPRINT_CHECKS)
-	sed '0,/ 87.82 \(\S*\) 88.02 ;/s// 88.02 \1 88.22 ;/' $(VIEWS)/$(TOP).lef > $(FOOTPRINT_CHECKS)/moved_pin.lef
+	sed '$(NOTCH_PIN_EDIT)' $(VIEWS)/$(TOP).lef > $(FOOTPRINT_CHECKS)/moved_pin.lef
 	$(call show_failure,$(FOOTPRINT_CHECKS)/moved_pin.log,footprint:,python3 scripts/compare_footprint.py $(FOOTPRINT_REFERENCE) $(FOOTPRINT_CHECKS)/moved_pin.lef,check-footprint: an abstract with one descriptor pin moved)
 	$(call run_check,$(FOOTPRINT_CHECKS)/footprint.log,footprint:,python3 scripts/compare_footprint.py $(FOOTPRINT_REFERENCE) $(VIEWS)/$(TOP).lef)
 
