@@ -40,7 +40,7 @@ $(shell mkdir -p $(BUILD))
 
 # sed edit that moves the first descriptor pin on the notch's south edge 0.2 um north, into the notch, for the faults
 ifeq ($(VARIANT),3lane)
-NOTCH_PIN_EDIT := 0,/ 92.95 \(\S*\) 93.15 ;/s// 93.15 \1 93.35 ;/
+NOTCH_PIN_EDIT := 0,/ 93.22 \(\S*\) 93.42 ;/s// 93.42 \1 93.62 ;/
 else
 NOTCH_PIN_EDIT := 0,/ 87.82 \(\S*\) 88.02 ;/s// 88.02 \1 88.22 ;/
 endif
