@@ -495,9 +495,11 @@ report-integration: $(FINAL_DIR)/$(FINAL).odb
 	done
 
 # layout picture for the documents, without supply straps and fill
-picture: doc/layout.png
+PICTURE := doc/layout$(if $(filter g1100,$(VARIANT)),_1100)$(if $(filter 3lane,$(VARIANT)),_3lane).png
 
-doc/layout.png: $(FINAL_DIR)/$(FINAL).odb flow/picture.tcl
+picture: $(PICTURE)
+
+$(PICTURE): $(FINAL_DIR)/$(FINAL).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(FINAL).def PICTURE_WIDTH=400 PICTURE_PNG=$@ \
 	  openroad -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; false; }
 
