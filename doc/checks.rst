@@ -83,6 +83,8 @@ Checking the 1.1 GHz grade
 
 ``VARIANT=g1100`` names the 1.1 GHz grade's files in the same way: ``build/g1100/flow/eco.odb`` and the files beside it, the grade's synthesis and proof in ``build/g1100/flow``, its sources in ``build/g1100/src``, views in ``build/g1100/views``, checks in ``build/checks_1100`` and the sign-off name ``fowey_asu_1100``.
 Every own check and fault runs on the grade's database and chain file, and the grade adds one check, ``make VARIANT=g1100 check-footprint``.
+``VARIANT=3lane`` names the three-lane derivative's files likewise: ``build/3lane/flow``, ``build/3lane/src``, ``build/3lane/views``, checks in ``build/checks_3lane`` and the sign-off name ``fowey_asu_3lane``.
+Every own check and fault runs on the derivative's database and chain file, and the checks that hold an abstract or a layout against the L take the derivative's outline from its settings.
 It compares the grade's abstract with the 1.2 hand-off's (``build/metal_eco/views/fowey_asu.lef``): macro, class, size, origin, the pin set, and every pin's direction, use, layer and rectangles.
 It fails on a copy of the grade's abstract with one descriptor pin moved into the notch.
 Sign-off's ``frozen`` check holds the outline, pins, pin order and ports of the grade's DEF against the hand-off's.

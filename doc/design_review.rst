@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work, from the requirements and the
 plan alone, in three independent passes (ordinary traffic, limits with
 errors and mode changes, and the budgets). A second reading of the plan
-added S1 and S2, the hold-buffer census of release 1.0.1 added S3, and a reading of the release 1.2 plan (spare cells and a metal-only change) added E1 to E5, and a reading of the release 1.3 plan (a 1.1 GHz speed grade) added G1 to G5. Each row gives the failing case as it was worked through,
+added S1 and S2, the hold-buffer census of release 1.0.1 added S3, and a reading of the release 1.2 plan (spare cells and a metal-only change) added E1 to E5, a reading of the release 1.3 plan (a 1.1 GHz speed grade) added G1 to G5, and a reading of the release 1.4 plan (a three-lane derivative) added H1 to H5. Each row gives the failing case as it was worked through,
 its severity, the fix taken into the specification, and the testbench run
 or layout run that covers it. Testbench runs are named by their
 ``+test=`` argument.
@@ -283,3 +283,48 @@ or layout run that covers it. Testbench runs are named by their
        check compares the two abstracts' size, pins and pin shapes.
      - ``frozen`` in the grade's sign-off and ``make VARIANT=g1100
        check-footprint`` (twentieth run)
+   * - H1
+     - The bench fixes ``LANES`` at 2, the ID (``0xA5A0_0202``), MODE's
+       reset (``0x0000_0021``) and the overflow run's literal ID, so at
+       three lanes every run stops at its ID check. Keeping MODE's reset at
+       two lanes would run the workload on two lanes (32 cycles a line).
+     - Serious
+     - The derivative's bench patch changes exactly these four values, and
+       MODE resets to every lane (``0x0000_0031``). The specification gives
+       the derivative's ID and reset values.
+     - The derivative's ``bench``, ``gatesim`` and ``mutants`` checks
+       (twenty-second run), with the patch shown whole in the release 1.4
+       record
+   * - H2
+     - An energy goal of power x wide-line cycles credits the 18 mW of
+       SRAM figures that sign-off adds, a constant, so a three-lane layout
+       could spend 14% more energy a line than the two-lane hand-off.
+     - Serious
+     - The goal is (power on the workload - 18 mW) x wide-line cycles, at
+       most 1,282.3 pJ, the two-lane hand-off's.
+     - The derivative's ``wide_line_energy_pj`` goal (twenty-second run)
+   * - H3
+     - The constant-output allow list names result words 2 and 3, but at
+       three lanes word 2 toggles and only word 3 stays 0.
+     - Minor
+     - The two-lane list stands in a file that the three two-lane
+       configurations include; the derivative's configuration lists word
+       3 and its mask and first bits alone.
+     - The derivative's ``structure`` check (twenty-second run)
+   * - H4
+     - A bus register on a bank-to-lane path would add a cycle to the
+       first result, which measures 12 cycles against at most 12.
+     - Minor
+     - No register is added. The derivative's one RTL change is in the
+       scheduler's issue and adds none, and its placed and routed class
+       tables show the lane inputs above the 50 ps repair margin.
+     - ``bench_first_result_latency`` and the bench's edge checks
+       (twenty-second run)
+   * - H5
+     - Four sign-off runs side by side take 32 to 40 GB, and release 1.3's
+       runs each lost one run to the out-of-memory killer beside other
+       work.
+     - Minor
+     - ``make signoff`` runs at most two sign-off runs at a time, and DRC
+       draws count as one of the two.
+     - ``make signoff`` of the four configurations (twenty-third run)

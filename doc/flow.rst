@@ -269,6 +269,21 @@ The grade differs from the 1.0 GHz grade in three places only.
 The floorplan, pins, power grid, spare clusters, scan chains, clock gating, SRAM clock feed (two tree levels up) and the 50 ps setup repair margin are those of the 1.0 GHz grade.
 ``make VARIANT=g1100 timing-classes CLASS_STAGE=cts`` tabulates the worst setup slack at SS of each path class on a stage's database (lane stages per lane, ``res_ready``, the overflow event, SRAM inputs and reads, scheduler, delta unit, clock-gate enables, ports), and ``make timing-class-table CLASS_TABLES="LABEL=TSV ..."`` sets such tables side by side against the repair margin.
 
+The three-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three-lane derivative is a layout of its own, in an outline of its own.
+``make VARIANT=3lane`` builds it into ``build/3lane``: a copy of the sources with the patches of ``eco/`` and then those of ``three_lane/`` applied, its synthesis, and every layout stage from the floorplan on in ``build/3lane/flow``.
+
+* ``three_lane/lanes_rtl.patch`` sets ``LANES`` to 3 and lets the scheduler issue from up to three plane groups (see *Fowey-ASU specification*, Three-lane derivative).
+* ``three_lane/lanes_bench.patch`` gives the bench the four values that follow from the lane count: ``LANES``, the ID, MODE's reset value and the overflow run's literal ID.
+* ``flow/settings_3lane.tcl``, which the settings read last, holds the derivative's frozen outline and names its timing view libraries ``fowey_asu_3lane_<corner>``.
+
+The rows, macro columns, pins, power grid, spare clusters, scan chains, clock gating, SRAM clock feed and repair margins follow from the outline as in the two-lane block.
+The scripts that check an abstract or a layout against the L read the outline from the same settings, so they judge each configuration against its own.
+The own checks, faults and records take ``VARIANT=3lane`` and write to ``build/checks_3lane``.
+``make derivative-bench`` runs sign-off's RTL checks on the derivative's sources, and ``make check`` runs its lock, design and bench checks.
+
 GDS and views
 ~~~~~~~~~~~~~
 

@@ -51,6 +51,35 @@ each Liberty file and the ``clk`` period of the functional SDC views before
 you time the top. The port budgets of both grades are the same in ps, so
 the neighbours' constraints need no change.
 
+Three-lane derivative
+---------------------
+
+The three-lane derivative is a product of its own, with a larger outline,
+and it does not fit the two-lane block's slot. It is in progress and not
+released, so its views serve floorplan and timing trials only. Its
+function and registers are those of release 1.2, with three results a
+beat, ID ``0xA5A0_0203`` (bits 7:0 give the lanes) and MODE resetting to
+``0x0000_0031``. ``res_data[127:96]``, ``res_mask[3]`` and ``res_first[3]``
+are always 0, so you may leave them unconnected.
+
+=======================  ============================  ======================================
+Item                     Two-lane block (1.0 GHz)      Three-lane derivative
+=======================  ============================  ======================================
+Build                    ``make VARIANT=eco views``    ``make VARIANT=3lane views``
+Folder                   ``build/metal_eco/views/``    ``build/3lane/views/``
+Abstract ``SIZE``        191.484 BY 176.04             202.824 BY 186.84
+Notch corner             (127.656, 88.02)              (135.216, 93.42)
+Liberty library names    ``fowey_asu_ss`` and so on    ``fowey_asu_3lane_ss`` and so on
+Sign-off configuration   ``fowey_asu_eco``             ``fowey_asu_3lane``
+=======================  ============================  ======================================
+
+Every configuration's views hold the cell ``fowey_asu`` with the same
+ports, so you tell them apart by the abstract's ``SIZE`` and the library
+name in each Liberty file, and read exactly one configuration's views in
+a top. The port budgets, pin edges and pin order are the same as the
+two-lane block's. The pins are spread over the longer edges, so their
+positions differ.
+
 Views
 -----
 

@@ -314,6 +314,81 @@ and the SRAM figures of the table (19.8 mW). Every other target of
 five cycles and the first result at most 12 cycles, so the rate per cycle
 is the same and the rate per second rises by a tenth.
 
+Three-lane derivative
+---------------------
+
+The derivative is a second product of the same design with three lanes,
+for the GPU parts whose raster engines want three components a cycle. It
+has the release 1.2 function (STATUS.OVERFLOW), the same ports, clocks,
+modes, port budgets and register map as the two-lane block, and runs at
+1.0 GHz at SS. Its sources are the RTL with the function patch and the
+derivative's own patch, which sets ``LANES`` to 3 and changes the
+scheduler's issue as described below. Its sign-off configuration is
+``fowey_asu_3lane``.
+
+=======================  =====================  =====================
+Item                     Two-lane block         Three-lane derivative
+=======================  =====================  =====================
+ID                       ``0xA5A0_0202``        ``0xA5A0_0203``
+MODE reset               ``0x0000_0021``        ``0x0000_0031``
+Results per beat         1 or 2                 1 to 3
+Constant result outputs  words 2 and 3          word 3
+Wide line (64 results)   32 cycles              22 cycles
+=======================  =====================  =====================
+
+MODE.ACTIVE_LANES resets to 3, so a part that never writes MODE runs on
+every lane. ``res_data[127:96]``, ``res_mask[3]`` and ``res_first[3]`` are
+always 0.
+
+**Rate.** A beat never holds results of two primitives, so a wide line of
+64 results takes at least 22 beats at three lanes, which is the rate of
+the goal (at most 64 / 3 + 0.67 cycles). The first result stays at most 12
+cycles after VERT acceptance and the lane exactly five cycles. A beat may
+take components from up to three plane groups of four, across up to three
+vertices of one primitive. While at least two vertices wait for the plane
+fetch, a beat that would leave a lane idle waits one cycle for the next
+group to land. The fetch sets the rate in that case, so the wait costs no
+cycle, and a vertex that arrives alone is never held.
+
+**Outline.** The derivative has an outline of its own, the same L with the
+notch W/3 wide and H/2 tall at the northeast, in the two-lane outline's
+aspect ratio (191.484 : 176.04). It is sized for 54% starting utilization
+over the L from the derivative's netlist with scan flops, with H on a
+0.54 um step (two rows, so that H/2 lies on the row grid) and W on a
+0.162 um step (three sites, so that W/3 lies on the site grid). Pins keep
+the block's edges and order, spread over the longer edges. The floorplan
+of the two-lane block holds with three lanes side by side in the southern
+band, as *Floorplan* below describes.
+
+**Targets.** Every target of *Implementation targets* holds, with the
+spare-cell plan of release 1.2 and the hand-off views of release 1.0.1.
+The energy of a wide line, (power on the workload - 18 mW) x wide-line
+cycles x 1 ns, is at most the two-lane hand-off's, (58.071 - 18) x 32.00 =
+1,282.3 pJ. The 18 mW are the SRAM figures that sign-off adds to the
+workload's power, a constant, which is left out so that a shorter line
+gains no credit from it. The bounding box of the frozen outline below
+becomes the derivative's die-area limit.
+
+**RTL freeze.** The derivative's RTL is frozen at commit ``3400274``.
+Its netlist with scan flops (67,826 cells from synthesis, 11,420.3 um2
+of standard cells with every scan flop at its SDFH size, and 5,617.9 um2
+of SRAM) gives the outline below at 53.95% starting utilization over the L.
+
+=======================  ======================================
+Figure                   Value
+=======================  ======================================
+L outline (W x H)        202.824 x 186.84 um
+Notch corner             (135.216, 93.42) um
+Notch (W x H)            67.608 x 93.42 um
+L area                   31,579.7 um2
+Bounding box             37,895.6 um2
+=======================  ======================================
+
+These figures stand in the derivative's floorplan settings as fixed
+values. The floorplan check fails when a netlist takes more than 55% of
+the L. From this freeze on, every change of the derivative's RTL needs a
+reason from a report, a review finding or a failing test.
+
 Floorplan
 ---------
 
