@@ -6,9 +6,34 @@ each attribute as a0 + u(a1 - a0) + v(a2 - a0) in FP32, with both products
 and the addend in one fused sum and one rounding, bit-exact with the
 project's Python model. It is one flat ASAP7 block with six SRAM macros,
 built for 1.0 GHz at SS (0.63 V, 100 C), with two extrapolation lanes, and
-in a 1.1 GHz speed grade of the same footprint.
+in a 1.1 GHz speed grade of the same footprint. A three-lane derivative
+in an outline of its own is in progress.
 
 <img src="doc/layout.png" alt="Routed layout of fowey_asu" width="320">
+
+**Three-lane derivative, in progress and not released.**
+`fowey_asu_3lane` (`signoff/fowey_asu_3lane.toml`, limits locked) is the
+release 1.2 function with three lanes at 1.0 GHz, for three components a
+cycle: a wide line of 64 results in 22 cycles. Its sources are the RTL
+with `eco/*.patch` and `three_lane/*.patch`, which set the lane count and
+let the scheduler issue from up to three plane groups, because the
+function bench's shared-beat run found only 32 of the required 60 beats
+at three lanes with the two-group issue (now 94). Its settings are
+`flow/settings_3lane.tcl` and its build folder `build/3lane/`
+(`make VARIANT=3lane`). **Its RTL is frozen at commit `3400274`** with the
+outline 202.824 x 186.84 um, notch corner (135.216, 93.42) um, L area
+31,579.7 um2 and bounding box 37,895.6 um2, sized at 54% (53.95%) from
+its netlist with scan flops (67,826 cells from synthesis; the first
+synthesis at three lanes gave 67,209 against the plan's 67,434). Its first
+full pass (twenty-second run, build of `cebb104`) ended in SIGNOFF FAIL
+with 28 checks passing and two failing: `rtl`, which left 41 registers
+unpaired with their namesakes in the final netlist and counted 7,807 next
+states as different while the outputs, equivalence and gate-level benches
+passed, and `record`, for want of a recorded row. Every own check of the
+derivative passed on that layout. Closure, its views and release 1.4
+follow; `runs/release_1_4.rst` is its record so far.
+
+<img src="doc/layout_3lane.png" alt="Routed layout of the three-lane derivative, first full pass" width="320">
 
 **Release 1.3** is commit `66b4343`, which holds the twentieth sign-off
 run's record in `runs/signoff.csv` for three configurations. It adds the
@@ -170,6 +195,29 @@ specification*, Speed grades):
 | Lane latency, first result, wide line | 5 cycles, at most 12, at most 32.67 | 5, 12, 32.00 | met |
 | Mutants, coverage | 85% and 70% control; 90% | 96.7% and 95.0%; 99.7% lines, 99.5% branches | met |
 | Scan shift, unknown outputs, SRAM reset, views, timing views, top trial | as for the 1.0 GHz grade | all passed | met |
+
+The three-lane derivative's first full pass (`fowey_asu_3lane`,
+twenty-second run; targets of *Fowey-ASU specification*, Three-lane
+derivative). It is not signed off; closure follows:
+
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; `rtl` and `record` failed | open |
+| Setup slack at SS, functional | at least 0, with the 50 ps repair margin kept | +75.3 ps (delta unit) | met |
+| Hold slack at SS, TT and FF, both modes | at least 0 | +25.4 ps at SS, +13.3 at TT, +8.0 at FF | met |
+| Placed setup slack at SS | no worse than -50 ps | +43.5 ps | met |
+| Wide line, first result, lane latency | at most 22.0 cycles, at most 12, exactly 5 | 22.00, 12, 5 | met |
+| Energy per wide line | at most 1,282.3 pJ | 1,074.2 pJ ((66.825 - 18) mW x 22.00) | met |
+| Utilization over the L at the freeze | 54% starting | 53.95% | met |
+| Static IR drop per rail | 3% | 1.30% | met |
+| SLVT share | at most 32% | 10.0% | met |
+| Flop fanout after cloning | at most 24, with equivalence | 24 | met |
+| Lane stage balance | within 60 ps | 23.1 ps | met |
+| Hold buffers | at most 5,000 | 1,624 (`make VARIANT=3lane cell-census`) | met |
+| Spare cells | as in 1.2 | 30 of 30 clusters, farthest site 23.28 um, 0.47% of area | met |
+| Mutants, coverage | 85% and 70% control; 90% | 96.7% and 95.0%; 99.7% lines, 99.8% branches | met |
+| Scan shift, unknown outputs, SRAM reset, views, GDS, timing views, top trial | as for the two-lane block | all passed (16 chains, 14,211 flops) | met |
+| Die area | the frozen bounding box, once the limits hold it | 37,895.6 um2 | no limit yet |
 
 The pending list is `tb/pending`, beside the testbench that the sign-off lock holds, and it is empty.
 
