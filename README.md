@@ -223,6 +223,35 @@ The pending list is `tb/pending`, beside the testbench that the sign-off lock ho
 
 ### Open items and known weaknesses
 
+* Three-lane derivative, sign-off: the first full pass fails `rtl`
+  (41 registers unpaired with their same-named registers in the final
+  netlist, so 7,807 next states and 572 SRAM inputs counted as different;
+  the outputs, sign-off's equivalence, the synthesized netlist's proof and
+  the gate-level benches passed, and the same check passed on the two-lane
+  base) and `record` (no recorded row until the layout is closed). The
+  cause of the unpaired registers is open.
+* Three-lane derivative, floorplan: the placer put lane 1 north of the
+  southern band, beside the plane column, instead of side by side with
+  the other two. Fencing the lanes' registers in the band (trial t1) cost
+  109 ps of placed slack, because synthesis leaves the lanes' logic
+  unnamed and only the registers could be fenced, so the trial was not
+  taken.
+* Three-lane derivative, scheduler: the issue waits a cycle only while two
+  or more vertices wait for the plane fetch, because an unbounded wait
+  broke the `errors` run, which counts on single vertices leaving one a
+  beat. The bench's random and backpressure runs changed their cycle
+  counts with the new issue (random seed 1 from 16,699 to 17,144 cycles);
+  they measure no rate, and the workload stays at 22.00 cycles a line. Two
+  mutants of the delta unit survive, #25 and #98, in unchanged code.
+* DRC on the 1.2 hand-off: five further draws (seeds 18 to 22) added 9,
+  9, 5, 2 and 3 windows, so 211 of the L's 306 windows have been drawn
+  on that layout (`runs/drc_windows_1_4_handoff.txt`), with no marker
+  beyond the stock rules. Sign-off draws a fifth of the die's windows a
+  run and favours windows that hold more wiring, so windows over the SRAMs
+  and at the die's edges come up rarely: of the 95 never drawn, 58 lie on
+  the parent and plane SRAM columns, 16 along the notch's west edge, 9 at
+  the southeast corner and 12 on the south and north edge rows between the
+  columns.
 * Release 1.3, DRC: five further sign-off draws (seeds 13 to 17) on the
   1.2 hand-off's layout and its sign-off draw cover 183 of the L's 306
   windows on that layout (`runs/drc_windows_1_2_handoff.txt`), and the
@@ -308,15 +337,17 @@ command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make check` | The test command, run by continuous integration: model tests, unit testbenches, sign-off's RTL checks with coverage and mutants, the flow through detailed placement, the floorplan check, equivalence of the synthesized netlist and sign-off's early checks |
+| `make check` | The test command, run by continuous integration: model tests, unit testbenches, sign-off's RTL checks with coverage and mutants, the three-lane derivative's lock, design and bench checks, the flow through detailed placement, the floorplan check, equivalence of the synthesized netlist and sign-off's early checks |
 | `make place` | Synthesis to detailed placement |
 | `make eco` | The clock tree, routing and the ECO stage on the routed database |
 | `make views` | GDS, LEF, Liberty, timing and physical netlists, SPEF and SDC in `build/views/`, read back against the specification |
-| `make signoff` | Every stage to GDS and the views of the three layouts, then the full sign-off and the own checks of each |
+| `make signoff` | Every stage to GDS and the views of the four layouts, then the full sign-off and the own checks of each, at most two sign-off runs at a time |
 | `make own-checks` | The project's own checks: scan shift, unknown outputs, SRAM reset, Vt mix, flop fanout, lane balance, views, GDS, timing views against flat timing, top-level routing trial |
 | `make drc-draws` | Sign-off's DRC with each seed in `DRC_SEEDS`, and the windows that all runs drew |
 | `make records` | The records of the final database, after sign-off has judged it: cells by role, power by class, scan SI hold paths, the flow's hold slack against sign-off's, cloning, lane balance, notch markers, integration figures |
 | `make VARIANT=g1100 TARGET` | The same on the 1.1 GHz grade: its sources, synthesis, layout stages, views, own checks and faults in `build/g1100/`, and `check-footprint` |
+| `make VARIANT=3lane TARGET` | The same on the three-lane derivative, in `build/3lane/` |
+| `make derivative-source`, `make derivative-bench` | The derivative's sources with `eco/*.patch` and `three_lane/*.patch` applied, and sign-off's RTL checks on them |
 | `make VARIANT=g1100 timing-classes CLASS_STAGE=cts` | Worst setup slack at SS of each path class on a stage's database |
 | `make VARIANT=eco TARGET` | An own check, fault, record, the GDS or the views on the metal-only ECO of release 1.2 instead of the base layout (see `doc/checks.rst`) |
 | `make eco-source`, `make eco-synth`, `make eco-equiv-synth`, `make eco-bench` | The sources with `eco/*.patch` applied, their synthesis, its equivalence with them, and sign-off's RTL checks on them |
