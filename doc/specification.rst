@@ -356,9 +356,13 @@ aspect ratio (191.484 : 176.04). It is sized for 54% starting utilization
 over the L from the derivative's netlist with scan flops, with H on a
 0.54 um step (two rows, so that H/2 lies on the row grid) and W on a
 0.162 um step (three sites, so that W/3 lies on the site grid). Pins keep
-the block's edges and order, spread over the longer edges. The floorplan
-of the two-lane block holds with three lanes side by side in the southern
-band, as *Floorplan* below describes.
+the block's edges and order, spread over the longer edges. The macro
+columns, the channel between them and the scheduler's corner are those of
+*Floorplan* below. The lanes are left to the placer, which puts lanes 0
+and 2 in the southern band, lane 2 under the notch, and lane 1 north of
+the band beside the plane column. Fencing the three lanes' registers side
+by side in the band cost 109 ps of placed setup slack, because the lanes'
+logic could not be fenced with them (see the release 1.4 record).
 
 **Targets.** Every target of *Implementation targets* holds, with the
 spare-cell plan of release 1.2 and the hand-off views of release 1.0.1.
