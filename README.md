@@ -33,6 +33,16 @@ passed, and `record`, for want of a recorded row. Every own check of the
 derivative passed on that layout. Closure, its views and release 1.4
 follow; `runs/release_1_4.rst` is its record so far.
 
+**Twenty-third run.** A plain `make signoff` on a clean checkout of
+`70bd561`, with at most two sign-off runs at a time, ended in SIGNOFF PASS
+for `fowey_asu` (30 passed), `fowey_asu_eco` (31) and `fowey_asu_1100`
+(31), each with `record` 20 of 20, and every own check of the four layouts
+passed. The three released layouts rebuilt with release 1.3's final DEF
+hashes (`2f4b59c0`, `fb197ab3`, `76aa4da9`); the derivative rebuilt with the
+first pass's (`f28b9e62`) and failed `rtl` and `record` again, so
+`make signoff` exits 1 on the derivative alone. The commits after
+`70bd561` change only records and documents.
+
 <img src="doc/layout_3lane.png" alt="Routed layout of the three-lane derivative, first full pass" width="320">
 
 **Release 1.3** is commit `66b4343`, which holds the twentieth sign-off
