@@ -96,3 +96,8 @@ max = 12
 figure = "wide_line_energy_pj"
 value = "(power_mw - 18) * bench_wide_line_cycles"
 max = 1282.3
+
+# outline frozen at the derivative's RTL freeze: the L's bounding box, 202.824 x 186.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 37896
