@@ -393,6 +393,23 @@ values. The floorplan check fails when a netlist takes more than 55% of
 the L. From this freeze on, every change of the derivative's RTL needs a
 reason from a report, a review finding or a failing test.
 
+**Change after the freeze: copies of the g0 select.** One change was
+made, in ``three_lane/lanes_rtl_select_copy.patch``. The reason is the
+sign-off comparison of the final netlist with the RTL (``rtl``), which
+failed on the first full pass. At three lanes, ``issue_seq[0]``, the low
+bit of the scheduler's g0 select, drove 28 loads after synthesis, so the
+layout copied the register to keep each copy within the fan-out limit
+of 24. With that one copy in the netlist, the comparison failed on
+thousands of registers. The same layout with every other copy, and that
+bit left uncopied, passed. Now the RTL holds three more registers,
+``issue_low[2:0]``, which take the same value as ``issue_seq[0]`` on
+every edge. They feed the g1 select, the g2 select and the lanes' entry
+selects, and ``issue_seq[0]`` feeds the g0 select alone. After synthesis
+none of the four drives more than 14 loads, so the layout copies none of
+them. The derivative's function, cycle counts and outline are those of
+the freeze. Synthesis gives 68,204 cells, against 67,826 at the freeze
+(54.0% of the L with scan flops).
+
 Floorplan
 ---------
 
