@@ -303,7 +303,13 @@ proc clone_registers {limit} {
     set room [expr {$limit - [llength $chained] - [llength [$net getBTerms]]}]
     set groups [bisect $loads $room]
     set number 0
-    set scan_copy [[block] findNet "[$inst getName]_scan_copy"]
+    # Find an SI copy buffer of an earlier pass by its instance, because the net names set apart after the tree rename
+    # its net.
+    set scan_copy NULL
+    set copy_buffer [[block] findInst "[$inst getName]_scan_copy"]
+    if {$copy_buffer ne "NULL"} {
+      set scan_copy [[$copy_buffer findITerm Y] getNet]
+    }
     foreach group [lrange $groups 1 end] {
       incr number
       while {[[block] findInst "[$inst getName]_clone$number"] ne "NULL"} {
