@@ -479,11 +479,14 @@ check-view-timing: $(call as_built,$(VIEWS)/done)
 # top-level routing trial around the abstract, not shipped
 include tests/top_trial/top_trial.mk
 
-# generated tables of the integration notes, from the abstract, the chain list and the timing view check
+# generated tables of the integration notes, from the abstract, the chain list and the timing view check; the grade's
+# and the derivative's tables carry their names
+TABLES := $(if $(filter g1100,$(VARIANT)),_1100)$(if $(filter 3lane,$(VARIANT)),_3lane)
+
 integration-tables: $(VIEWS)/done check-view-timing
-	python3 scripts/pin_table.py $(VIEWS)/$(TOP).lef doc/pins.rst
-	python3 scripts/scan_table.py $(FINAL_DIR)/scan_chains.txt doc/scan_chains.rst
-	cp $(VIEW_TIMING_CHECKS)/view_timing.rst doc/view_timing.rst
+	python3 scripts/pin_table.py $(VIEWS)/$(TOP).lef doc/pins$(TABLES).rst
+	python3 scripts/scan_table.py $(FINAL_DIR)/scan_chains.txt doc/scan_chains$(TABLES).rst
+	cp $(VIEW_TIMING_CHECKS)/view_timing.rst doc/view_timing$(TABLES).rst
 
 # clock insertion at the port registers and the share of gated flops, one corner a session
 report-integration: $(FINAL_DIR)/$(FINAL).odb
