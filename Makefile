@@ -562,6 +562,11 @@ signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass eco-signoff-inputs grade-s
 	    "derivative own checks $$derivative_checks (0 is a pass)"; \
 	  test "$$verdict $$checks $$eco_verdict $$eco_checks $$grade_verdict $$grade_checks $$derivative_verdict $$derivative_checks" = "0 0 0 0 0 0 0 0"
 
+# trials of the derivative's rtl item on a build of its first layout, each in a folder of build/rtl_trials
+.PHONY: rtl-trials
+rtl-trials:
+	SYNTH="$(SYNTH)" PNR="$(PNR)" sh runs/release_1_4/rtl_trials/trials.sh build/rtl_trials
+
 # DRC on further windows: sign-off's drc check with other seeds, each in a folder of its own, and the windows
 # that these runs and the last sign-off run drew together
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12

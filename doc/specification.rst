@@ -406,7 +406,11 @@ bit left uncopied, passed. Now the RTL holds three more registers,
 every edge. They feed the g1 select, the g2 select and the lanes' entry
 selects, and ``issue_seq[0]`` feeds the g0 select alone. After synthesis
 none of the four drives more than 14 loads, so the layout copies none of
-them. The derivative's function, cycle counts and outline are those of
+them, and the comparison passes. A single copy for both the g1 and g2
+selects was tried first and failed the comparison, with the layout's
+copies of the two registers and without them, so the trials do not say
+what in the comparison these structures trip (see the release 1.4
+record). The derivative's function, cycle counts and outline are those of
 the freeze. Synthesis gives 68,204 cells, against 67,826 at the freeze
 (54.0% of the L with scan flops).
 
