@@ -293,8 +293,8 @@ or layout run that covers it. Testbench runs are named by their
        MODE resets to every lane (``0x0000_0031``). The specification gives
        the derivative's ID and reset values.
      - The derivative's ``bench``, ``gatesim`` and ``mutants`` checks
-       (twenty-second run), with the patch shown whole in the release 1.4
-       record
+       (twenty-second run; the twenty-fourth to twenty-sixth runs of
+       release 1.4), with the patch shown whole in the release 1.4 record
    * - H2
      - An energy goal of power x wide-line cycles credits the 18 mW of
        SRAM figures that sign-off adds, a constant, so a three-lane layout
@@ -302,7 +302,8 @@ or layout run that covers it. Testbench runs are named by their
      - Serious
      - The goal is (power on the workload - 18 mW) x wide-line cycles, at
        most 1,282.3 pJ, the two-lane hand-off's.
-     - The derivative's ``wide_line_energy_pj`` goal (twenty-second run)
+     - The derivative's ``wide_line_energy_pj`` goal (twenty-second run;
+       twenty-fourth to twenty-sixth runs)
    * - H3
      - The constant-output allow list names result words 2 and 3, but at
        three lanes word 2 toggles and only word 3 stays 0.
@@ -310,16 +311,19 @@ or layout run that covers it. Testbench runs are named by their
      - The two-lane list stands in a file that the three two-lane
        configurations include; the derivative's configuration lists word
        3 and its mask and first bits alone.
-     - The derivative's ``structure`` check (twenty-second run)
+     - The derivative's ``structure`` check (twenty-second run;
+       twenty-fourth to twenty-sixth runs)
    * - H4
      - A bus register on a bank-to-lane path would add a cycle to the
        first result, which measures 12 cycles against at most 12.
      - Minor
-     - No register is added. The derivative's one RTL change is in the
-       scheduler's issue and adds none, and its placed and routed class
-       tables show the lane inputs above the 50 ps repair margin.
+     - No register is added on a bank-to-lane path. The scheduler's issue
+       change adds none; the change after the freeze adds three copies of
+       the g0 select bit, which select among staged groups and add no
+       stage, and the placed and routed class tables show the lane inputs
+       above the 50 ps repair margin.
      - ``bench_first_result_latency`` and the bench's edge checks
-       (twenty-second run)
+       (twenty-second run; twenty-fourth to twenty-sixth runs, 12 cycles)
    * - H5
      - Four sign-off runs side by side take 32 to 40 GB, and release 1.3's
        runs each lost one run to the out-of-memory killer beside other
@@ -327,4 +331,6 @@ or layout run that covers it. Testbench runs are named by their
      - Minor
      - ``make signoff`` runs at most two sign-off runs at a time, and DRC
        draws count as one of the two.
-     - ``make signoff`` of the four configurations (twenty-third run)
+     - ``make signoff`` of the four configurations (twenty-third and
+       twenty-fifth runs) and the release runs, two at a time
+       (twenty-sixth run)

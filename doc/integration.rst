@@ -54,13 +54,14 @@ the neighbours' constraints need no change.
 Three-lane derivative
 ---------------------
 
-The three-lane derivative is a product of its own, with a larger outline,
-and it does not fit the two-lane block's slot. It is in progress and not
-released, so its views serve floorplan and timing trials only. Its
-function and registers are those of release 1.2, with three results a
-beat, ID ``0xA5A0_0203`` (bits 7:0 give the lanes) and MODE resetting to
-``0x0000_0031``. ``res_data[127:96]``, ``res_mask[3]`` and ``res_first[3]``
-are always 0, so you may leave them unconnected.
+The three-lane derivative, released in release 1.4, is a product of its
+own, with a larger outline, and it does not fit the two-lane block's
+slot. Its function and registers are those of release 1.2, with three
+results a beat, ID ``0xA5A0_0203`` (bits 7:0 give the lanes) and MODE
+resetting to ``0x0000_0031``. ``res_data[127:96]``, ``res_mask[3]`` and
+``res_first[3]`` are always 0, so you may leave them unconnected. Its
+hand-off views are the same set of files as the two-lane block's (see
+Views below) and pass the same read-backs, against its own outline.
 
 =======================  ============================  ======================================
 Item                     Two-lane block (1.0 GHz)      Three-lane derivative
@@ -69,16 +70,28 @@ Build                    ``make VARIANT=eco views``    ``make VARIANT=3lane view
 Folder                   ``build/metal_eco/views/``    ``build/3lane/views/``
 Abstract ``SIZE``        191.484 BY 176.04             202.824 BY 186.84
 Notch corner             (127.656, 88.02)              (135.216, 93.42)
+Notch (W x H)            63.828 x 88.02 um             67.608 x 93.42 um
 Liberty library names    ``fowey_asu_ss`` and so on    ``fowey_asu_3lane_ss`` and so on
+``clk`` in the SDC view  ``-period 1000``              ``-period 1000``
 Sign-off configuration   ``fowey_asu_eco``             ``fowey_asu_3lane``
+Pin table                Placement, below              ``pins_3lane.rst``, below
 =======================  ============================  ======================================
 
 Every configuration's views hold the cell ``fowey_asu`` with the same
-ports, so you tell them apart by the abstract's ``SIZE`` and the library
-name in each Liberty file, and read exactly one configuration's views in
-a top. The port budgets, pin edges and pin order are the same as the
-two-lane block's. The pins are spread over the longer edges, so their
-positions differ.
+ports and the same file names, so you tell them apart by the abstract's
+``SIZE`` and the library name in each Liberty file, and read exactly one
+configuration's views in a top. The port budgets, pin layers, pin edges
+and pin order are the same as the two-lane block's. The pins are spread
+over the longer edges, so their positions differ. These are the
+derivative's pins, with coordinates of the pin centres from its origin,
+generated from its abstract:
+
+.. include:: pins_3lane.rst
+
+The derivative's timing views against flat timing of its routed layout,
+by port class, view less flat, generated as for the two-lane block:
+
+.. include:: view_timing_3lane.rst
 
 Views
 -----

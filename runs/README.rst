@@ -46,6 +46,8 @@ Run                                      Stage reached  WNS (ps)     TNS (ps)  H
 ``release_1_4.rst``, t0 (three lanes)    route          +69.1        0         +8.0 (FF)   0         260 (router)  12,418
 ``release_1_4.rst``, t1 (three lanes)    placement      -65.9        -6,688    -9.0        not run   not routed    not kept
 ``release_1_4.rst``, twenty-second       sign-off       +75.3        0         +8.0        0         0             12,293
+``release_1_4.rst``, f1 (select copies)  route          +79.1        0         +8.2 (FF)   0         260 (router)  12,515
+``release_1_4.rst``, twenty-fourth       sign-off       +86.4        0         +9.3        0         0             12,390
 =======================================  =============  ===========  ========  ==========  ========  ============  ==========
 
 ``lanes.rst`` records the choice of the lane count from the first synthesis, which reached no layout.
@@ -57,5 +59,5 @@ Release 1.0's commit ``67b5774`` carries the tenth run's record in ``signoff.csv
 ``top_trial.rst`` records the top-level routing trial of the abstract.
 ``release_1_1.rst`` records the measurements on release 1.0.1 that decided release 1.1 (power by class, the scan SI hold paths, the flow's hold slack against sign-off's), the trials of the SRAM clock feed, the hold margins and power, the record run of release 1.1 (sixteenth), the clean run of the release commit without ``--record`` (seventeenth), the release run on that build and the further DRC draws on its layout.
 ``release_1_3.rst`` records release 1.3, the 1.1 GHz speed grade: the path class tables before any fix and at the end, the trials t0 to t2, the grade's figures beside the 1.2 hand-off's, power by class, the record run (twentieth), the clean run of the release commit (twenty-first) and the release runs of the three configurations. Its generated tables are in ``release_1_3/``, and ``drc_windows_1_2_handoff.txt`` holds the further DRC draws on the 1.2 hand-off's layout.
-``release_1_4.rst`` records the three-lane derivative up to its RTL freeze and first full pass: its sources and bench patch, the shared-beat cause and fix, the rate, the cell count, the outline's derivation, the class tables and the fenced-lane trial (t1), and the first full pass (twenty-second run) by class. Its generated tables are in ``release_1_4/``, and ``drc_windows_1_4_handoff.txt`` holds the draws with seeds 18 to 22 on the 1.2 hand-off's layout beside the earlier ones.
+``release_1_4.rst`` records release 1.4, the three-lane derivative, from its RTL freeze and first full pass to its closure and release: its sources and bench patch, the shared-beat cause and fix, the rate, the cell count, the outline's derivation, the class tables and the fenced-lane trial (t1), and the first full pass (twenty-second run) by class. Its generated tables are in ``release_1_4/``, and ``drc_windows_1_4_handoff.txt`` holds the draws with seeds 18 to 22 on the 1.2 hand-off's layout beside the earlier ones.
 ``release_1_2.rst`` records release 1.2: spare cells in the base layers and the metal-only ECO of the overflow bit and the new ID, the record run (eighteenth), the clean run of the release commit (nineteenth) and the release runs of both configurations. Its generated tables are in ``release_1_2/``.

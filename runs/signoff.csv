@@ -35,6 +35,25 @@ fowey_asu_1100,synth_cells,55639
 fowey_asu_1100,timed_endpoints,67508
 fowey_asu_1100,wide_line_rate_excess,0
 fowey_asu_1100,wire_length_um,492618
+fowey_asu_3lane,bench_cycles,3034
+fowey_asu_3lane,bench_first_result_latency,12
+fowey_asu_3lane,bench_lanes,3
+fowey_asu_3lane,bench_wide_line_cycles,22
+fowey_asu_3lane,cell_area_um2,12390.4
+fowey_asu_3lane,core_area_um2,37786.1
+fowey_asu_3lane,die_area_um2,37895.6
+fowey_asu_3lane,excepted_endpoints,29972
+fowey_asu_3lane,exceptions,17
+fowey_asu_3lane,hold_slack_ns,0.009288
+fowey_asu_3lane,max_delays_ns,16
+fowey_asu_3lane,period_ns,1
+fowey_asu_3lane,power_mw,66.9075
+fowey_asu_3lane,setup_slack_ns,0.086373
+fowey_asu_3lane,synth_cells,68198
+fowey_asu_3lane,timed_endpoints,74388
+fowey_asu_3lane,wide_line_energy_pj,1075.97
+fowey_asu_3lane,wide_line_rate_excess,0.666667
+fowey_asu_3lane,wire_length_um,570183
 fowey_asu_eco,bench_cycles,4229
 fowey_asu_eco,bench_first_result_latency,12
 fowey_asu_eco,bench_lanes,2

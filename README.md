@@ -6,44 +6,48 @@ each attribute as a0 + u(a1 - a0) + v(a2 - a0) in FP32, with both products
 and the addend in one fused sum and one rounding, bit-exact with the
 project's Python model. It is one flat ASAP7 block with six SRAM macros,
 built for 1.0 GHz at SS (0.63 V, 100 C), with two extrapolation lanes, and
-in a 1.1 GHz speed grade of the same footprint. A three-lane derivative
-in an outline of its own is in progress.
+in a 1.1 GHz speed grade of the same footprint, and as a three-lane
+derivative in an outline of its own.
 
 <img src="doc/layout.png" alt="Routed layout of fowey_asu" width="320">
 
-**Three-lane derivative, in progress and not released.**
-`fowey_asu_3lane` (`signoff/fowey_asu_3lane.toml`, limits locked) is the
-release 1.2 function with three lanes at 1.0 GHz, for three components a
-cycle: a wide line of 64 results in 22 cycles. Its sources are the RTL
-with `eco/*.patch` and `three_lane/*.patch`, which set the lane count and
-let the scheduler issue from up to three plane groups, because the
-function bench's shared-beat run found only 32 of the required 60 beats
-at three lanes with the two-group issue (now 94). Its settings are
-`flow/settings_3lane.tcl` and its build folder `build/3lane/`
-(`make VARIANT=3lane`). **Its RTL is frozen at commit `3400274`** with the
-outline 202.824 x 186.84 um, notch corner (135.216, 93.42) um, L area
-31,579.7 um2 and bounding box 37,895.6 um2, sized at 54% (53.95%) from
-its netlist with scan flops (67,826 cells from synthesis; the first
-synthesis at three lanes gave 67,209 against the plan's 67,434). Its first
-full pass (twenty-second run, build of `cebb104`) ended in SIGNOFF FAIL
-with 28 checks passing and two failing: `rtl`, which left 41 registers
-unpaired with their namesakes in the final netlist and counted 7,807 next
-states as different while the outputs, equivalence and gate-level benches
-passed, and `record`, for want of a recorded row. Every own check of the
-derivative passed on that layout. Closure, its views and release 1.4
-follow; `runs/release_1_4.rst` is its record so far.
+**Release 1.4** adds the three-lane derivative, `fowey_asu_3lane`
+(`signoff/fowey_asu_3lane.toml`, limits locked, with the die-area goal of
+at most 37,896 um2): the release 1.2 function with three lanes at
+1.0 GHz, a wide line of 64 results in 22 cycles, in the outline frozen at
+its RTL freeze (202.824 x 186.84 um, notch corner (135.216, 93.42) um).
+Its sources are the RTL with `eco/*.patch` and `three_lane/*.patch`; its
+settings are `flow/settings_3lane.tcl`, its build folder `build/3lane/`
+(`make VARIANT=3lane`). **Its hand-off is `build/3lane/flow/` with views
+in `build/3lane/views/`** (*Integration notes*, Three-lane derivative).
+Release 1.4 is the commit that adds the twenty-fourth run's record for
+the derivative to `runs/signoff.csv`; the three released configurations
+keep their layouts and release 1.3's DEF hashes (`2f4b59c0`, `fb197ab3`,
+`76aa4da9`).
 
-**Twenty-third run.** A plain `make signoff` on a clean checkout of
-`70bd561`, with at most two sign-off runs at a time, ended in SIGNOFF PASS
-for `fowey_asu` (30 passed), `fowey_asu_eco` (31) and `fowey_asu_1100`
-(31), each with `record` 20 of 20, and every own check of the four layouts
-passed. The three released layouts rebuilt with release 1.3's final DEF
-hashes (`2f4b59c0`, `fb197ab3`, `76aa4da9`); the derivative rebuilt with the
-first pass's (`f28b9e62`) and failed `rtl` and `record` again, so
-`make signoff` exits 1 on the derivative alone. The commits after
-`70bd561` change only records and documents.
+The derivative's first full pass failed sign-off's `rtl` comparison. The
+cause was narrowed by running the check alone on each layout stage and on
+the clone stage with registers left uncloned: the layout's copy of one
+register, `u_scheduler.issue_seq[0]` (the scheduler's g0 select bit, 28
+loads at three lanes against the fan-out limit of 24), brought it in,
+while the synthesized netlist, the lane count alone and every other copy
+passed. The one RTL change after the freeze,
+`three_lane/lanes_rtl_select_copy.patch`, makes three copies of that bit
+in the RTL for the g1, g2 and lane entry selects, so that none of the four
+drives more than 14 loads and the layout copies none; `rtl` then passed
+(7 of 7, 4 of 44,420 points on random cycles, as on the base). The flow
+also finds an SI copy buffer by its instance when a register is cloned
+again after the clock tree. `runs/release_1_4.rst` is the record: the
+trials, the fix, the class tables and the figures.
 
-<img src="doc/layout_3lane.png" alt="Routed layout of the three-lane derivative, first full pass" width="320">
+**Twenty-fourth run** (record run of the derivative, DEF `6038568d`):
+SIGNOFF PASS, 29 passed, `record` written, goals 4 of 4 (`die_area_um2`
+37,896, `wide_line_rate_excess` 0.667, first result 12 cycles, energy
+1,076.0 pJ), and every own check of the derivative passed. The clean run
+and the release runs on a clean checkout of the release commit follow;
+`runs/release_1_4.rst` (Release) gives their results.
+
+<img src="doc/layout_3lane.png" alt="Routed layout of the three-lane derivative" width="320">
 
 **Release 1.3** is commit `66b4343`, which holds the twentieth sign-off
 run's record in `runs/signoff.csv` for three configurations. It adds the
@@ -206,40 +210,44 @@ specification*, Speed grades):
 | Mutants, coverage | 85% and 70% control; 90% | 96.7% and 95.0%; 99.7% lines, 99.5% branches | met |
 | Scan shift, unknown outputs, SRAM reset, views, timing views, top trial | as for the 1.0 GHz grade | all passed | met |
 
-The three-lane derivative's first full pass (`fowey_asu_3lane`,
-twenty-second run; targets of *Fowey-ASU specification*, Three-lane
-derivative). It is not signed off; closure follows:
+The three-lane derivative (`fowey_asu_3lane`, twenty-fourth run; targets
+of *Fowey-ASU specification*, Three-lane derivative):
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; `rtl` and `record` failed | open |
-| Setup slack at SS, functional | at least 0, with the 50 ps repair margin kept | +75.3 ps (delta unit) | met |
-| Hold slack at SS, TT and FF, both modes | at least 0 | +25.4 ps at SS, +13.3 at TT, +8.0 at FF | met |
-| Placed setup slack at SS | no worse than -50 ps | +43.5 ps | met |
-| Wide line, first result, lane latency | at most 22.0 cycles, at most 12, exactly 5 | 22.00, 12, 5 | met |
-| Energy per wide line | at most 1,282.3 pJ | 1,074.2 pJ ((66.825 - 18) mW x 22.00) | met |
-| Utilization over the L at the freeze | 54% starting | 53.95% | met |
-| Static IR drop per rail | 3% | 1.30% | met |
-| SLVT share | at most 32% | 10.0% | met |
+| Sign-off | SIGNOFF PASS with `record` | SIGNOFF PASS, 29 passed, record written | met |
+| Setup slack at SS, functional | at least 0, every class above the 50 ps repair margin | +86.4 ps; routed class table worst +79.1 ps (delta unit) | met |
+| Hold slack at SS, TT and FF, both modes | at least 0 | +28.9 ps at SS, +16.1 at TT, +9.3 at FF | met |
+| Die area | at most 37,896 um2 | 37,895.6 um2 | met |
+| Wide line, first result, lane latency | at most 22.0 cycles (64 / 3 + 0.67), at most 12, exactly 5 | 22.00, 12, 5 | met |
+| Energy per wide line | at most 1,282.3 pJ | 1,076.0 pJ ((66.908 - 18) mW x 22.00) | met |
+| Static IR drop per rail | 3% | 1.61% (VSS), 1.52% (VDD) | met |
+| SLVT share | at most 32% | 12.7% | met |
 | Flop fanout after cloning | at most 24, with equivalence | 24 | met |
-| Lane stage balance | within 60 ps | 23.1 ps | met |
-| Hold buffers | at most 5,000 | 1,624 (`make VARIANT=3lane cell-census`) | met |
+| Lane stage balance | within 60 ps | 35.5 ps | met |
+| Hold buffers | at most 5,000 | 2,356 (`make VARIANT=3lane cell-census`) | met |
 | Spare cells | as in 1.2 | 30 of 30 clusters, farthest site 23.28 um, 0.47% of area | met |
 | Mutants, coverage | 85% and 70% control; 90% | 96.7% and 95.0%; 99.7% lines, 99.8% branches | met |
-| Scan shift, unknown outputs, SRAM reset, views, GDS, timing views, top trial | as for the two-lane block | all passed (16 chains, 14,211 flops) | met |
-| Die area | the frozen bounding box, once the limits hold it | 37,895.6 um2 | no limit yet |
+| Scan shift, unknown outputs, SRAM reset, views, GDS, timing views, top trial | as for the two-lane block | all passed (16 chains, 14,214 flops) | met |
+| Cells | ceiling 100,000 | 68,198 synthesized, 75,871 placed | met |
 
 The pending list is `tb/pending`, beside the testbench that the sign-off lock holds, and it is empty.
 
 ### Open items and known weaknesses
 
-* Three-lane derivative, sign-off: the first full pass fails `rtl`
-  (41 registers unpaired with their same-named registers in the final
-  netlist, so 7,807 next states and 572 SRAM inputs counted as different;
-  the outputs, sign-off's equivalence, the synthesized netlist's proof and
-  the gate-level benches passed, and the same check passed on the two-lane
-  base) and `record` (no recorded row until the layout is closed). The
-  cause of the unpaired registers is open.
+* Three-lane derivative, `rtl`: what the layout's copy of
+  `issue_seq[0]` trips inside sign-off's comparison is not known; copies
+  of `issue_seq[1]`, `[2]` and 270 other registers pass, and one RTL copy
+  shared by the g1 and g2 selects failed. The fix keeps every copy of the
+  g0 select bit in the RTL; a later change around the scheduler's selects
+  may trip the check again.
+* Three-lane derivative, DRC: the derivative's sign-off draws cover 84 of
+  its L's 306 windows (`runs/drc_windows_1_4_3lane.txt`), with no marker
+  beyond the stock rules; of the 222 never drawn, 48 lie at least half
+  over an SRAM (the parent column at the west edge and the plane column),
+  32 on the south and north edge rows, 33 in the band under the notch, 8
+  along the notch's west edge and the rest over the standard cells. No
+  seed was added in this release.
 * Three-lane derivative, floorplan: the placer put lane 1 north of the
   southern band, beside the plane column, instead of side by side with
   the other two. Fencing the lanes' registers in the band (trial t1) cost
@@ -251,8 +259,10 @@ The pending list is `tb/pending`, beside the testbench that the sign-off lock ho
   broke the `errors` run, which counts on single vertices leaving one a
   beat. The bench's random and backpressure runs changed their cycle
   counts with the new issue (random seed 1 from 16,699 to 17,144 cycles);
-  they measure no rate, and the workload stays at 22.00 cycles a line. Two
-  mutants of the delta unit survive, #25 and #98, in unchanged code.
+  they measure no rate, and the workload stays at 22.00 cycles a line. No
+  proof shows the patched scheduler at two lanes equal to the released
+  one; the two-lane configurations never apply it. Two mutants of the
+  delta unit survive, #25 and #98, in unchanged code.
 * DRC on the 1.2 hand-off: five further draws (seeds 18 to 22) added 9,
   9, 5, 2 and 3 windows, so 211 of the L's 306 windows have been drawn
   on that layout (`runs/drc_windows_1_4_handoff.txt`), with no marker
@@ -358,6 +368,7 @@ command, which is the project's sign-off.
 | `make VARIANT=g1100 TARGET` | The same on the 1.1 GHz grade: its sources, synthesis, layout stages, views, own checks and faults in `build/g1100/`, and `check-footprint` |
 | `make VARIANT=3lane TARGET` | The same on the three-lane derivative, in `build/3lane/` |
 | `make derivative-source`, `make derivative-bench` | The derivative's sources with `eco/*.patch` and `three_lane/*.patch` applied, and sign-off's RTL checks on them |
+| `make rtl-trials` | Sign-off's `rtl` check alone on each layout stage of the derivative's first layout and on its clone stage with registers left uncloned (`runs/release_1_4.rst`) |
 | `make VARIANT=g1100 timing-classes CLASS_STAGE=cts` | Worst setup slack at SS of each path class on a stage's database |
 | `make VARIANT=eco TARGET` | An own check, fault, record, the GDS or the views on the metal-only ECO of release 1.2 instead of the base layout (see `doc/checks.rst`) |
 | `make eco-source`, `make eco-synth`, `make eco-equiv-synth`, `make eco-bench` | The sources with `eco/*.patch` applied, their synthesis, its equivalence with them, and sign-off's RTL checks on them |
