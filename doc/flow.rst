@@ -276,6 +276,7 @@ The three-lane derivative is a layout of its own, in an outline of its own.
 ``make VARIANT=3lane`` builds it into ``build/3lane``: a copy of the sources with the patches of ``eco/`` and then those of ``three_lane/`` applied, its synthesis, and every layout stage from the floorplan on in ``build/3lane/flow``.
 
 * ``three_lane/lanes_rtl.patch`` sets ``LANES`` to 3 and lets the scheduler issue from up to three plane groups (see *Fowey-ASU specification*, Three-lane derivative).
+* ``three_lane/lanes_rtl_select_copy.patch``, applied after it, the one change after the derivative's RTL freeze, makes three copies of the scheduler's g0 select bit in the RTL, so that the layout copies none of the four registers (see *Fowey-ASU specification*, Three-lane derivative).
 * ``three_lane/lanes_bench.patch`` gives the bench the four values that follow from the lane count: ``LANES``, the ID, MODE's reset value and the overflow run's literal ID.
 * ``flow/settings_3lane.tcl``, which the settings read last, holds the derivative's frozen outline and names its timing view libraries ``fowey_asu_3lane_<corner>``.
 
@@ -283,6 +284,8 @@ The rows, macro columns, pins, power grid, spare clusters, scan chains, clock ga
 The scripts that check an abstract or a layout against the L read the outline from the same settings, so they judge each configuration against its own.
 The own checks, faults and records take ``VARIANT=3lane`` and write to ``build/checks_3lane``.
 ``make derivative-bench`` runs sign-off's RTL checks on the derivative's sources, and ``make check`` runs its lock, design and bench checks.
+
+A register that the clock tree stage clones again finds the SI copy buffer of an earlier pass by the buffer's instance, because the tree stage sets net names apart from instance names and so renames the buffer's net.
 
 GDS and views
 ~~~~~~~~~~~~~

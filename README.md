@@ -20,10 +20,11 @@ Its sources are the RTL with `eco/*.patch` and `three_lane/*.patch`; its
 settings are `flow/settings_3lane.tcl`, its build folder `build/3lane/`
 (`make VARIANT=3lane`). **Its hand-off is `build/3lane/flow/` with views
 in `build/3lane/views/`** (*Integration notes*, Three-lane derivative).
-Release 1.4 is the commit that adds the twenty-fourth run's record for
-the derivative to `runs/signoff.csv`; the three released configurations
-keep their layouts and release 1.3's DEF hashes (`2f4b59c0`, `fb197ab3`,
-`76aa4da9`).
+**Release 1.4 is commit `a04ba8b`**, which adds the twenty-fourth run's
+record for the derivative to `runs/signoff.csv`; the three released
+configurations keep their layouts and release 1.3's DEF hashes
+(`2f4b59c0`, `fb197ab3`, `76aa4da9`), and the derivative's is
+`6038568d`.
 
 The derivative's first full pass failed sign-off's `rtl` comparison. The
 cause was narrowed by running the check alone on each layout stage and on
@@ -43,9 +44,14 @@ trials, the fix, the class tables and the figures.
 **Twenty-fourth run** (record run of the derivative, DEF `6038568d`):
 SIGNOFF PASS, 29 passed, `record` written, goals 4 of 4 (`die_area_um2`
 37,896, `wide_line_rate_excess` 0.667, first result 12 cycles, energy
-1,076.0 pJ), and every own check of the derivative passed. The clean run
-and the release runs on a clean checkout of the release commit follow;
-`runs/release_1_4.rst` (Release) gives their results.
+1,076.0 pJ), and every own check of the derivative passed. **Twenty-fifth run:** a
+plain `make signoff` on a clean checkout of `a04ba8b` ended in SIGNOFF
+PASS for all four configurations, each with `record` passing (20 of 20
+for the three released ones, 21 of 21 for the derivative), every own
+check of the four layouts passed, the layouts rebuilt with the four DEF
+hashes above, and `make signoff` exited 0. `signoff run ... --release` passed for `fowey_asu` (faults 8 of 8, record 20 of 20) on that build; the derivative's, the ECO's and the grade's release runs were running when this was written (see the release record). The commits after
+`a04ba8b` change records and documents only. `runs/release_1_4.rst`
+(Release) gives the runs' lines.
 
 <img src="doc/layout_3lane.png" alt="Routed layout of the three-lane derivative" width="320">
 
