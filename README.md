@@ -49,7 +49,7 @@ plain `make signoff` on a clean checkout of `a04ba8b` ended in SIGNOFF
 PASS for all four configurations, each with `record` passing (20 of 20
 for the three released ones, 21 of 21 for the derivative), every own
 check of the four layouts passed, the layouts rebuilt with the four DEF
-hashes above, and `make signoff` exited 0. `signoff run ... --release` passed for `fowey_asu` (faults 8 of 8, record 20 of 20) on that build; the derivative's, the ECO's and the grade's release runs were running when this was written (see the release record). The commits after
+hashes above, and `make signoff` exited 0. `signoff run ... --release` then passed on that build for `fowey_asu` (faults 8 of 8, record 20 of 20) and `fowey_asu_3lane` (faults 8 of 8, record 21 of 21) with nothing open; the ECO's and the grade's release runs were running when this was written (see the release record). The commits after
 `a04ba8b` change records and documents only. `runs/release_1_4.rst`
 (Release) gives the runs' lines.
 
