@@ -148,7 +148,16 @@ package fowey_asu_ref_pkg;
     return round_value(s, magnitude, emin, 1'b0);
   endfunction
 
-  // Lane: a0 + u*d1 + v*d2 with one rounding
+  // Bit length of the exact lane sum
+  function automatic int sum_length(input logic [639:0] x);
+    /* verilator no_inline_task */
+    for (int i = 639; i >= 0; i--)
+      if (x[i])
+        return i + 1;
+    return 0;
+  endfunction
+
+  // Lane: a0 + u*d1 + v*d2, the exact sum rounded once to nearest even
   function automatic logic [31:0] lane(input logic [31:0] a0, input logic [31:0] u, input logic [31:0] d1,
                                        input logic [31:0] v, input logic [31:0] d2);
     /* verilator no_inline_task */
@@ -164,21 +173,13 @@ package fowey_asu_ref_pkg;
     logic         zero_product[2];
     logic         ps[2];
     int           pe[2];
-    int           big_e;
-    int           h;
-    int           k;
-    logic [49:0]  wide;
-    logic [49:0]  aligned;
-    logic [103:0] q[2];
-    logic         t[2];
-    logic [103:0] r;
-    logic         ta;
-    logic signed [105:0] z;
+    logic [639:0] term;
+    logic signed [639:0] z;
     logic         s;
-    logic [299:0] magnitude;
+    logic [639:0] magnitude;
     int           n;
     int           c;
-    logic [299:0] sig;
+    logic [639:0] sig;
     logic         guard;
     logic         sticky;
     int           er;
@@ -236,80 +237,43 @@ package fowey_asu_ref_pkg;
     if (zero_product[0] && zero_product[1])
       return (oa.cls == CLASS_ZERO) ? 32'h0 : a0;
 
-    // window reference exponent
-    if (zero_product[0])
-      big_e = pe[1];
-    else if (zero_product[1])
-      big_e = pe[0];
-    else
-      big_e = (pe[0] > pe[1]) ? pe[0] : pe[1];
-
-    // align each product through its multiplicand
-    for (int i = 0; i < 2; i++) begin
-      q[i] = '0;
-      t[i] = 1'b0;
-      if (!zero_product[i]) begin
-        h = big_e - pe[i];
-        wide = {pd[i].m, 26'h0};
-        if (h >= 50) begin
-          aligned = '0;
-          t[i] = (wide != 0);
-        end else begin
-          aligned = wide >> h;
-          t[i] = ((wide & ((50'd1 << h) - 50'd1)) != 0);
-        end
-        q[i] = 104'(aligned) * 104'(pu[i].m);
-      end
-    end
-
-    // align the addend
-    r = '0;
-    ta = 1'b0;
-    if (oa.cls != CLASS_ZERO) begin
-      k = int'(oa.e) - big_e + 176;
-      if (k >= 77)
-        return a0;
-      if (k >= 0) begin
-        r = 104'(oa.m) << k;
-      end else if (k <= -24) begin
-        r = '0;
-        ta = 1'b1;
-      end else begin
-        r = 104'(oa.m) >> (-k);
-        ta = ((oa.m & ((24'd1 << (-k)) - 24'd1)) != 0);
-      end
-    end
-
-    // exact window sum
+    // Sum every term exactly on one grid whose bit 0 weighs 2^-298, the
+    // weight of the lowest bit of the smallest possible product.
     z = '0;
     for (int i = 0; i < 2; i++)
-      z = ps[i] ? z - $signed({2'b00, q[i]}) : z + $signed({2'b00, q[i]});
-    z = oa.s ? z - $signed({2'b00, r}) : z + $signed({2'b00, r});
+      if (!zero_product[i]) begin
+        term = 640'(48'(pu[i].m) * 48'(pd[i].m)) << (pe[i] - 2);
+        z = ps[i] ? z - $signed(term) : z + $signed(term);
+      end
+    if (oa.cls != CLASS_ZERO) begin
+      term = 640'(oa.m) << (int'(oa.e) + 148);
+      z = oa.s ? z - $signed(term) : z + $signed(term);
+    end
     if (z == 0)
       return 32'h0;
-    s = z[105];
-    magnitude = s ? 300'(-z) : 300'(z);
+    s = z[639];
+    magnitude = s ? 640'(-z) : 640'(z);
 
     // round once
-    n = bit_length(magnitude);
+    n = sum_length(magnitude);
     if (n <= 24) begin
       sig = magnitude << (24 - n);
     end else begin
       c = n - 24;
       sig = magnitude >> c;
       guard = magnitude[c-1];
-      sticky = t[0] || t[1] || ta;
-      if (c >= 2 && (magnitude & ((300'd1 << (c - 1)) - 300'd1)) != 0)
+      sticky = 1'b0;
+      if (c >= 2 && (magnitude & ((640'd1 << (c - 1)) - 640'd1)) != 0)
         sticky = 1'b1;
       if (guard && (sticky || sig[0])) begin
-        sig = sig + 300'd1;
-        if (sig == (300'd1 << 24)) begin
-          sig = 300'd1 << 23;
+        sig = sig + 640'd1;
+        if (sig == (640'd1 << 24)) begin
+          sig = 640'd1 << 23;
           n = n + 1;
         end
       end
     end
-    er = n + big_e - 200;
+    er = n - 172;
     if (er >= 255)
       return signed_inf(s);
     if (er <= 0)

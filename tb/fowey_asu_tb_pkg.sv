@@ -2167,9 +2167,9 @@ package fowey_asu_tb_pkg;
     known_case_t known_cases [12];
 
     function void fill_known_cases();
-      // R14: products cancel below the window
+      // R14: products cancel exactly, leaving a0
       known_cases[0] = {32'h3F80_0000, 32'h7180_0000, 32'h7180_0000, 32'h3F00_0000, 32'hBF00_0000,
-                        32'h0000_0000};
+                        32'h3F80_0000};
       // R5: products three binades apart, correctly rounded
       known_cases[1] = {32'h0000_0000, 32'h3F80_0000, 32'h3E00_0003, 32'h3F80_0000, 32'h3FC0_0000,
                         32'h3F98_0001};
