@@ -11,12 +11,17 @@ NEG_ZERO = 0x80000000
 POS_INF = 0x7F800000
 NEG_INF = 0xFF800000
 
-# lane window, from "Window" in Lane and delta arithmetic
-MUL_SHIFT = 26          # multiplicand placed at window bit 26
-ALIGN_ZERO = 50         # shift that moves the whole multiplicand out
-ADDEND_OFFSET = 176     # k = e_a - E + 176
-ADDEND_ABOVE = 77       # k from which the result is a0
-EXP_OFFSET = 200        # e_r = n + E - 200
+# lane field, from "Field" in Lane and delta arithmetic
+FIELD_LOW = 76          # field bit 0 lies 76 places below the larger product's lowest bit
+WINDOW_LOW = 53         # the window starts 53 places below it
+ADDEND_ABOVE = 51       # addend place from which the result is a0
+ADDEND_NEAR = 21        # addend place from which the addend may cancel the larger product
+SMALL_NEAR = 3          # product distance up to which the products may cancel
+SMALL_STOP = 74         # lowest place of the smaller product below a near addend
+ADDEND_STOP = -53       # lowest place of the addend below near products
+TAIL_TOP = -3           # highest bit of a moved term below the larger product alone
+MOVED_COUNT = 100       # leading-digit count from which the lead lies in a moved term
+EXP_OFFSET = 99         # e_r = E - 99 - count
 
 NAN, INF, ZERO, NORMAL = "nan", "inf", "zero", "normal"
 
@@ -161,77 +166,47 @@ def product(p: Operand, d: Operand) -> Product:
     return Product(False, p.s ^ d.s, p.m, d.m, p.e + d.e)
 
 
-def align_product(p: Product, E: int) -> tuple[int, int]:
-    """Aligned product term (Q_i, t_i), with the multiplicand truncated before the multiply."""
-    if p.zero:
-        return 0, 0
-    h = E - p.E
-    wide = p.md << MUL_SHIFT
-    if h >= ALIGN_ZERO:
-        A = 0
-    else:
-        A = wide >> h
-    t = 1 if wide & ((1 << h) - 1) else 0
-    return A * p.mu, t
-
-
-def align_addend(a0: Operand, E: int):
-    """Aligned addend (R, t_a), or None when the addend lies above the window."""
-    if a0.cls == ZERO:
-        return 0, 0
-    k = a0.e - E + ADDEND_OFFSET
-    if k >= ADDEND_ABOVE:
+def places(big: Product, small: Product, a0: Operand):
+    """Places of the smaller product and the addend, and the exponent correction
+    ("Term places" in Lane and delta arithmetic). Returns (h, k, correction, case),
+    or None when the result is a0."""
+    E = big.E
+    has_small = not small.zero
+    has_addend = a0.cls != ZERO
+    h = E - small.E if has_small else 0
+    k = a0.e - E + 150 if has_addend else 0
+    if has_addend and k >= ADDEND_ABOVE:
         return None
-    if k >= 0:
-        return a0.m << k, 0
-    R = a0.m >> -k
-    t = 1 if a0.m & ((1 << -k) - 1) else 0
-    return R, t
 
+    # addend near or above the larger product
+    if has_addend and k >= ADDEND_NEAR:
+        place = min(h, SMALL_STOP)
+        return place, k, h - place, "addend near"
 
-def window_sum(terms) -> int:
-    """Exact signed sum Z of (sign, magnitude) terms."""
-    return sum(-mag if s else mag for s, mag in terms)
+    # products near each other
+    if has_small and h <= SMALL_NEAR:
+        place = max(k, ADDEND_STOP)
+        return h, place, place - k, "products near"
 
+    # the larger product alone on top, the smaller product next
+    if has_small and (not has_addend or 47 - h >= k + 23):
+        lift = max(0, h - (47 - TAIL_TOP))
+        place = h - lift
+        addend = max(k + lift, -place + TAIL_TOP - 23)
+        return place, addend, 0, "product tail"
 
-def round_window(Z: int, t: int, E: int) -> int:
-    """Round the window sum Z to FP32 (steps 2 to 7 of "Sum and rounding")."""
-    if Z == 0:
-        return POS_ZERO
-    s = 1 if Z < 0 else 0
-    M = abs(Z)
-
-    # round to nearest even, 24 bits
-    n = M.bit_length()
-    if n <= 24:
-        # Ignore t for a sum of 24 bits or fewer. The lost bits are one of
-        # the deviations listed in Lane and delta arithmetic.
-        q = M << (24 - n)
-    else:
-        c = n - 24
-        q = M >> c
-        g = (M >> (c - 1)) & 1
-        st = 1 if (M & ((1 << (c - 1)) - 1)) or t else 0
-        if g and (st or (q & 1)):
-            q += 1
-            if q == 1 << 24:
-                q = 1 << 23
-                n += 1
-
-    # overflow and output flush
-    e_r = n + E - EXP_OFFSET
-    if e_r >= 255:
-        return inf(s)
-    if e_r <= 0:
-        return zero(s)
-    return pack(s, e_r, q)
+    # the larger product alone on top, the addend next
+    lift = max(0, TAIL_TOP - 23 - k)
+    addend = k + lift
+    place = min(h - lift, 47 - TAIL_TOP - min(0, addend))
+    return place, addend, 0, "addend tail"
 
 
 def lane(a0: int, u: int, d1: int, v: int, d2: int, trace: dict | None = None) -> int:
-    """Lane result a0 + u*d1 + v*d2.
+    """Lane result a0 + u*d1 + v*d2, the exact sum rounded once.
 
-    A dict passed as ``trace`` receives the step taken and E, h1, h2, k,
-    Q1, Q2, R, t and Z, for comparison with RTL signals.
+    A dict passed as ``trace`` receives the case and E, h, k, the correction,
+    the window word Z and the sticky bit t, for comparison with RTL signals.
     """
     if trace is None:
         trace = {}
@@ -247,24 +222,60 @@ def lane(a0: int, u: int, d1: int, v: int, d2: int, trace: dict | None = None) -
         trace["step"] = "products zero"
         return POS_ZERO if A.cls == ZERO else a0 & 0xFFFFFFFF
 
-    # reference exponent over the nonzero products
-    E = max(p.E for p in (p1, p2) if not p.zero)
-    trace.update(E=E, h1=None if p1.zero else E - p1.E, h2=None if p2.zero else E - p2.E,
-                 k=None if A.cls == ZERO else A.e - E + ADDEND_OFFSET)
-
-    # align the terms
-    Q1, t1 = align_product(p1, E)
-    Q2, t2 = align_product(p2, E)
-    addend = align_addend(A, E)
-    if addend is None:
-        trace["step"] = "addend above"
+    # the larger product by exponent sum, the first on a tie
+    first = p2.zero or (not p1.zero and p1.E >= p2.E)
+    big, small = (p1, p2) if first else (p2, p1)
+    E = big.E
+    placed = places(big, small, A)
+    if placed is None:
+        trace.update(step="addend above", E=E)
         return a0 & 0xFFFFFFFF
-    R, ta = addend
+    h, k, correction, case = placed
 
-    # sum and round
-    Z = window_sum(((p1.s, Q1), (p2.s, Q2), (A.s, R)))
-    trace.update(step="window", Q1=Q1, Q2=Q2, R=R, t=t1 | t2 | ta, Z=Z)
-    return round_window(Z, t1 | t2 | ta, E)
+    # exact field sum, bit 0 at place -76
+    F = 0
+    for sign, magnitude, place in ((big.s, big.mu * big.md, 0),
+                                   (small.s, small.mu * small.md, -h),
+                                   (A.s, A.m, k)):
+        term = magnitude << (place + FIELD_LOW)
+        F += -term if sign else term
+
+    # window word and the sticky bit of the field below it
+    Z = F >> (FIELD_LOW - WINDOW_LOW)
+    t = 1 if F & ((1 << (FIELD_LOW - WINDOW_LOW)) - 1) else 0
+    trace.update(step=case, E=E, h=h, k=k, correction=correction, Z=Z, t=t)
+    if Z == 0 and not t:
+        return POS_ZERO
+
+    # magnitude and leading-digit count, the lead at place 74 - count
+    s = 1 if Z < 0 else 0
+    M = -Z - t if s else Z
+    n = M.bit_length()
+    count = 127 - (n - 1)
+    e_r = E - EXP_OFFSET - count
+    if count >= MOVED_COUNT:
+        e_r -= correction
+
+    # round to nearest even, 24 bits
+    if n <= 24:
+        q = M << (24 - n)
+    else:
+        c = n - 24
+        q = M >> c
+        g = (M >> (c - 1)) & 1
+        st = 1 if (M & ((1 << (c - 1)) - 1)) or t else 0
+        if g and (st or (q & 1)):
+            q += 1
+            if q == 1 << 24:
+                q = 1 << 23
+                e_r += 1
+
+    # overflow and output flush
+    if e_r >= 255:
+        return inf(s)
+    if e_r <= 0:
+        return zero(s)
+    return pack(s, e_r, q)
 
 
 def value(x: Operand) -> Fraction:

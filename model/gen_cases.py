@@ -45,11 +45,12 @@ def mk(s: int, e: int, m: int) -> int:
     return (s << 31) | (e << 23) | (m & 0x7FFFFF)
 
 
-def far_truncation(rng: random.Random, negative: bool):
-    """Operands whose truncated multiplicand moves Z across a halfway point.
+def far_halfway(rng: random.Random, negative: bool):
+    """Operands whose sum lies just off a halfway point by the low bits of product 2.
 
-    Product 2 lies 27 to 49 binades below product 1 at 2^0, and the exact
-    sum and Z end on opposite sides of the halfway point.
+    Product 2 lies 27 to 49 binades below product 1 at 2^0, and a multiple of
+    2^26 lies between the sum and the sum with product 2's multiplicand cut
+    at the larger product's lowest bit.
     """
     for _ in range(100000):
         # product 2, h binades down
@@ -74,9 +75,8 @@ def far_truncation(rng: random.Random, negative: bool):
             continue
 
         ops = (0, mk(0, 127, mu), mk(0, 127, md1), mk(int(negative), 127, mv), mk(0, 127 - h, md2))
-        if fp32.lane(*ops) != fp32.correctly_rounded(*ops):
-            return ops
-    raise RuntimeError("no far truncation case found")
+        return ops
+    raise RuntimeError("no far halfway case found")
 
 
 def boundary_h(rng: random.Random, h: int, second_larger: bool):
@@ -94,8 +94,8 @@ def boundary_h(rng: random.Random, h: int, second_larger: bool):
 
 
 def boundary_k(rng: random.Random, k: int):
-    """Addend offset exactly k against products with E = 254."""
-    ea = k + 254 - 176
+    """Addend place exactly k against products with E = 254."""
+    ea = k + 254 - 150
     a0 = stats.normal(rng, ea)
     u, d1 = stats.normal(rng, 127), stats.normal(rng, 127)
     ev, ed2 = stats.split_exponent(rng, 254 - rng.randint(0, 20))
@@ -247,42 +247,51 @@ def lane_directed(rng: random.Random):
     # design review cases
     groups.append(("review: products 3 binades apart, correctly rounded 3F980001",
                    [(0, ONE, ONE, f(1.5), 0x3E000003)]))
-    groups.append(("review: products cancel, addend below the window: +0 (documented deviation)",
+    groups.append(("review: products cancel exactly, a0 remains: 3F800000",
                    [(ONE, f(0.5), p2(100), f(-0.5), p2(100))]))
+    groups.append(("review: zero a0, products 36 binades apart, one rounding: 4035FCD4",
+                   [(0, 0x3FFFF399, 0x3FB605A5, 0x3FE71551, 0x2C44A498)]))
 
-    # documented deviations
-    cases = [far_truncation(rng, False) for _ in range(3)] + [far_truncation(rng, True) for _ in range(3)]
-    groups.append(("deviation: truncated multiplicand (h > 26) moves Z across a halfway point", cases))
+    # sums near a halfway point with terms far below
+    cases = [far_halfway(rng, False) for _ in range(3)] + [far_halfway(rng, True) for _ in range(3)]
+    groups.append(("smaller product 27 to 49 binades down, sum next to a halfway point", cases))
     cases = [
-        (ONE, ONE, p2(-24), p2(-40), p2(-40, 1)),   # 1 + 2^-24 - 2^-80, lane rounds up
+        (ONE, ONE, p2(-24), p2(-40), p2(-40, 1)),   # 1 + 2^-24 - 2^-80, rounds down
         (p2(0, 1), ONE, p2(-24, 1), p2(-40), p2(-40)),
         (p2(5, 0, 2), ONE, p2(-19), f(-1.0), p2(-80)),
     ]
-    groups.append(("deviation: subtracted terms below the window, kept bits on a halfway point", cases))
+    groups.append(("subtracted terms far below, the rest on a halfway point", cases))
     cases = [
-        (p2(0, 0, 1), ONE, p2(54), f(-1.0), p2(54)),    # n <= 24, t ignored, a0 truncated
+        (p2(0, 0, 1), ONE, p2(54), f(-1.0), p2(54)),    # products cancel, a0 moved up
         (p2(0, 1, 3), ONE, p2(54), f(-1.0), p2(54)),
         (p2(0, 0, 0x7FFFFF), f(2.0), p2(60), f(-1.0), p2(61)),
-        (ONE, ONE, p2(57), f(-1.0), p2(57)),            # k = -24, Z = 0
+        (ONE, ONE, p2(57), f(-1.0), p2(57)),
         (p2(-1, 0, 0x12345), f(0.5), p2(60, 0, 0x40), f(-0.5), p2(60, 0, 0x40)),
-        # k = -78, giving +0 where the exact sum is -max
         (MAX_NORMAL | NEG, MAX_NORMAL, MAX_NORMAL, MAX_NORMAL, MAX_NORMAL | NEG),
+        (p2(-100, 1, 0x2A), p2(60), p2(60), p2(60, 1), p2(60)),
     ]
-    groups.append(("deviation: products cancel, addend partly below the window", cases))
+    groups.append(("products cancel exactly, addend far below", cases))
+    cases = [
+        (p2(20, 1), p2(10), p2(10), p2(-60, 0, 0x1234), p2(-40, 1, 0x777)),   # a0 cancels product 1
+        (p2(20), p2(10, 1), p2(10), p2(-120), p2(-3, 0, 1)),
+        (p2(1, 1, 0x400000), p2(0, 0, 0x400000), ONE, p2(-90, 0, 3), p2(-30)),
+        (p2(-80), p2(30), p2(30, 1), p2(-100, 0, 5), p2(-105)),                  # all three apart
+    ]
+    groups.append(("a0 cancels the larger product exactly, smaller product far below", cases))
 
     # window boundaries
     cases = []
-    for h in (0, 1, 25, 26, 27, 28, 48, 49, 50, 51, 60, 100):
+    for h in (0, 1, 3, 4, 25, 26, 27, 28, 48, 49, 50, 51, 53, 54, 60, 73, 74, 75, 76, 77, 100):
         for second in (False, True):
             cases.append(boundary_h(rng, h, second))
-    groups.append(("product spread h = 0, 1, 25..28, 48..51, 60, 100", cases))
+    groups.append(("product spread h = 0..4, 25..28, 48..54, 60, 73..77, 100", cases))
     cases = []
-    for k in (-30, -25, -24, -23, -22, -1, 0, 1, 49, 50, 75, 76, 77, 78, 100):
+    for k in (-80, -54, -53, -52, -30, -27, -26, -25, -24, -1, 0, 1, 20, 21, 22, 27, 28, 49, 50, 51, 52, 100):
         for _ in range(2):
             cases.append(boundary_k(rng, k))
     cases.append((MAX_NORMAL, MIN_NORMAL, MIN_NORMAL, MIN_NORMAL, MIN_NORMAL))
     cases.append((MIN_NORMAL, MAX_NORMAL, MAX_NORMAL, 0, 0))
-    groups.append(("addend offset k = -30..-22, -1..1, 49, 50, 75..78, 100", cases))
+    groups.append(("addend place k = -80, -54..-52, -30, -27..-24, -1..1, 20..22, 27, 28, 49..52, 100", cases))
 
     # exponent extremes
     cases = [
@@ -446,8 +455,8 @@ line of each file gives the number of directed and random vectors.
 
 The directed vectors come first, in groups headed by a comment that names
 the rule they exercise. They cover special values, zeros and denormals,
-overflow, output flush, ties, the cases from the design review, the
-deviations from the correctly rounded sum and the window boundaries. The
+overflow, output flush, ties, the cases from the design review, exact
+cancellations with terms far below, and the field boundaries. The
 random vectors follow. The random lane vectors take the operand classes of
 ``python3 -m model.stats`` in turn.
 

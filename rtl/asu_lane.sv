@@ -71,7 +71,7 @@ module asu_lane #(
   always_ff @(posedge gated_clk)
     s0_operands <= in_operands;
 
-  // stage 1: classification, exponents, product swap and multiplicand alignment
+  // stage 1: classification, exponents, term places and multiplicand placement
   logic [12:0] prepare_big_neg;
   logic [12:0] prepare_big_one;
   logic [12:0] prepare_big_two;
@@ -79,13 +79,12 @@ module asu_lane #(
   logic [12:0] prepare_small_neg;
   logic [12:0] prepare_small_one;
   logic [12:0] prepare_small_two;
-  logic [49:0] prepare_small_multiplicand;
-  logic        prepare_small_sticky;
+  logic [99:0] prepare_small_multiplicand;
   logic [23:0] prepare_addend_significand;
   logic        prepare_addend_sign;
   logic [6:0]  prepare_addend_shift;
-  logic        prepare_addend_lost;
   logic [9:0]  prepare_exponent_base;
+  logic [10:0] prepare_correction;
   logic        prepare_bypass;
   logic [31:0] prepare_bypass_result;
 
@@ -99,12 +98,11 @@ module asu_lane #(
     .small_one          (prepare_small_one),
     .small_two          (prepare_small_two),
     .small_multiplicand (prepare_small_multiplicand),
-    .small_sticky       (prepare_small_sticky),
     .addend_significand (prepare_addend_significand),
     .addend_sign        (prepare_addend_sign),
     .addend_shift       (prepare_addend_shift),
-    .addend_lost        (prepare_addend_lost),
     .exponent_base      (prepare_exponent_base),
+    .correction         (prepare_correction),
     .bypass             (prepare_bypass),
     .bypass_result      (prepare_bypass_result)
   );
@@ -116,13 +114,12 @@ module asu_lane #(
   logic [12:0] s1_small_neg;
   logic [12:0] s1_small_one;
   logic [12:0] s1_small_two;
-  logic [49:0] s1_small_multiplicand;
-  logic        s1_small_sticky;
+  logic [99:0] s1_small_multiplicand;
   logic [23:0] s1_addend_significand;
   logic        s1_addend_sign;
   logic [6:0]  s1_addend_shift;
-  logic        s1_addend_lost;
   logic [9:0]  s1_exponent_base;
+  logic [10:0] s1_correction;
   logic        s1_bypass;
   logic [31:0] s1_bypass_result;
 
@@ -135,26 +132,23 @@ module asu_lane #(
     s1_small_one <= prepare_small_one;
     s1_small_two <= prepare_small_two;
     s1_small_multiplicand <= prepare_small_multiplicand;
-    s1_small_sticky <= prepare_small_sticky;
     s1_addend_significand <= prepare_addend_significand;
     s1_addend_sign <= prepare_addend_sign;
     s1_addend_shift <= prepare_addend_shift;
-    s1_addend_lost <= prepare_addend_lost;
     s1_exponent_base <= prepare_exponent_base;
+    s1_correction <= prepare_correction;
     s1_bypass <= prepare_bypass;
     s1_bypass_result <= prepare_bypass_result;
   end
 
-  // stage 2: addend alignment, partial products and three compressor levels
-  logic [123:0]      addend_wide;
-  logic [101:0]      addend_row;
-  logic              addend_sticky;
-  logic [3:0][101:0] tree_rows;
+  // stage 2: addend placement, partial products and three compressor levels
+  logic [151:0]      addend_wide;
+  logic [151:0]      addend_row;
+  logic [3:0][151:0] tree_rows;
 
-  // align the addend, its dropped bits go to the sticky bit
-  assign addend_wide = {100'd0, s1_addend_significand} << s1_addend_shift;
-  assign addend_row = {2'b00, addend_wide[123:24]} ^ {102{s1_addend_sign}};
-  assign addend_sticky = s1_addend_lost | |addend_wide[23:0];
+  // Every term lies whole inside the 152-bit field, so the sum is exact.
+  assign addend_wide = {128'd0, s1_addend_significand} << s1_addend_shift;
+  assign addend_row = addend_wide ^ {152{s1_addend_sign}};
 
   asu_lane_tree u_tree (
     .big_neg            (s1_big_neg),
@@ -170,74 +164,71 @@ module asu_lane #(
     .rows               (tree_rows)
   );
 
-  // The first row pair holds only product rows, which end at bit 73, so
-  // its bits above 75 are always zero and are not registered.
-  logic [1:0][75:0]  s2_product_rows;
-  logic [1:0][101:0] s2_mixed_rows;
-  logic              s2_sticky;
+  logic [3:0][151:0] s2_rows;
   logic [9:0]        s2_exponent_base;
+  logic [10:0]       s2_correction;
   logic              s2_bypass;
   logic [31:0]       s2_bypass_result;
 
   always_ff @(posedge gated_clk) begin
-    s2_product_rows[0] <= tree_rows[0][75:0];
-    s2_product_rows[1] <= tree_rows[1][75:0];
-    s2_mixed_rows[0] <= tree_rows[2];
-    s2_mixed_rows[1] <= tree_rows[3];
-    s2_sticky <= s1_small_sticky | addend_sticky;
+    s2_rows <= tree_rows;
     s2_exponent_base <= s1_exponent_base;
+    s2_correction <= s1_correction;
     s2_bypass <= s1_bypass;
     s2_bypass_result <= s1_bypass_result;
   end
 
-  // stage 3: last compressor level and carry-select add
-  logic [101:0] final_sum;
-  logic [101:0] final_carry;
-  logic [50:0]  low_total;
+  // stage 3: last compressor level and the low part of the add
+  logic [151:0] final_sum;
+  logic [151:0] final_carry;
+  logic [89:0]  low_total;
   logic         low_carry;
-  logic [50:0]  high_total_carry_zero;
-  logic [50:0]  high_total_carry_one;
+  logic [61:0]  high_total_carry_zero;
+  logic [61:0]  high_total_carry_one;
 
-  asu_lane_compress42 u_final (
-    .in0   ({26'd0, s2_product_rows[0]}),
-    .in1   ({26'd0, s2_product_rows[1]}),
-    .in2   (s2_mixed_rows[0]),
-    .in3   (s2_mixed_rows[1]),
+  asu_lane_compress42 #(
+    .WIDTH (152)
+  ) u_final (
+    .in0   (s2_rows[0]),
+    .in1   (s2_rows[1]),
+    .in2   (s2_rows[2]),
+    .in3   (s2_rows[3]),
     .sum   (final_sum),
     .carry (final_carry)
   );
 
-  // Split the 102-bit add at bit 51 and leave the carry select to stage 4.
-  // This moves a prefix level of the add out of stage 3, which had the
-  // lane's worst setup slack after layout.
-  assign {low_carry, low_total} = {1'b0, final_sum[50:0]} + {1'b0, final_carry[50:0]};
+  // Split the add at field bit 90 and leave the carry select to stage 4.
+  assign {low_carry, low_total} = {1'b0, final_sum[89:0]} + {1'b0, final_carry[89:0]};
 
   // add both high candidates
-  assign high_total_carry_zero = final_sum[101:51] + final_carry[101:51];
-  assign high_total_carry_one = final_sum[101:51] + final_carry[101:51] + 51'd1;
+  assign high_total_carry_zero = final_sum[151:90] + final_carry[151:90];
+  assign high_total_carry_one = final_sum[151:90] + final_carry[151:90] + 62'd1;
 
-  logic [50:0]  s3_low_total;
+  logic [66:0]  s3_low_total;
+  logic         s3_low_sticky;
   logic         s3_low_carry;
-  logic [50:0]  s3_high_total_carry_zero;
-  logic [50:0]  s3_high_total_carry_one;
-  logic         s3_sticky;
+  logic [61:0]  s3_high_total_carry_zero;
+  logic [61:0]  s3_high_total_carry_one;
   logic [9:0]   s3_exponent_base;
+  logic [10:0]  s3_correction;
   logic         s3_bypass;
   logic [31:0]  s3_bypass_result;
 
+  // Field bits below 23 lie under the window and leave only their sticky bit.
   always_ff @(posedge gated_clk) begin
-    s3_low_total <= low_total;
+    s3_low_total <= low_total[89:23];
+    s3_low_sticky <= |low_total[22:0];
     s3_low_carry <= low_carry;
     s3_high_total_carry_zero <= high_total_carry_zero;
     s3_high_total_carry_one <= high_total_carry_one;
-    s3_sticky <= s2_sticky;
     s3_exponent_base <= s2_exponent_base;
+    s3_correction <= s2_correction;
     s3_bypass <= s2_bypass;
     s3_bypass_result <= s2_bypass_result;
   end
 
   // stage 4: carry select, leading-digit count and coarse normalizing shift
-  logic [101:0] stage4_total;
+  logic [128:0] stage4_total;
 
   // select the high part by the low carry
   assign stage4_total = {s3_low_carry ? s3_high_total_carry_one : s3_high_total_carry_zero,
@@ -245,7 +236,7 @@ module asu_lane #(
 
   logic         normalize_uniform;
   logic [6:0]   normalize_count;
-  logic [100:0] normalize_coarse;
+  logic [127:0] normalize_coarse;
 
   asu_lane_normalize u_normalize (
     .total   (stage4_total),
@@ -254,22 +245,25 @@ module asu_lane #(
     .coarse  (normalize_coarse)
   );
 
-  logic [100:0] s4_coarse;
+  logic [127:0] s4_coarse;
   logic [2:0]   s4_fine_shift;
   logic         s4_negative;
   logic         s4_sticky;
-  logic [9:0]   s4_exponent;
+  logic [11:0]  s4_exponent;
   logic         s4_zero;
   logic         s4_bypass;
   logic [31:0]  s4_bypass_result;
 
+  // A leading digit at count 100 or more lies in a term that was moved up,
+  // so the exponent takes off the move as well.
   always_ff @(posedge gated_clk) begin
     s4_coarse <= normalize_coarse;
     s4_fine_shift <= normalize_count[2:0];
-    s4_negative <= stage4_total[101];
-    s4_sticky <= s3_sticky;
-    s4_exponent <= s3_exponent_base - {3'd0, normalize_count};
-    s4_zero <= normalize_uniform & ~stage4_total[101];
+    s4_negative <= stage4_total[128];
+    s4_sticky <= s3_low_sticky;
+    s4_exponent <= {{2{s3_exponent_base[9]}}, s3_exponent_base} - {5'd0, normalize_count}
+                 - ((normalize_count >= 7'd100) ? {1'b0, s3_correction} : 12'd0);
+    s4_zero <= normalize_uniform & ~stage4_total[128] & ~s3_low_sticky;
     s4_bypass <= s3_bypass;
     s4_bypass_result <= s3_bypass_result;
   end

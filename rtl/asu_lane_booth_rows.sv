@@ -2,13 +2,14 @@
 
 module asu_lane_booth_rows #(
   parameter int WIDTH = 24,
-  parameter int OFFSET = 26
+  parameter int OFFSET = 76,
+  parameter int FIELD = 152
 ) (
   input  logic [WIDTH-1:0]   multiplicand,
   input  logic [12:0]        neg,
   input  logic [12:0]        one,
   input  logic [12:0]        two,
-  output logic [12:0][101:0] rows,
+  output logic [12:0][FIELD-1:0] rows,
   output logic               last_neg
 );
 

@@ -1,32 +1,28 @@
 // Leading-digit count and normalizing shift
 
 module asu_lane_normalize (
-  input  logic [101:0] total,
+  input  logic [128:0] total,
   output logic         uniform,
   output logic [6:0]   count,
-  output logic [100:0] coarse
+  output logic [127:0] coarse
 );
 
   // Bits that differ from their upper neighbour mark the leading digit of
   // either sign, so the count needs no complement of a negative total.
-  logic [100:0] differ;
+  logic [127:0] differ;
 
-  assign differ = total[101:1] ^ total[100:0];
+  assign differ = total[128:1] ^ total[127:0];
   assign uniform = ~|differ;
 
-  // Count in a binary tree, the most significant group first. The padding
-  // one limits the count to 101.
-  logic [127:0]           padded;
+  // count in a binary tree, the most significant group first
   logic [7:0][127:0]      group_zero;
   logic [7:0][127:0][6:0] group_count;
-
-  assign padded = {differ, 1'b1, 26'd0};
 
   always_comb begin
     group_zero = '0;
     group_count = '0;
     for (int g = 0; g < 128; g++)
-      group_zero[0][g] = ~padded[127 - g];
+      group_zero[0][g] = ~differ[127 - g];
     for (int level = 1; level < 8; level++) begin
       for (int g = 0; g < (128 >> level); g++) begin
         group_zero[level][g] = group_zero[level - 1][2 * g] & group_zero[level - 1][2 * g + 1];
@@ -43,7 +39,7 @@ module asu_lane_normalize (
   // Shift by multiples of 8, the largest step first because its count bit
   // settles first. The rounding stage takes the last three steps.
   always_comb begin
-    coarse = total[100:0];
+    coarse = total[127:0];
     for (int step = 6; step >= 3; step--)
       if (count[step])
         coarse = coarse << (1 << step);

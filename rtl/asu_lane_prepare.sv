@@ -9,13 +9,12 @@ module asu_lane_prepare (
   output logic [12:0]             small_neg,
   output logic [12:0]             small_one,
   output logic [12:0]             small_two,
-  output logic [49:0]             small_multiplicand,
-  output logic                    small_sticky,
+  output logic [99:0]             small_multiplicand,
   output logic [23:0]             addend_significand,
   output logic                    addend_sign,
   output logic [6:0]              addend_shift,
-  output logic                    addend_lost,
   output logic [9:0]              exponent_base,
+  output logic [10:0]             correction,
   output logic                    bypass,
   output logic [31:0]             bypass_result
 );
@@ -97,7 +96,6 @@ module asu_lane_prepare (
   logic [9:0] diff21;
   logic       first_big;
   logic [9:0] distance;
-  logic [5:0] shift;
 
   assign e_u = {2'b00, u.exponent};
   assign e_d1 = {2'b00, d1[30:23]};
@@ -109,29 +107,96 @@ module asu_lane_prepare (
   assign first_big = zero2 | (~zero1 & ~diff12[9]);
   assign distance = first_big ? diff12 : diff21;
 
-  // Distances of 64 and more saturate to 63. Shifts beyond 50 clear the
-  // aligned multiplicand and drop bits below the field, which the sticky
-  // bit takes from the distance instead.
-  assign shift = distance[5:0] | {6{|distance[9:6]}};
+  // The larger product's lowest bit is field position 0. The addend's lowest
+  // bit lies at a = e_a - E + 150, written from the exponents for each choice.
+  logic signed [10:0] place1;
+  logic signed [10:0] place2;
+  logic signed [10:0] place;
+  logic               small_present;
+  logic               addend_present;
 
-  // Place the addend's lowest bit 24 bits below the window, at k + 24, so
-  // that one left shift covers both the kept and the dropped part.
-  logic [9:0] place1;
-  logic [9:0] place2;
-  logic [9:0] place;
-  logic       addend_above;
-  logic       addend_below;
-
-  assign place1 = e_a + 10'd200 - e_u - e_d1;
-  assign place2 = e_a + 10'd200 - e_v - e_d2;
+  assign place1 = $signed({1'b0, e_a}) + 11'sd150 - $signed({1'b0, e_u}) - $signed({1'b0, e_d1});
+  assign place2 = $signed({1'b0, e_a}) + 11'sd150 - $signed({1'b0, e_v}) - $signed({1'b0, e_d2});
   assign place = first_big ? place1 : place2;
-  assign addend_below = place[9];
-  assign addend_above = ~place[9] & (place[8:0] > 9'd100);
+  assign small_present = first_big ? ~zero2 : ~zero1;
+  assign addend_present = ~a0_zero;
 
-  assign addend_significand = (a0_zero | addend_below) ? 24'd0 : {1'b1, a0[22:0]};
+  // Choose how the smaller product and the addend are placed. A term far
+  // below the others moves up to a fixed gap, which keeps its sign and
+  // whether it is zero. Where the terms above it can cancel exactly, the gap
+  // is wide enough for it to round alone, and the exponent is corrected by
+  // the move when the sum's leading digit lands there.
+  logic signed [10:0] distance_signed;
+  logic       addend_above;
+  logic       addend_near;
+  logic       small_near;
+  logic       small_upper;
+
+  assign distance_signed = $signed({1'b0, distance});
+  assign addend_above = addend_present & (place >= 11'sd51);
+  assign addend_near = addend_present & (place >= 11'sd21);
+  assign small_near = small_present & ~addend_near & (distance <= 10'd3);
+  assign small_upper = small_present & (~addend_present | (distance_signed + place <= 11'sd24));
+
+  // smaller product and addend places for each case
+  logic [6:0]         small_place_near;
+  logic [6:0]         small_place_upper;
+  logic [6:0]         small_place_lower;
+  logic signed [10:0] addend_lifted;
+  logic signed [10:0] addend_floor;
+  logic signed [10:0] addend_place_upper;
+  logic signed [10:0] addend_place_lower;
+  logic signed [10:0] small_lifted;
+  logic signed [10:0] small_limit;
+  logic [10:0]        correction_small;
+  logic [10:0]        correction_addend;
+
+  // addend near the larger product: the smaller product stops 74 below
+  assign small_place_near = (distance > 10'd74) ? 7'd74 : distance[6:0];
+  assign correction_small = (distance > 10'd74) ? 11'(distance - 10'd74) : 11'd0;
+
+  // products near each other: the addend stops at position -53
+  assign correction_addend = (place < -11'sd53) ? 11'(-11'sd53 - place) : 11'd0;
+
+  // larger product alone on top, smaller product next
+  assign small_place_upper = (distance > 10'd50) ? 7'd50 : distance[6:0];
+  assign addend_lifted = place + ((distance > 10'd50) ? distance_signed - 11'sd50 : 11'sd0);
+  assign addend_floor = -11'sd26 - $signed({4'd0, small_place_upper});
+  assign addend_place_upper = (addend_lifted < addend_floor) ? addend_floor : addend_lifted;
+
+  // larger product alone on top, addend next
+  assign addend_place_lower = (place < -11'sd26) ? -11'sd26 : place;
+  assign small_lifted = distance_signed - ((place < -11'sd26) ? (-11'sd26 - place) : 11'sd0);
+  assign small_limit = 11'sd50 - ((addend_place_lower < 11'sd0) ? addend_place_lower : 11'sd0);
+  assign small_place_lower = (small_lifted > small_limit) ? small_limit[6:0] : small_lifted[6:0];
+
+  // select the case
+  logic [6:0]         small_place;
+  logic signed [10:0] addend_place;
+
+  always_comb begin
+    if (addend_near) begin
+      small_place = small_place_near;
+      addend_place = place;
+      correction = correction_small;
+    end else if (small_near) begin
+      small_place = distance[6:0];
+      addend_place = (place < -11'sd53) ? -11'sd53 : place;
+      correction = correction_addend;
+    end else if (small_upper) begin
+      small_place = small_place_upper;
+      addend_place = addend_place_upper;
+      correction = 11'd0;
+    end else begin
+      small_place = small_place_lower;
+      addend_place = addend_place_lower;
+      correction = 11'd0;
+    end
+  end
+
+  assign addend_significand = a0_zero ? 24'd0 : {1'b1, a0[22:0]};
   assign addend_sign = a0[31];
-  assign addend_shift = place[6:0];
-  assign addend_lost = ~a0_zero & addend_below;
+  assign addend_shift = 7'(addend_place + 11'sd76);
 
   // The result exponent is E - 99 less the leading-digit count.
   assign exponent_base = first_big ? (e_u + e_d1 - 10'd99) : (e_v + e_d2 - 10'd99);
@@ -157,39 +222,14 @@ module asu_lane_prepare (
   assign small_one = first_big ? v.one : u.one;
   assign small_two = first_big ? v.two : u.two;
 
-  // align the smaller product's multiplicand
+  // place the smaller product's multiplicand, whole, at field bit 76 less its place
   logic [23:0] small_significand;
-  logic        small_zero;
-  logic [49:0] aligned;
 
   assign small_significand = first_big ? d2_significand : d1_significand;
-  assign small_zero = first_big ? zero2 : zero1;
-  assign aligned = {small_significand, 26'd0} >> shift;
-  assign small_multiplicand = aligned;
-
-  // Count the trailing zeros of both multiplicands beside the exponent
-  // arithmetic. The shift drops a nonzero bit exactly when it exceeds that
-  // count plus 26, so the sticky bit needs no reduction after the shifter.
-  logic [5:0] d1_trailing;
-  logic [5:0] d2_trailing;
-  logic [5:0] small_trailing;
-
-  always_comb begin
-    d1_trailing = 6'd24;
-    d2_trailing = 6'd24;
-    for (int i = 23; i >= 0; i--) begin
-      if (d1_significand[i])
-        d1_trailing = 6'(i);
-      if (d2_significand[i])
-        d2_trailing = 6'(i);
-    end
-  end
-
-  assign small_trailing = first_big ? d2_trailing : d1_trailing;
-  assign small_sticky = ~small_zero & (shift > small_trailing + 6'd26);
+  assign small_multiplicand = {76'd0, small_significand} << (7'd76 - small_place);
 
   // results that skip the datapath
-  assign bypass = result_nan | result_inf | (zero1 & zero2) | (~a0_zero & addend_above);
+  assign bypass = result_nan | result_inf | (zero1 & zero2) | addend_above;
 
   always_comb begin
     if (result_nan)

@@ -8,41 +8,43 @@ module asu_lane_tree (
   input  logic [12:0]       small_neg,
   input  logic [12:0]       small_one,
   input  logic [12:0]       small_two,
-  input  logic [49:0]       small_multiplicand,
-  input  logic [101:0]      addend_row,
+  input  logic [99:0]       small_multiplicand,
+  input  logic [151:0]      addend_row,
   input  logic              addend_negative,
-  output logic [3:0][101:0] rows
+  output logic [3:0][151:0] rows
 );
 
   localparam int DIGITS = 13;
   localparam int BIG_WIDTH = 24;
-  localparam int BIG_OFFSET = 26;
-  localparam int SMALL_WIDTH = 50;
+  localparam int FIELD = 152;
+  localparam int BIG_OFFSET = 76;
+  localparam int SMALL_WIDTH = 100;
   localparam int SMALL_OFFSET = 0;
 
   // Each row holds its sign bit inverted, which counts one unit too many at
   // the sign position. This constant takes those units away for all rows.
-  function automatic logic [101:0] sign_correction();
-    logic [101:0] total;
+  function automatic logic [FIELD-1:0] sign_correction();
+    logic [FIELD-1:0] total;
     total = '0;
     for (int i = 0; i < DIGITS; i++) begin
-      total = total + (102'd1 << (BIG_OFFSET + BIG_WIDTH + 1 + 2 * i));
-      total = total + (102'd1 << (SMALL_OFFSET + SMALL_WIDTH + 1 + 2 * i));
+      total = total + (FIELD'(1) << (BIG_OFFSET + BIG_WIDTH + 1 + 2 * i));
+      total = total + (FIELD'(1) << (SMALL_OFFSET + SMALL_WIDTH + 1 + 2 * i));
     end
-    return ~total + 102'd1;
+    return ~total + FIELD'(1);
   endfunction
 
-  localparam logic [101:0] SIGN_CORRECTION = sign_correction();
+  localparam logic [FIELD-1:0] SIGN_CORRECTION = sign_correction();
 
   // partial products
-  logic [12:0][101:0] big_rows;
-  logic [12:0][101:0] small_rows;
+  logic [12:0][FIELD-1:0] big_rows;
+  logic [12:0][FIELD-1:0] small_rows;
   logic               big_last_neg;
   logic               small_last_neg;
 
   asu_lane_booth_rows #(
     .WIDTH  (BIG_WIDTH),
-    .OFFSET (BIG_OFFSET)
+    .OFFSET (BIG_OFFSET),
+    .FIELD  (FIELD)
   ) u_big_rows (
     .multiplicand (big_multiplicand),
     .neg          (big_neg),
@@ -54,7 +56,8 @@ module asu_lane_tree (
 
   asu_lane_booth_rows #(
     .WIDTH  (SMALL_WIDTH),
-    .OFFSET (SMALL_OFFSET)
+    .OFFSET (SMALL_OFFSET),
+    .FIELD  (FIELD)
   ) u_small_rows (
     .multiplicand (small_multiplicand),
     .neg          (small_neg),
@@ -65,7 +68,7 @@ module asu_lane_tree (
   );
 
   // put the last increments and the addend's increment in free constant bits
-  logic [101:0] constant_row;
+  logic [FIELD-1:0] constant_row;
 
   always_comb begin
     constant_row = SIGN_CORRECTION;
@@ -75,10 +78,10 @@ module asu_lane_tree (
   end
 
   // level 1: 24 product rows to 12
-  logic [13:0][101:0] level1;
+  logic [13:0][FIELD-1:0] level1;
 
   for (genvar g = 0; g < 3; g++) begin : g_level1
-    asu_lane_compress42 u_small (
+    asu_lane_compress42 #(.WIDTH (FIELD)) u_small (
       .in0   (small_rows[4 * g]),
       .in1   (small_rows[4 * g + 1]),
       .in2   (small_rows[4 * g + 2]),
@@ -87,7 +90,7 @@ module asu_lane_tree (
       .carry (level1[2 * g + 1])
     );
 
-    asu_lane_compress42 u_big (
+    asu_lane_compress42 #(.WIDTH (FIELD)) u_big (
       .in0   (big_rows[4 * g]),
       .in1   (big_rows[4 * g + 1]),
       .in2   (big_rows[4 * g + 2]),
@@ -99,7 +102,7 @@ module asu_lane_tree (
 
   // The last rows, the constant and the addend make one more group. Its
   // pair skips level 2, which gives the addend shifter one level of time.
-  asu_lane_compress42 u_addend (
+  asu_lane_compress42 #(.WIDTH (FIELD)) u_addend (
     .in0   (constant_row),
     .in1   (small_rows[12]),
     .in2   (big_rows[12]),
@@ -109,10 +112,10 @@ module asu_lane_tree (
   );
 
   // level 2: 12 rows to 6, the addend pair passes
-  logic [7:0][101:0] level2;
+  logic [7:0][FIELD-1:0] level2;
 
   for (genvar g = 0; g < 3; g++) begin : g_level2
-    asu_lane_compress42 u_compress (
+    asu_lane_compress42 #(.WIDTH (FIELD)) u_compress (
       .in0   (level1[4 * g]),
       .in1   (level1[4 * g + 1]),
       .in2   (level1[4 * g + 2]),
@@ -127,7 +130,7 @@ module asu_lane_tree (
 
   // level 3: 8 rows to 4, the last level follows the pipeline register
   for (genvar g = 0; g < 2; g++) begin : g_level3
-    asu_lane_compress42 u_compress (
+    asu_lane_compress42 #(.WIDTH (FIELD)) u_compress (
       .in0   (level2[4 * g]),
       .in1   (level2[4 * g + 1]),
       .in2   (level2[4 * g + 2]),

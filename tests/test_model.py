@@ -108,24 +108,47 @@ def test_review_cases():
     assert fp32.lane(*ops) == 0x3F980001
 
     ops = (ONE, f(0.5), p2(100), f(-0.5), p2(100))
-    assert fp32.lane(*ops) == 0x00000000            # documented deviation
-    assert fp32.correctly_rounded(*ops) == ONE
-
-
-def test_documented_deviations():
-    # sticky from a subtracted term below the window on a halfway point
-    ops = (ONE, ONE, p2(-24), p2(-40), p2(-40, 1))
-    assert fp32.lane(*ops) == p2(0, 0, 1)
-    assert fp32.correctly_rounded(*ops) == ONE
-
-    # products cancel with n <= 24, dropping bits of a0
-    ops = (p2(0, 0, 1), ONE, p2(54), f(-1.0), p2(54))
     assert fp32.lane(*ops) == ONE
-    assert fp32.correctly_rounded(*ops) == p2(0, 0, 1)
+    assert fp32.correctly_rounded(*ops) == ONE
 
-    # addend above the window (k >= 77) gives a0
-    ops = (p2(28), ONE, ONE, ONE, ONE)
-    assert fp32.lane(*ops) == p2(28)
+    ops = (0, 0x3FFFF399, 0x3FB605A5, 0x3FE71551, 0x2C44A498)
+    assert fp32.lane(*ops) == 0x4035FCD4
+    assert fp32.correctly_rounded(*ops) == 0x4035FCD4
+
+
+def test_exact_cancellation_and_far_terms():
+    cases = [
+        (ONE, ONE, p2(-24), p2(-40), p2(-40, 1)),      # tie less a far term rounds down
+        (p2(0, 0, 1), ONE, p2(54), f(-1.0), p2(54)),   # products cancel, a0 remains
+        (p2(20, 1), p2(10), p2(10), p2(-60, 0, 0x1234), p2(-40, 1, 0x777)),  # a0 cancels a product
+        (p2(-100, 1, 0x2A), p2(60), p2(60), p2(60, 1), p2(60)),
+        (p2(28), ONE, ONE, ONE, ONE),                  # addend far above the products
+    ]
+    for ops in cases:
+        assert fp32.lane(*ops) == fp32.correctly_rounded(*ops), [hex(x) for x in ops]
+
+
+def _spread(rng):
+    """Operands with a wide spread of exponents, short fractions and exact cancellations."""
+    def word(e):
+        frac = rng.getrandbits(4) << 19 if rng.getrandbits(1) else rng.getrandbits(23)
+        return (rng.getrandbits(1) << 31) | (max(1, min(254, e)) << 23) | frac
+
+    ops = [word(rng.randint(1, 254)) for _ in range(5)]
+    kind = rng.randrange(3)
+    if kind == 1:
+        ops[3], ops[4] = ops[1] ^ NEG, ops[2]           # products cancel exactly
+    elif kind == 2:
+        ops[1], ops[2] = word(rng.randint(64, 190)), p2(0)   # a0 against u * 1.0
+        ops[0] = ops[1] ^ NEG
+    return tuple(ops)
+
+
+def test_lane_matches_correctly_rounded_wide_spread():
+    rng = random.Random(11)
+    for _ in range(20000):
+        ops = _spread(rng)
+        assert fp32.lane(*ops) == fp32.correctly_rounded(*ops), [hex(x) for x in ops]
 
 
 def test_correctly_rounded_against_float64():

@@ -83,10 +83,10 @@ def gen_edges(rng: random.Random):
         ea = rng.randint(240, 254)
     else:
         E1 = rng.randint(150, 350)
-        h = rng.choice([0, 1, 2, 25, 26, 27, 48, 49, 50, 51, 52, 63, 64, 65])
+        h = rng.choice([0, 1, 2, 3, 4, 25, 26, 27, 48, 49, 50, 51, 52, 53, 54, 63, 64, 65, 73, 74, 75, 76, 77])
         E2 = E1 - h if rng.getrandbits(1) else E1 + h
-        k = rng.choice([-26, -25, -24, -23, -22, -1, 0, 1, 50, 75, 76, 77, 78])
-        ea = k + max(E1, E2) - fp32.ADDEND_OFFSET
+        k = rng.choice([-80, -54, -53, -52, -27, -26, -25, -24, -1, 0, 1, 20, 21, 22, 27, 28, 49, 50, 51, 52])
+        ea = k + max(E1, E2) - 150
     eu, ed1 = stats.split_exponent(rng, E1)
     ev, ed2 = stats.split_exponent(rng, E2)
     return tuple(word(rng, e, short) for e in (ea, eu, ed1, ev, ed2))
