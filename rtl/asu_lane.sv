@@ -166,25 +166,29 @@ module asu_lane #(
 
   logic [3:0][151:0] s2_rows;
   logic [9:0]        s2_exponent_base;
-  logic [10:0]       s2_correction;
+  logic [11:0]       s2_exponent_moved;
   logic              s2_bypass;
   logic [31:0]       s2_bypass_result;
 
   always_ff @(posedge gated_clk) begin
     s2_rows <= tree_rows;
     s2_exponent_base <= s1_exponent_base;
-    s2_correction <= s1_correction;
+    s2_exponent_moved <= {{2{s1_exponent_base[9]}}, s1_exponent_base} - {1'b0, s1_correction};
     s2_bypass <= s1_bypass;
     s2_bypass_result <= s1_bypass_result;
   end
 
-  // stage 3: last compressor level and the low part of the add
+  // stage 3: last compressor level and the add in three carry-select parts
   logic [151:0] final_sum;
   logic [151:0] final_carry;
-  logic [89:0]  low_total;
+  logic [51:0]  low_total;
   logic         low_carry;
-  logic [61:0]  high_total_carry_zero;
-  logic [61:0]  high_total_carry_one;
+  logic [49:0]  middle_total_carry_zero;
+  logic [49:0]  middle_total_carry_one;
+  logic         middle_carry_zero;
+  logic         middle_carry_one;
+  logic [49:0]  high_total_carry_zero;
+  logic [49:0]  high_total_carry_one;
 
   asu_lane_compress42 #(
     .WIDTH (152)
@@ -197,41 +201,53 @@ module asu_lane #(
     .carry (final_carry)
   );
 
-  // Split the add at field bit 90 and leave the carry select to stage 4.
-  assign {low_carry, low_total} = {1'b0, final_sum[89:0]} + {1'b0, final_carry[89:0]};
+  // Split the add at field bits 52 and 102 and leave both carry selects to
+  // stage 4, so that stage 3 holds one 52-bit add.
+  assign {low_carry, low_total} = {1'b0, final_sum[51:0]} + {1'b0, final_carry[51:0]};
+  assign {middle_carry_zero, middle_total_carry_zero} = {1'b0, final_sum[101:52]} + {1'b0, final_carry[101:52]};
+  assign {middle_carry_one, middle_total_carry_one} = {1'b0, final_sum[101:52]} + {1'b0, final_carry[101:52]} + 51'd1;
+  assign high_total_carry_zero = final_sum[151:102] + final_carry[151:102];
+  assign high_total_carry_one = final_sum[151:102] + final_carry[151:102] + 50'd1;
 
-  // add both high candidates
-  assign high_total_carry_zero = final_sum[151:90] + final_carry[151:90];
-  assign high_total_carry_one = final_sum[151:90] + final_carry[151:90] + 62'd1;
-
-  logic [66:0]  s3_low_total;
+  logic [28:0]  s3_low_total;
   logic         s3_low_sticky;
   logic         s3_low_carry;
-  logic [61:0]  s3_high_total_carry_zero;
-  logic [61:0]  s3_high_total_carry_one;
+  logic [49:0]  s3_middle_total_carry_zero;
+  logic [49:0]  s3_middle_total_carry_one;
+  logic         s3_middle_carry_zero;
+  logic         s3_middle_carry_one;
+  logic [49:0]  s3_high_total_carry_zero;
+  logic [49:0]  s3_high_total_carry_one;
   logic [9:0]   s3_exponent_base;
-  logic [10:0]  s3_correction;
+  logic [11:0]  s3_exponent_moved;
   logic         s3_bypass;
   logic [31:0]  s3_bypass_result;
 
   // Field bits below 23 lie under the window and leave only their sticky bit.
   always_ff @(posedge gated_clk) begin
-    s3_low_total <= low_total[89:23];
+    s3_low_total <= low_total[51:23];
     s3_low_sticky <= |low_total[22:0];
     s3_low_carry <= low_carry;
+    s3_middle_total_carry_zero <= middle_total_carry_zero;
+    s3_middle_total_carry_one <= middle_total_carry_one;
+    s3_middle_carry_zero <= middle_carry_zero;
+    s3_middle_carry_one <= middle_carry_one;
     s3_high_total_carry_zero <= high_total_carry_zero;
     s3_high_total_carry_one <= high_total_carry_one;
     s3_exponent_base <= s2_exponent_base;
-    s3_correction <= s2_correction;
+    s3_exponent_moved <= s2_exponent_moved;
     s3_bypass <= s2_bypass;
     s3_bypass_result <= s2_bypass_result;
   end
 
-  // stage 4: carry select, leading-digit count and coarse normalizing shift
+  // stage 4: carry selects, leading-digit count and coarse normalizing shift
+  logic         high_carry;
   logic [128:0] stage4_total;
 
-  // select the high part by the low carry
-  assign stage4_total = {s3_low_carry ? s3_high_total_carry_one : s3_high_total_carry_zero,
+  // select the middle part by the low carry and the high part by the middle carry
+  assign high_carry = s3_low_carry ? s3_middle_carry_one : s3_middle_carry_zero;
+  assign stage4_total = {high_carry ? s3_high_total_carry_one : s3_high_total_carry_zero,
+                         s3_low_carry ? s3_middle_total_carry_one : s3_middle_total_carry_zero,
                          s3_low_total};
 
   logic         normalize_uniform;
@@ -246,7 +262,7 @@ module asu_lane #(
   );
 
   logic [127:0] s4_coarse;
-  logic [2:0]   s4_fine_shift;
+  logic [3:0]   s4_fine_shift;
   logic         s4_negative;
   logic         s4_sticky;
   logic [11:0]  s4_exponent;
@@ -255,14 +271,20 @@ module asu_lane #(
   logic [31:0]  s4_bypass_result;
 
   // A leading digit at count 100 or more lies in a term that was moved up,
-  // so the exponent takes off the move as well.
+  // so the exponent takes off the move as well. Both exponents are formed
+  // beside the count and the count selects one.
+  logic [11:0] exponent_plain;
+  logic [11:0] exponent_moved;
+
+  assign exponent_plain = {{2{s3_exponent_base[9]}}, s3_exponent_base} - {5'd0, normalize_count};
+  assign exponent_moved = s3_exponent_moved - {5'd0, normalize_count};
+
   always_ff @(posedge gated_clk) begin
     s4_coarse <= normalize_coarse;
-    s4_fine_shift <= normalize_count[2:0];
+    s4_fine_shift <= normalize_count[3:0];
     s4_negative <= stage4_total[128];
     s4_sticky <= s3_low_sticky;
-    s4_exponent <= {{2{s3_exponent_base[9]}}, s3_exponent_base} - {5'd0, normalize_count}
-                 - ((normalize_count >= 7'd100) ? {1'b0, s3_correction} : 12'd0);
+    s4_exponent <= (normalize_count >= 7'd100) ? exponent_moved : exponent_plain;
     s4_zero <= normalize_uniform & ~stage4_total[128] & ~s3_low_sticky;
     s4_bypass <= s3_bypass;
     s4_bypass_result <= s3_bypass_result;

@@ -36,11 +36,11 @@ module asu_lane_normalize (
 
   assign count = group_count[7][0];
 
-  // Shift by multiples of 8, the largest step first because its count bit
-  // settles first. The rounding stage takes the last three steps.
+  // Shift by multiples of 16, the largest step first because its count bit
+  // settles first. The rounding stage takes the last four steps.
   always_comb begin
     coarse = total[127:0];
-    for (int step = 6; step >= 3; step--)
+    for (int step = 6; step >= 4; step--)
       if (count[step])
         coarse = coarse << (1 << step);
   end

@@ -226,7 +226,7 @@ module asu_lane_prepare (
   logic [23:0] small_significand;
 
   assign small_significand = first_big ? d2_significand : d1_significand;
-  assign small_multiplicand = {76'd0, small_significand} << (7'd76 - small_place);
+  assign small_multiplicand = {small_significand, 76'd0} >> small_place;
 
   // results that skip the datapath
   assign bypass = result_nan | result_inf | (zero1 & zero2) | addend_above;
