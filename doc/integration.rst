@@ -23,8 +23,7 @@ STATUS.OVERFLOW    Bit 6, write 1 to clear, reset 0. Set when a lane result roun
 =================  ======================================================================
 
 Writes to STATUS bits 31:7 are ignored. *Fowey-ASU interface* (Registers)
-gives the full register map of the patched design, in the specification
-that ``make eco-source`` writes to ``build/eco/src/doc/``.
+gives the full register map.
 
 Speed grades
 ------------

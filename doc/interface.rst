@@ -154,12 +154,22 @@ This holds when its PRIM was accepted just before it and when the delta
 unit has already started on its primitive, as long as the three parents'
 first rows lie in different parent banks. Slots that are equal modulo 4
 put their rows in one bank, and each further read of a shared bank adds
-one edge (13 edges for two parents in one bank, 14 for three). Once started, a vertex
-delivers ``MODE.ACTIVE_LANES`` results per cycle while ``res_ready`` is
-high. A wide line (a PRIM of 16 components and four VERTs, 64 results)
-takes 64 / ``LANES`` cycles (32 at two lanes), with parent writes and
-credits running, unless the bank conflicts of the next line's writes cost
-cycles.
+one edge (13 edges for two parents in one bank, 14 for three).
+
+A vertex whose rows are formed before it starts delivers
+``MODE.ACTIVE_LANES`` results per cycle while ``res_ready`` is high, with
+two exceptions. A vertex on the bypass, which can serve a vertex that
+reaches issue before its first row is formed (*Fowey-ASU
+microarchitecture*, The bypass), delivers at most two results per cycle,
+and fewer while the parent banks also serve the a0 reads of the vertices
+behind it. At three lanes a beat can wait one cycle for the next group, as
+*Fowey-ASU specification*, Three-lane derivative, describes. A wide line
+(a PRIM of 16 components and four VERTs, 64 results) takes 64 / ``LANES``
+cycles (32 at two lanes), with parent writes and credits running, when
+each PRIM is processed well ahead of its first VERT, as in a stream of
+lines, and unless the bank conflicts of the next line's writes cost
+cycles. A PRIM that arrives less than about 12 cycles before its first
+VERT cannot reach that rate, because its rows are not formed in time.
 
 Credits
 -------
@@ -167,16 +177,23 @@ Credits
 A credit returns 1 to 3 references of one slot. ``cr_ready`` is high
 whenever the core is out of reset, so a credit is accepted in every cycle.
 A credit that returns 0 references, or more than the slot holds, is
-dropped and sets ``STATUS.CREDIT``. A credit and a PRIM that meet on one
-slot in one cycle both take effect, and the credit is judged against the
-count before the PRIM's references are added.
+dropped and sets ``STATUS.CREDIT``.
+
+A credit and a PRIM on one slot both take effect. A credit accepted at
+the edge that accepts the PRIM, or at the next edge, is judged against
+the count before the PRIM's references are added. When the PRIM finds the
+descriptor queue empty and does not wait, a credit accepted from the
+second edge after the PRIM on is judged against the count with its
+references. When the PRIM waits in the queue, the order against a credit
+accepted meanwhile is free.
 
 Registers
 ---------
 
 APB transfers follow AMBA APB with one wait state: ``apb_pready`` is high
-in the second cycle of the access phase. Registers are 32 bits wide at
-word addresses, and an address that is not a multiple of 4 is unmapped.
+in the second cycle of the access phase, except at the end of an APB
+reset (see Resets). Registers are 32 bits wide at word addresses, and an
+address that is not a multiple of 4 is unmapped.
 A read of an unmapped address returns 0 and an access to it sets
 ``apb_pslverr``. A write to a read-only register is ignored without an
 error. An access to any register other than ID while
@@ -186,8 +203,8 @@ write is then ignored.
 =======  ================  ======  ==========================================
 Address  Register          Access  Reset
 =======  ================  ======  ==========================================
-0x000    ID                RO      0xA5A0_0102 (bits 7:0 are ``LANES``)
-0x004    MODE              RW      0x0000_0021
+0x000    ID                RO      0xA5A0_0202 (0xA5A0_0203 at three lanes)
+0x004    MODE              RW      0x0000_0021 (0x0000_0031 at three lanes)
 0x008    LIMITS            RW      0x0000_2020
 0x00C    STATUS            RW1C    0x0000_0000
 0x010    RESULTS           RO      0x0000_0000
@@ -198,8 +215,11 @@ Address  Register          Access  Reset
 =================  ======  ====================================================
 Field              Bits    Meaning
 =================  ======  ====================================================
+ID.LANES           7:0     ``LANES``
+ID.REVISION        15:8    Revision, 2
 MODE.ENABLE        0       Accept descriptors
-MODE.ACTIVE_LANES  5:4     Results per beat, 1 to ``LANES`` (0 and 3 act as ``LANES``)
+MODE.ACTIVE_LANES  5:4     Results per beat, 1 to ``LANES`` (0 and 3 act as ``LANES``).
+                           MODE reads back as written, so 0 reads 0.
 LIMITS.OPEN_PRIMS  5:0     Primitives the delta unit forms ahead of their VERTs, 1 to 32
 LIMITS.MAX_COUNT   13:8    Largest component count of a PRIM, 1 to 32
 STATUS.BAD_DESC    0       Descriptor of kind 00 or 11 dropped
@@ -208,17 +228,34 @@ STATUS.COUNT       2       PRIM with count above MAX_COUNT dropped
 STATUS.CREDIT      3       Credit dropped (0 references or below zero)
 STATUS.HELD_SLOT   4       Parent beat waited for a held slot
 STATUS.PRIM_WAIT   5       PRIM waited for a parent beat of its slots
+STATUS.OVERFLOW    6       Lane result rounded to an infinity
 STATUS.CORE_RESET  16      Core domain is in reset (read only)
 STATUS.IDLE        17      Core holds no descriptor, vertex or result (read only)
-RESULTS            31:0    Result words delivered, counting from the core reset
+RESULTS            31:0    Result words taken at the port (``res_valid`` and ``res_ready``
+                           high), counting from the core reset
 STALL_CYCLES       31:0    Cycles with the global stall asserted
 CONFLICT_CYCLES    31:0    Cycles in which a bank conflict held up issue
 =================  ======  ====================================================
 
-A write of an out-of-range value to LIMITS is taken as the nearest value
-in range (0 gives 1, 33 to 63 give 32). The counters wrap at 2^32.
-Writing 1 to a STATUS bit 5:0 clears it. An error that arrives in the same
-``pclk`` cycle as the clearing write leaves the bit set.
+Bits of MODE, LIMITS and STATUS that are not listed read 0, and writes to
+them are ignored. A write of an out-of-range value to LIMITS is taken as
+the nearest value in range (0 gives 1, 33 to 63 give 32). The counters
+wrap at 2^32. Writing 1 to a STATUS bit 6:0 clears it. An error that
+arrives in the same ``pclk`` cycle as the clearing write leaves the bit
+set.
+
+STATUS.OVERFLOW is set by a lane result that is +infinity or -infinity
+while none of its operands a0, u, d1, v and d2 is an infinity or a NaN.
+This is the rounding overflow of *Lane and delta arithmetic* (section Sum
+and rounding, step 6). An overflow in the delta unit gives an infinite d1
+or d2, so the lane result that follows from it does not set the bit. The
+event is the ``clk`` edge at which the result is written into the result
+FIFO, so a result that a stall holds in the lanes sets the bit only when
+it leaves them. The bit joins the other errors one ``clk`` cycle after
+that edge.
+
+The base design without the function patch, which is signed off but not
+delivered, reads ID 0xA5A0_0102 and has no STATUS.OVERFLOW.
 
 Register values reach the core through a request and acknowledge
 handshake, and status and counters come back the same way. A MODE or
@@ -248,8 +285,7 @@ Delta write and scheduler read of one plane bank  The scheduler's read first. Th
                                                   in free cycles.
 PRIM and a waiting beat for one of its slots      The PRIM waits until the beat is written and
                                                   then reads the new data.
-Credit and PRIM on one slot in one cycle          Both apply. The credit is judged against the
-                                                  count before the PRIM's references.
+Credit and PRIM on one slot                       Both apply, in the order given in Credits.
 APB clear of a STATUS bit and a new error         The bit stays set.
 MODE or LIMITS write and descriptor traffic       The change applies at the points above. The
                                                   order against descriptors in flight is free.
@@ -273,14 +309,23 @@ Counting ``clk`` edges from the first edge at which ``rst_n`` is low:
   state.
 * From edge 3 until the reset ends, no transfer completes. ``desc_ready``,
   ``pw_ready``, ``cr_ready`` and ``res_valid`` are low.
-* After ``rst_n`` rises, the handshake outputs stay low for at least two
-  edges. ``cr_ready`` and ``pw_ready`` then rise, and ``desc_ready``
-  rises once the core holds the register values, at most 8 ``pclk``
-  cycles later.
+
+Counting ``clk`` edges from the first edge at which ``rst_n`` is high,
+the handshake outputs are low at edges 1 to 3. ``cr_ready`` and
+``pw_ready`` are high from edge 4, or from edge 5 when the first stage of
+the reset synchronizer resolves late. ``desc_ready`` rises once the core
+holds the register values, at most 8 ``pclk`` cycles after the reset
+ends.
 
 APB behaves alike on ``pclk``: no transfer completes from the third
 ``pclk`` edge after ``presetn`` is seen low, and ``apb_pready`` stays low
-until the reset ends.
+until the reset ends. Counting ``pclk`` edges from the first edge at
+which ``presetn`` is high, an access whose setup phase ends at edge 1 or
+earlier gets wait states until the reset ends and completes at edge 4.
+Its read returns the register and its write takes effect as for any
+other access. Every access whose setup phase ends at edge 2 or later has
+one wait state. A late first stage of the reset synchronizer makes these
+edges 5 and 3.
 
 A core reset clears the descriptor queue, tags, slot counts, the delta
 unit, the lanes, the result FIFO and the counters. The SRAM contents are

@@ -32,15 +32,29 @@ Handshake      Sender                       Held data                           
 Configuration  APB (``cfg_request``)        ``cfg_hold_*`` (enable, active       Core (``cfg_ack``), captures into the
                                             lanes, open primitives, largest      ``cfg_*`` outputs and sets
                                             count), 16 bits                      ``cfg_loaded``
-Status         Core (``status_request``)    ``status_hold_*`` (errors since the  APB (``status_ack``), ORs the errors into
-                                            last transfer, three counters,       STATUS and copies the counters and IDLE
-                                            idle), 103 bits
+Status         Core (``status_request``)    ``status_hold_*`` (seven errors      APB (``status_ack``), ORs the errors into
+                                            since the last transfer, three       STATUS and copies the counters and IDLE
+                                            counters, idle), 104 bits
 =============  ===========================  ===================================  ========================================
 
 The lane field is mapped before it is held (0 and values above ``LANES``
 become ``LANES``), and LIMITS already holds clamped values, so the held
-data is exactly what the core uses. Errors that arrive in the core in the
-cycle that starts a status transfer are kept for the next transfer.
+data is exactly what the core uses.
+
+The core gathers the seven error bits of STATUS in ``error_gather``
+between transfers. Six come from the error events of the units. The
+seventh is set when either lane hands a rounding overflow to the result
+FIFO in a cycle without stall. It reaches ``error_gather`` one ``clk``
+cycle after the FIFO write, so its bound below is one Tc longer (34 ns).
+In the 1.0 GHz hand-off and the three-lane derivative the lane flags the
+overflow (``out_overflow``), and the flag passes the register
+``event_overflow``. In the 1.1 GHz grade the lane marks each result of
+the rounding (``out_rounded``), and the FIFO write and the exponent of
+each lane are registered (``overflow_written``, ``overflow_exponent``)
+and compared behind the registers. Errors that arrive in the core in the
+cycle that starts a status transfer are kept for the next transfer. All
+seven bits follow the reset rules below. The base design without the
+function patch gathers the first six, in 103 bits of held data.
 
 Why the held data is stable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,7 +161,7 @@ These points complete the access rules in *Fowey-ASU interface*:
 * The decode uses all 12 address bits, so an address that is not a
   multiple of 4 is unmapped.
 * A write to ID, RESULTS, STALL_CYCLES or CONFLICT_CYCLES is ignored and is
-  not an error. Writes to bits 31:6 of STATUS are ignored.
+  not an error. Writes to bits 31:7 of STATUS are ignored.
 * An access that fails because the core is in reset still returns the
   register, so STATUS reads with CORE_RESET set.
 * ``apb_pslverr`` is high only in the cycle in which ``apb_pready`` is

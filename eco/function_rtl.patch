@@ -13,57 +13,6 @@ index db084ed..1c70ed8 100644
  7. Otherwise the result is ``{sign, e_r[7:0], q[22:0]}``.
  
  Deviation from the correctly rounded sum
-diff --git a/doc/interface.rst b/doc/interface.rst
-index b6c736e..afad5e3 100644
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -186,7 +186,7 @@ write is then ignored.
- =======  ================  ======  ==========================================
- Address  Register          Access  Reset
- =======  ================  ======  ==========================================
--0x000    ID                RO      0xA5A0_0102 (bits 7:0 are ``LANES``)
-+0x000    ID                RO      0xA5A0_0202
- 0x004    MODE              RW      0x0000_0021
- 0x008    LIMITS            RW      0x0000_2020
- 0x00C    STATUS            RW1C    0x0000_0000
-@@ -198,6 +198,8 @@ Address  Register          Access  Reset
- =================  ======  ====================================================
- Field              Bits    Meaning
- =================  ======  ====================================================
-+ID.LANES           7:0     ``LANES``
-+ID.REVISION        15:8    Revision, 2 (1 in release 1.1, without OVERFLOW)
- MODE.ENABLE        0       Accept descriptors
- MODE.ACTIVE_LANES  5:4     Results per beat, 1 to ``LANES`` (0 and 3 act as ``LANES``)
- LIMITS.OPEN_PRIMS  5:0     Primitives the delta unit forms ahead of their VERTs, 1 to 32
-@@ -208,6 +210,7 @@ STATUS.COUNT       2       PRIM with count above MAX_COUNT dropped
- STATUS.CREDIT      3       Credit dropped (0 references or below zero)
- STATUS.HELD_SLOT   4       Parent beat waited for a held slot
- STATUS.PRIM_WAIT   5       PRIM waited for a parent beat of its slots
-+STATUS.OVERFLOW    6       Lane result rounded to an infinity
- STATUS.CORE_RESET  16      Core domain is in reset (read only)
- STATUS.IDLE        17      Core holds no descriptor, vertex or result (read only)
- RESULTS            31:0    Result words delivered, counting from the core reset
-@@ -217,9 +220,19 @@ CONFLICT_CYCLES    31:0    Cycles in which a bank conflict held up issue
- 
- A write of an out-of-range value to LIMITS is taken as the nearest value
- in range (0 gives 1, 33 to 63 give 32). The counters wrap at 2^32.
--Writing 1 to a STATUS bit 5:0 clears it. An error that arrives in the same
-+Writing 1 to a STATUS bit 6:0 clears it. An error that arrives in the same
- ``pclk`` cycle as the clearing write leaves the bit set.
- 
-+STATUS.OVERFLOW is set by a lane result that is +infinity or -infinity
-+while none of its operands a0, u, d1, v and d2 is an infinity or a NaN.
-+This is the rounding overflow of *Lane and delta arithmetic* (section Sum
-+and rounding, step 6). An overflow in the delta unit gives an infinite d1
-+or d2, so the lane result that follows from it does not set the bit. The
-+event is the ``clk`` edge at which the result is written into the result
-+FIFO, so a result that a stall holds in the lanes sets the bit only when
-+it leaves them. The bit joins the other errors one ``clk`` cycle after
-+that edge.
-+
- Register values reach the core through a request and acknowledge
- handshake, and status and counters come back the same way. A MODE or
- LIMITS write takes effect in the core at most 8 ``pclk`` cycles after its
 diff --git a/doc/lane.rst b/doc/lane.rst
 index 3a1ad1c..8030110 100644
 --- a/doc/lane.rst
@@ -87,49 +36,6 @@ index 3a1ad1c..8030110 100644
  =====  ======================================================================  =========
  
  The register column counts flip-flops per lane (1200 in all). Stage 5 has
-diff --git a/doc/registers.rst b/doc/registers.rst
-index adc8652..4b81922 100644
---- a/doc/registers.rst
-+++ b/doc/registers.rst
-@@ -32,15 +32,24 @@ Handshake      Sender                       Held data
- Configuration  APB (``cfg_request``)        ``cfg_hold_*`` (enable, active       Core (``cfg_ack``), captures into the
-                                             lanes, open primitives, largest      ``cfg_*`` outputs and sets
-                                             count), 16 bits                      ``cfg_loaded``
--Status         Core (``status_request``)    ``status_hold_*`` (errors since the  APB (``status_ack``), ORs the errors into
--                                            last transfer, three counters,       STATUS and copies the counters and IDLE
--                                            idle), 103 bits
-+Status         Core (``status_request``)    ``status_hold_*`` (seven errors      APB (``status_ack``), ORs the errors into
-+                                            since the last transfer, three       STATUS and copies the counters and IDLE
-+                                            counters, idle), 104 bits
- =============  ===========================  ===================================  ========================================
- 
- The lane field is mapped before it is held (0 and values above ``LANES``
- become ``LANES``), and LIMITS already holds clamped values, so the held
--data is exactly what the core uses. Errors that arrive in the core in the
--cycle that starts a status transfer are kept for the next transfer.
-+data is exactly what the core uses.
-+
-+The core gathers the seven error bits of STATUS in ``error_gather``
-+between transfers. Six come from the error events of the units, and the
-+seventh is set when either lane hands a result flagged ``out_overflow`` to
-+the result FIFO, in a cycle without stall. That flag passes the register
-+``event_overflow`` first, so it reaches ``error_gather`` one ``clk`` cycle
-+after the FIFO write, and its bound below is one Tc longer (34 ns).
-+Errors that arrive in the core
-+in the cycle that starts a status transfer are kept for the next transfer.
-+All seven bits follow the same reset rules and latency bounds below.
- 
- Why the held data is stable
- ~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -147,7 +156,7 @@ These points complete the access rules in *Fowey-ASU interface*:
- * The decode uses all 12 address bits, so an address that is not a
-   multiple of 4 is unmapped.
- * A write to ID, RESULTS, STALL_CYCLES or CONFLICT_CYCLES is ignored and is
--  not an error. Writes to bits 31:6 of STATUS are ignored.
-+  not an error. Writes to bits 31:7 of STATUS are ignored.
- * An access that fails because the core is in reset still returns the
-   register, so STATUS reads with CORE_RESET set.
- * ``apb_pslverr`` is high only in the cycle in which ``apb_pready`` is
 diff --git a/rtl/asu_lane.sv b/rtl/asu_lane.sv
 index d8d63be..7355fd4 100644
 --- a/rtl/asu_lane.sv
