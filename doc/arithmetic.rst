@@ -68,83 +68,87 @@ Finite terms
 A product is zero when either factor is zero. A nonzero product ``i``
 has sign ``s_i = s_u xor s_d``, significand product ``P_i = m_u * m_d``
 (below 2^48) and exponent sum ``E_i = e_u + e_d``. Its value is
-``P_i * 2^(E_i - 300)``.
+``P_i * 2^(E_i - 300)``. A zero term, a zero a0 included, adds nothing to
+the sum.
 
 If both products are zero, the result is a0 (flushed), and a zero a0
 gives +0.
 
-Window
-~~~~~~
+Term places
+~~~~~~~~~~~
 
-The reference exponent is ``E = max(E_i)`` over the nonzero products.
-All terms are placed in a 100-bit window whose bit 0 has the weight
-``2^(E - 326)``. The larger product then occupies bits 26 to 73.
+The larger product is the one with the larger exponent sum, product 1 on
+a tie, and ``E`` is its exponent sum. Places count binades from the
+larger product's lowest bit, so that the larger product occupies places 0
+to 47. The smaller product lies ``h = E - E_small`` places lower, and the
+addend's lowest bit is at place ``k = e_a - E + 150``.
 
-*Products.* Product ``i`` is aligned through its multiplicand. With the
-shift ``h_i = E - E_i`` (0 for the larger product), the aligned
-multiplicand is
+If ``k >= 51``, both products together are below a quarter of the
+addend's unit in the last place, so the result is a0 exactly and the
+procedure stops here.
 
-    ``A_i = floor(m_d * 2^26 / 2^h_i)``, which is 0 for ``h_i >= 50``,
+Otherwise the first case below that applies gives the smaller product's
+place ``h'`` (its lowest bit at place ``-h'``), the addend's place ``k'``
+and the exponent correction ``c``. The place of a zero term does not
+matter.
 
-and its dropped-bit flag ``t_i`` is 1 when ``m_d * 2^26`` has a nonzero
-bit below bit ``h_i``. The product term is ``Q_i = A_i * m_u``, an
-integer below 2^74. Because the truncation happens before the multiply,
-``Q_i`` is exact only for ``h_i <= 26``.
+* *Addend near* (a0 nonzero, ``k >= 21``): ``h' = min(h, 74)``,
+  ``k' = k`` and ``c = h - h'``.
+* *Products near* (smaller product nonzero, ``h <= 3``): ``h' = h``,
+  ``k' = max(k, -53)`` and ``c = k' - k``.
+* *Product tail* (smaller product nonzero, and a0 zero or
+  ``47 - h >= k + 23``): ``h' = min(h, 50)``,
+  ``k' = max(k + h - h', -h' - 26)`` and ``c = 0``.
+* *Addend tail* (otherwise): with ``l = max(0, -26 - k)``,
+  ``k' = k + l``, ``h' = min(h - l, 50 - min(0, k'))`` and ``c = 0``.
 
-*Addend.* The addend's offset is ``k = e_a - E + 176``, the window bit of
-the significand's least significant bit.
+A term that a case moves up lies so far below the terms above it that
+only its sign, and whether it is zero, can reach the result, and the move
+keeps both. In the two tail cases the larger product dominates the sum,
+and the terms below it keep their order and distance until they reach 3
+places below the larger product, or 3 places below the upper of the two.
+In the two near cases the terms above can cancel exactly. The moved term
+then stops 27 places below them, where it rounds alone when they cancel,
+and ``c`` takes the move off the exponent.
 
-* ``k >= 77``: the addend lies above the window. Both products together
-  are then below a quarter of the addend's unit in the last place, so the
-  result is a0 exactly, and the procedure stops here.
-* ``0 <= k <= 76``: ``R = m_a * 2^k`` and ``t_a = 0``.
-* ``k < 0``: ``R = floor(m_a / 2^-k)``, and ``t_a`` is 1 when a nonzero
-  bit of ``m_a`` is dropped (``R = 0`` and ``t_a = 1`` for ``k <= -24``).
+Field
+~~~~~
 
-A zero a0 gives ``R = 0`` and ``t_a = 0``. The same holds for a zero
-product (``Q_i = 0``, ``t_i = 0``).
+Every term lies whole in a 152-bit field whose bit 0 is place -76:
+
+    ``F = (-1)^s_1 * P_1 * 2^76 + (-1)^s_2 * P_2 * 2^(76 - h') + (-1)^s_a * m_a * 2^(76 + k')``
+
+with the larger product as term 1. ``F`` is the exact sum of the placed
+terms and ``|F| < 2^151``.
 
 Sum and rounding
 ~~~~~~~~~~~~~~~~
 
-1. ``Z = (-1)^s_1 * Q_1 + (-1)^s_2 * Q_2 + (-1)^s_a * R``, an exact signed
-   integer with ``|Z| < 2^101``. The sticky bit is
-   ``t = t_1 or t_2 or t_a``.
-2. ``Z = 0`` gives +0, whatever ``t`` is.
-3. Otherwise the result sign is the sign of ``Z``, ``M = |Z|`` and ``n``
-   is the bit length of ``M``.
-4. If ``n <= 24``, the significand is ``q = M * 2^(24 - n)`` and ``t`` is
-   ignored. Otherwise, with ``c = n - 24``, ``q = floor(M / 2^c)``, the
-   guard bit ``g`` is bit ``c - 1`` of ``M``, and the sticky ``st`` is 1
-   when a bit of ``M`` below bit ``c - 1`` is nonzero or ``t`` is 1. The
+1. The window word ``Z = floor(F / 2^23)`` holds places -53 to 75. The
+   sticky bit ``t`` is 1 when ``F mod 2^23`` is not zero.
+2. ``Z = 0`` with ``t = 0`` is an exact zero sum and gives +0.
+3. Otherwise the result sign is the sign of ``Z``. The magnitude is
+   ``M = Z`` for a positive ``Z`` and ``M = -Z - t`` for a negative one,
+   ``n`` is its bit length and the leading-digit count is
+   ``count = 128 - n``.
+4. If ``n <= 24``, the significand is ``q = M * 2^(24 - n)``, and ``t`` is
+   then 0. Otherwise, with ``j = n - 24``, ``q = floor(M / 2^j)``, the
+   guard bit ``g`` is bit ``j - 1`` of ``M``, and the sticky ``st`` is 1
+   when a bit of ``M`` below bit ``j - 1`` is nonzero or ``t`` is 1. The
    significand is incremented when ``g = 1`` and (``st = 1`` or ``q`` is
-   odd). An increment to 2^24 gives ``q = 2^23`` and ``n = n + 1``.
-5. The biased exponent is ``e_r = n + E - 200``.
-6. ``e_r >= 255`` gives the signed infinity, and ``e_r <= 0`` gives zero
-   with the result sign (output flush, judged after rounding).
+   odd). An increment to 2^24 gives ``q = 2^23`` and adds 1 to the
+   exponent below.
+5. The biased exponent is ``e_r = E - 99 - count``, less ``c`` when
+   ``count >= 100``. A count of 100 or more puts the leading digit in a
+   term that a near case moved.
+6. ``e_r >= 255`` gives the signed infinity, which STATUS.OVERFLOW
+   reports (*Fowey-ASU interface*, Registers). ``e_r <= 0`` gives zero
+   with the result sign, which is the sign of the exact sum (output
+   flush, judged after rounding).
 7. Otherwise the result is ``{sign, e_r[7:0], q[22:0]}``.
 
-Deviation from the correctly rounded sum
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The procedure equals the correctly rounded (round to nearest even,
-flushed) value of ``a0 + u*d1 + v*d2`` except in these cases:
-
-* The smaller product is more than 26 binades below the larger one
-  (``h_i > 26``), its truncated multiplicand changes bits of ``Z`` near
-  the bottom of the window, and the exact sum lies within that error of a
-  rounding boundary.
-* Terms dropped below the window are subtracted and the kept bits of
-  ``M`` end exactly on a halfway point, so the sticky rounds away from
-  zero where the exact sum is just below the halfway point.
-* The larger terms cancel and the result's last place falls inside the
-  window's bottom, so dropped bits would have counted. When ``n <= 24``
-  the dropped bits are lost without rounding. Combined with the
-  truncation of the first case, the difference can then reach many units
-  in the last place (up to 105 in the model's statistics). The extreme case
-  is a0 = 1.0, d1 = d2 = 2^100, u = 0.5, v = -0.5: the products cancel
-  exactly, the addend lies wholly below the window, ``Z = 0`` and the
-  result is +0 where the exact sum is 1.0.
-
-``python3 -m model.stats`` reports how often the lane differs from the
-correctly rounded sum over random operands, by class of exponent spread.
+The result is the correctly rounded value (round to nearest even, with
+the flushes above) of the exact ``a0 + u*d1 + v*d2``. The model's
+``correctly_rounded()`` computes that value from exact fractions, and
+``tests/test_model.py`` compares the two procedures on random operands
+with a wide spread of exponents and exact cancellations.

@@ -31,7 +31,11 @@ Port               Direction  Meaning
 ``out_valid``      out        Stage 5 holds a result
 ``out_result``     out        FP32 result, combinational from the stage-4 register
 ``out_tag``        out        Tag of ``out_result``
+``out_overflow``   out        ``out_result`` is a rounding overflow (valid result,
+                              no bypass, exponent 255)
 =================  =========  ======================================================
+
+The unpatched base has no ``out_overflow``.
 
 The multipliers u and v arrive Booth encoded. The scheduler encodes them
 with ``asu_booth_encode``, which classifies the word and splits the 24-bit
@@ -59,51 +63,61 @@ Stages
 Stage  Work                                                                    Registers
 =====  ======================================================================  =========
 0      Operand register: a0, d1, d2, encoded u and v, tag, valid                     203
-1      Classification and special results, exponent sums and distance, the             234
-       product swap, alignment of the smaller product's multiplicand, addend
-       position and result exponent base
-2      Addend alignment, Booth partial-product selection, three 4:2 levels             405
-3      Last 4:2 level, low 51 bits of the add, both sums of the high 51 bits           203
-4      Carry select of the add, leading-digit count, normalizing shift by              155
-       multiples of 8
-5      Rest of the normalizing shift, rounding, exponent, special results         (FIFO)
+1      Classification and special results, exponent sums, the product swap,          293
+       term places and exponent correction, placement of the smaller
+       product's multiplicand, result exponent base
+2      Addend placement, Booth partial-product selection, four 4:2 levels            364
+3      The 152-bit add in three parts: low 52 bits, both sums of the middle          293
+       and high 50 bits
+4      Both carry selects, leading-digit count, normalizing shift by                 186
+       multiples of 32, result exponent
+5      Rest of the normalizing shift, rounding, special results, overflow       (FIFO)
+       flag
 =====  ======================================================================  =========
 
-The register column counts flip-flops per lane (1200 in all). Stage 5 has
+The register column counts flip-flops per lane (1339 in all). Stage 5 has
 no register of its own, because the output FIFO entry captures it.
 
 Stage 1 compares the exponent sums ``E_1`` and ``E_2`` and swaps the
-products so that the larger one comes first. Its multiplicand stays at
-24 bits, and only the smaller product's multiplicand is shifted into the
-50-bit aligned field. The product signs are folded into the Booth digits
-by inverting ``neg`` of every nonzero digit. Results that do not need the
-datapath (NaN, infinities, both products zero, an addend above the
-window) are chosen here and ride along as a 32-bit word with a bypass
-flag.
+products so that the larger one comes first. It then chooses the places
+of the smaller product and the addend and the exponent correction
+(*Lane and delta arithmetic*, Term places). The addend's place is written
+from the exponents for each product choice, both against the larger and
+against the smaller product, so that every bound of the places is a
+compare with a constant. The larger product's multiplicand stays at
+24 bits at field bit 76, and the smaller product's multiplicand is
+shifted whole into a 100-bit field. The product signs are folded into the
+Booth digits by inverting ``neg`` of every nonzero digit. Results that do
+not need the datapath (NaN, infinities, both products zero, an addend far
+above the products) are chosen here and ride along as a 32-bit word with
+a bypass flag.
 
 Stage 2 forms 13 rows per product and one constant row. Each row carries
 its inverted sign bit and the increment of a negative digit sits in the
 free bits of the next row, so the constant row holds the sum of all the
 sign corrections. The group that holds the addend skips the second
-level, which gives the addend shifter one level of extra time. The compressor rows are kept modulo
-2^102, which is exact because ``|Z| < 2^101``.
+level, which gives the addend shifter one level of extra time. The rows
+are kept modulo 2^152, which is exact because ``|F| < 2^151``, and every
+term lies whole in the field, so no bit is dropped before the add.
 
-The 102-bit carry-propagate add is split between stages 3 and 4 as a
-carry-select adder. Stage 3 adds the low 51 bits and registers their sum
-and carry out. It also adds the high 51 bits twice, once without and once
-with a carry in, and registers both sums. Stage 4 selects the high sum
-with the registered carry, which gives exactly the total of a single add.
-The split takes one prefix level of the add out of stage 3, which had the
-worst setup slack of the lane after layout, at the cost of 52 registers
-per lane.
+The add is split over stages 3 and 4 as a carry-select adder in three
+parts. Stage 3 adds field bits 51:0 and registers their carry out, the
+sticky bit of bits 22:0 (below the window) and bits 51:23. It also adds
+bits 101:52 and bits 151:102 twice, once without and once with a carry
+in, and registers both sums and the middle part's carry outs. Stage 4
+selects the middle part with the low carry and the high part with the
+selected middle carry, which gives exactly the total of a single add.
 
 Stage 4 does not complement a negative total. It counts the leading digits
-of the total from the bits that differ from their upper neighbour, which
-gives the same count for either sign, and shifts the total unchanged.
-Stage 5 then inverts the shifted word and adds the missing one below the
-guard bit, together with the rounding increment. A magnitude that is an
-exact power of two shows up as a carry out of the significand and is
-handled like a rounding overflow.
+of the 129-bit window from the bits that differ from their upper
+neighbour, which gives the same count for either sign, and shifts the
+window unchanged. It forms the result exponent with and without the
+correction beside the count, and a count of 100 or more picks the
+corrected one. Stage 5 then inverts the shifted word and adds the missing
+one below the guard bit, together with the rounding increment. A nonzero
+sticky bit from below the window takes that one, as the field's low bits
+would. A magnitude that is an exact power of two shows up as a carry out
+of the significand and is handled like a rounding overflow.
 
 Verification
 ------------
@@ -143,73 +157,33 @@ more (special operands, extreme exponents, window edges):
    python3 tests/lane/lane_random_vectors.py --count 240000 --seed 20 \
      build/lane/random_240k.hex
 
-These runs passed with no mismatch, in both simulators:
+These runs passed with no mismatch in the project simulator, with 30%
+stalls and 10% bubbles:
 
-========================================  ========  ==========================
-Vectors                                   Count     Stall / bubble (%)
-========================================  ========  ==========================
-``tests/cases/lane_vectors.hex``          3000      30 / 10, 0 / 0, 90 / 0
-Random, all classes, seed 20              240000    30 / 10, 0 / 0, 90 / 0
-Random, all classes, seed 7               400000    30 / 10, 60 / 40
-Random, window edges only, seed 11        100000    30 / 10
-========================================  ========  ==========================
+========================================  ========
+Vectors                                   Count
+========================================  ========
+``tests/cases/lane_vectors.hex``          3000
+Random, all classes, seed 7               200000
+Cancellations, ties and far terms         150000
+========================================  ========
 
-A netlist from synthesis of the lane also passed the first two files in
-the simulator, with the kit's cell models and without timing.
+The cancellation file was written with the model from operands that make
+pairs of terms cancel exactly, put the larger product on a halfway point
+with small terms of either sign far below, or spread every exponent
+widely. Verilator was not run on the current lane.
 
 Timing
 ------
 
-The figures in this section were taken before the add was split, with
-the whole add in stage 3 and 1148 registers per lane.
-
-The lane was synthesized alone at SS (0.63 V, 100 C) with the LVT and
-SLVT cells and the block's synthesis settings (same cell exclusions,
-every register kept). The trial constraints are a 1000 ps clock, 30 ps
-setup uncertainty and 5% late derates on cells and nets. Inputs arrive at
-the clock edge and ``out_*`` is due 20 ps before the next edge, for the
-setup of the FIFO register.
-
-Two figures are given per stage. The first is the shortest period that
-synthesis reaches for that stage alone, built for speed with the paths
-into every other stage cut. It includes clock-to-output, setup,
-uncertainty and the estimated clock tree and wires. The second is the
-worst slack of the stage in the lane built at 1000 ps, from a timing
-report with ideal clocks and wire loads by fan-out. Because synthesis
-trades all spare time for area, every stage of that build ends near zero
-slack.
-
-=====  ====================  ===============  ======================================
-Stage  Period alone (ps)     Slack at 1 ns    Latest path
-=====  ====================  ===============  ======================================
-1      514                   -2.8             Exponent distance, multiplicand shifter
-2      473                   -0.8             Booth selects, three 4:2 levels
-3      442                   +30.0            Last 4:2 level, carry-propagate add
-4      383                   +7.7             Leading-digit count, exponent
-5      386                   -2.3             Fine shift, rounding, exponent
-=====  ====================  ===============  ======================================
-
-The lane built at 1000 ps has 9720 cells, 1148 of them registers, and an
-area of 1328.5 um². By the layout estimate of synthesis it meets the
-clock with 3 ps to spare. Built for speed, every stage fits in at most
-514 ps, so about half the cycle is margin for layout.
-
-The 1000 ps slacks lie within 33 ps of each other. The stage depths alone
-spread over 131 ps, with stage 1 the deepest. Its exponent difference
-feeds the multiplicand shifter directly, and the shifter must finish
-before the Booth selection of stage 2, the next deepest stage, can start.
-Stage 4 can take work from stage 3 only at the end of the add, and the
-carry select now sits there. Stage 5 cannot start before the normalizing
-shift ends.
+The stage slacks after layout are judged by the lane balance check
+(``make check-lane-balance``), whose limit is a spread of 60 ps between
+the stages.
 
 Limits
 ------
 
-Synthesis proves 34 bits of the stage-2 register constant (low bits of
-both carry rows and three top bits). Under the policy
-that keeps every register they stay in the netlist, fed by a tie cell.
-
-Each stage-1 Booth select register drives a whole row (up to 51 loads),
-and each aligned multiplicand bit drives 26 Booth inputs. These registers
-are left single in the RTL and are cloned in layout. The slacks above are
-from synthesis only, and placed timing per stage will differ.
+Each stage-1 Booth select register drives a whole row (up to 101 loads),
+and each bit of the smaller product's multiplicand drives 26 Booth
+inputs. These registers are left single in the RTL and are cloned in
+layout.

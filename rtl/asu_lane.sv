@@ -141,7 +141,7 @@ module asu_lane #(
     s1_bypass_result <= prepare_bypass_result;
   end
 
-  // stage 2: addend placement, partial products and three compressor levels
+  // stage 2: addend placement, partial products and all four compressor levels
   logic [151:0]      addend_wide;
   logic [151:0]      addend_row;
   logic [3:0][151:0] tree_rows;
@@ -164,23 +164,37 @@ module asu_lane #(
     .rows               (tree_rows)
   );
 
-  logic [3:0][151:0] s2_rows;
+  logic [151:0]      final_sum;
+  logic [151:0]      final_carry;
+
+  asu_lane_compress42 #(
+    .WIDTH (152)
+  ) u_final (
+    .in0   (tree_rows[0]),
+    .in1   (tree_rows[1]),
+    .in2   (tree_rows[2]),
+    .in3   (tree_rows[3]),
+    .sum   (final_sum),
+    .carry (final_carry)
+  );
+
+  logic [151:0]      s2_sum;
+  logic [151:0]      s2_carry;
   logic [9:0]        s2_exponent_base;
   logic [11:0]       s2_exponent_moved;
   logic              s2_bypass;
   logic [31:0]       s2_bypass_result;
 
   always_ff @(posedge gated_clk) begin
-    s2_rows <= tree_rows;
+    s2_sum <= final_sum;
+    s2_carry <= final_carry;
     s2_exponent_base <= s1_exponent_base;
     s2_exponent_moved <= {{2{s1_exponent_base[9]}}, s1_exponent_base} - {1'b0, s1_correction};
     s2_bypass <= s1_bypass;
     s2_bypass_result <= s1_bypass_result;
   end
 
-  // stage 3: last compressor level and the add in three carry-select parts
-  logic [151:0] final_sum;
-  logic [151:0] final_carry;
+  // stage 3: the add in three carry-select parts
   logic [51:0]  low_total;
   logic         low_carry;
   logic [49:0]  middle_total_carry_zero;
@@ -190,24 +204,13 @@ module asu_lane #(
   logic [49:0]  high_total_carry_zero;
   logic [49:0]  high_total_carry_one;
 
-  asu_lane_compress42 #(
-    .WIDTH (152)
-  ) u_final (
-    .in0   (s2_rows[0]),
-    .in1   (s2_rows[1]),
-    .in2   (s2_rows[2]),
-    .in3   (s2_rows[3]),
-    .sum   (final_sum),
-    .carry (final_carry)
-  );
-
   // Split the add at field bits 52 and 102 and leave both carry selects to
   // stage 4, so that stage 3 holds one 52-bit add.
-  assign {low_carry, low_total} = {1'b0, final_sum[51:0]} + {1'b0, final_carry[51:0]};
-  assign {middle_carry_zero, middle_total_carry_zero} = {1'b0, final_sum[101:52]} + {1'b0, final_carry[101:52]};
-  assign {middle_carry_one, middle_total_carry_one} = {1'b0, final_sum[101:52]} + {1'b0, final_carry[101:52]} + 51'd1;
-  assign high_total_carry_zero = final_sum[151:102] + final_carry[151:102];
-  assign high_total_carry_one = final_sum[151:102] + final_carry[151:102] + 50'd1;
+  assign {low_carry, low_total} = {1'b0, s2_sum[51:0]} + {1'b0, s2_carry[51:0]};
+  assign {middle_carry_zero, middle_total_carry_zero} = {1'b0, s2_sum[101:52]} + {1'b0, s2_carry[101:52]};
+  assign {middle_carry_one, middle_total_carry_one} = {1'b0, s2_sum[101:52]} + {1'b0, s2_carry[101:52]} + 51'd1;
+  assign high_total_carry_zero = s2_sum[151:102] + s2_carry[151:102];
+  assign high_total_carry_one = s2_sum[151:102] + s2_carry[151:102] + 50'd1;
 
   logic [28:0]  s3_low_total;
   logic         s3_low_sticky;
@@ -262,7 +265,7 @@ module asu_lane #(
   );
 
   logic [127:0] s4_coarse;
-  logic [3:0]   s4_fine_shift;
+  logic [4:0]   s4_fine_shift;
   logic         s4_negative;
   logic         s4_sticky;
   logic [11:0]  s4_exponent;
@@ -281,7 +284,7 @@ module asu_lane #(
 
   always_ff @(posedge gated_clk) begin
     s4_coarse <= normalize_coarse;
-    s4_fine_shift <= normalize_count[3:0];
+    s4_fine_shift <= normalize_count[4:0];
     s4_negative <= stage4_total[128];
     s4_sticky <= s3_low_sticky;
     s4_exponent <= (normalize_count >= 7'd100) ? exponent_moved : exponent_plain;

@@ -107,17 +107,20 @@ module asu_lane_prepare (
   assign first_big = zero2 | (~zero1 & ~diff12[9]);
   assign distance = first_big ? diff12 : diff21;
 
-  // The larger product's lowest bit is field position 0. The addend's lowest
-  // bit lies at a = e_a - E + 150, written from the exponents for each choice.
+  // Places count from the larger product's lowest bit. The addend's lowest
+  // bit lies at e_a - E + 150, and at e_a - E_small + 150 from the smaller
+  // product's, both written from the exponents for each choice.
   logic signed [10:0] place1;
   logic signed [10:0] place2;
   logic signed [10:0] place;
+  logic signed [10:0] place_small;
   logic               small_present;
   logic               addend_present;
 
   assign place1 = $signed({1'b0, e_a}) + 11'sd150 - $signed({1'b0, e_u}) - $signed({1'b0, e_d1});
   assign place2 = $signed({1'b0, e_a}) + 11'sd150 - $signed({1'b0, e_v}) - $signed({1'b0, e_d2});
   assign place = first_big ? place1 : place2;
+  assign place_small = first_big ? place2 : place1;
   assign small_present = first_big ? ~zero2 : ~zero1;
   assign addend_present = ~a0_zero;
 
@@ -125,50 +128,63 @@ module asu_lane_prepare (
   // below the others moves up to a fixed gap, which keeps its sign and
   // whether it is zero. Where the terms above it can cancel exactly, the gap
   // is wide enough for it to round alone, and the exponent is corrected by
-  // the move when the sum's leading digit lands there.
-  logic signed [10:0] distance_signed;
-  logic       addend_above;
-  logic       addend_near;
-  logic       small_near;
-  logic       small_upper;
+  // the move when the sum's leading digit lands there. Every bound below is
+  // written as a compare of place, place_small or distance with a constant.
+  logic addend_above;
+  logic addend_near;
+  logic small_near;
+  logic small_upper;
+  logic distance_over_74;
+  logic distance_over_50;
 
-  assign distance_signed = $signed({1'b0, distance});
   assign addend_above = addend_present & (place >= 11'sd51);
   assign addend_near = addend_present & (place >= 11'sd21);
   assign small_near = small_present & ~addend_near & (distance <= 10'd3);
-  assign small_upper = small_present & (~addend_present | (distance_signed + place <= 11'sd24));
+  assign small_upper = small_present & (~addend_present | (place_small <= 11'sd24));
+  assign distance_over_74 = distance > 10'd74;
+  assign distance_over_50 = distance > 10'd50;
 
   // smaller product and addend places for each case
   logic [6:0]         small_place_near;
   logic [6:0]         small_place_upper;
   logic [6:0]         small_place_lower;
-  logic signed [10:0] addend_lifted;
-  logic signed [10:0] addend_floor;
+  logic signed [10:0] addend_place_products;
   logic signed [10:0] addend_place_upper;
   logic signed [10:0] addend_place_lower;
-  logic signed [10:0] small_lifted;
-  logic signed [10:0] small_limit;
   logic [10:0]        correction_small;
   logic [10:0]        correction_addend;
 
   // addend near the larger product: the smaller product stops 74 below
-  assign small_place_near = (distance > 10'd74) ? 7'd74 : distance[6:0];
-  assign correction_small = (distance > 10'd74) ? 11'(distance - 10'd74) : 11'd0;
+  assign small_place_near = distance_over_74 ? 7'd74 : distance[6:0];
+  assign correction_small = distance_over_74 ? 11'(distance - 10'd74) : 11'd0;
 
-  // products near each other: the addend stops at position -53
+  // products near each other: the addend stops at place -53
+  assign addend_place_products = (place < -11'sd53) ? -11'sd53 : place;
   assign correction_addend = (place < -11'sd53) ? 11'(-11'sd53 - place) : 11'd0;
 
-  // larger product alone on top, smaller product next
-  assign small_place_upper = (distance > 10'd50) ? 7'd50 : distance[6:0];
-  assign addend_lifted = place + ((distance > 10'd50) ? distance_signed - 11'sd50 : 11'sd0);
-  assign addend_floor = -11'sd26 - $signed({4'd0, small_place_upper});
-  assign addend_place_upper = (addend_lifted < addend_floor) ? addend_floor : addend_lifted;
+  // larger product alone on top, smaller product next, the addend keeping
+  // its distance to it down to 3 places below its lowest bit
+  assign small_place_upper = distance_over_50 ? 7'd50 : distance[6:0];
 
-  // larger product alone on top, addend next
+  always_comb begin
+    if (distance_over_50)
+      addend_place_upper = (place_small >= -11'sd26) ? place_small - 11'sd50 : -11'sd76;
+    else
+      addend_place_upper = (place_small >= -11'sd26) ? place : -11'sd26 - $signed({1'b0, distance});
+  end
+
+  // larger product alone on top, addend next, the smaller product keeping
+  // its distance to it down to 3 places below the lower of the two
   assign addend_place_lower = (place < -11'sd26) ? -11'sd26 : place;
-  assign small_lifted = distance_signed - ((place < -11'sd26) ? (-11'sd26 - place) : 11'sd0);
-  assign small_limit = 11'sd50 - ((addend_place_lower < 11'sd0) ? addend_place_lower : 11'sd0);
-  assign small_place_lower = (small_lifted > small_limit) ? small_limit[6:0] : small_lifted[6:0];
+
+  always_comb begin
+    if (place >= 11'sd0)
+      small_place_lower = small_place_upper;
+    else if (place >= -11'sd26)
+      small_place_lower = (place_small <= 11'sd50) ? distance[6:0] : 7'(11'sd50 - place);
+    else
+      small_place_lower = (place_small <= 11'sd50) ? 7'(place_small + 11'sd26) : 7'd76;
+  end
 
   // select the case
   logic [6:0]         small_place;
@@ -181,7 +197,7 @@ module asu_lane_prepare (
       correction = correction_small;
     end else if (small_near) begin
       small_place = distance[6:0];
-      addend_place = (place < -11'sd53) ? -11'sd53 : place;
+      addend_place = addend_place_products;
       correction = correction_addend;
     end else if (small_upper) begin
       small_place = small_place_upper;

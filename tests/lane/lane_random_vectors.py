@@ -92,8 +92,64 @@ def gen_edges(rng: random.Random):
     return tuple(word(rng, e, short) for e in (ea, eu, ed1, ev, ed2))
 
 
+def _normal(rng: random.Random, e_low: int = 1, e_high: int = 254) -> int:
+    """Normal word with a full, short or all-ones significand."""
+    kind = rng.random()
+    if kind < 0.3:
+        m = 1 << 23
+        for _ in range(rng.randint(0, 3)):
+            m |= 1 << rng.randint(0, 22)
+    elif kind < 0.4:
+        m = (1 << 24) - 1 - rng.randint(0, 3)
+    else:
+        m = rng.randint(1 << 23, (1 << 24) - 1)
+    return (rng.getrandbits(1) << 31) | (rng.randint(e_low, e_high) << 23) | (m & 0x7FFFFF)
+
+
+def gen_cancel(rng: random.Random):
+    """Exact cancellations of two terms, ties of the larger product and terms far below."""
+    kind = rng.randrange(5)
+    if kind == 0:
+        # products cancel exactly, the addend anywhere
+        u, d1 = _normal(rng), _normal(rng, 20, 230)
+        v, d2 = (u ^ 0x80000000, d1) if rng.getrandbits(1) else (d1 ^ 0x80000000, u)
+        return _normal(rng), u, d1, v, d2
+    if kind == 1:
+        # a0 cancels a product of short significands, the other product anywhere
+        for _ in range(100):
+            eu, ed = rng.randint(40, 210), rng.randint(40, 210)
+            mu = (1 << 23) | (rng.getrandbits(3) << 20)
+            md = (1 << 23) | (rng.getrandbits(3) << 20)
+            p = mu * md
+            drop = p.bit_length() - 24
+            ea = drop + eu + ed - 150
+            if p & ((1 << drop) - 1) == 0 and 1 <= ea <= 254:
+                su = rng.getrandbits(1)
+                a0 = ((1 - su) << 31) | (ea << 23) | ((p >> drop) & 0x7FFFFF)
+                pair = ((su << 31) | (eu << 23) | (mu & 0x7FFFFF), (ed << 23) | (md & 0x7FFFFF))
+                other = (_normal(rng), _normal(rng))
+                return (a0,) + (pair + other if rng.getrandbits(1) else other + pair)
+    if kind == 2:
+        # larger product on a halfway point, both other terms far below and close together
+        e = rng.randint(120, 140) + rng.randint(120, 140) - 127 - rng.randint(30, 180)
+        if 1 <= e <= 254:
+            u = (rng.getrandbits(1) << 31) | (rng.randint(120, 140) << 23) | 1
+            d1 = (rng.randint(120, 140) << 23) | (1 << 22)
+            a0 = _normal(rng, e, e)
+            v = ((1 - (a0 >> 31)) << 31) | (e << 23) | rng.getrandbits(23)
+            d2 = (rng.randint(125, 129) << 23) | rng.getrandbits(23)
+            return a0, u, d1, v, d2
+    if kind == 3:
+        # three terms near one another
+        e = rng.randint(100, 150)
+        return (_normal(rng, e - 2, e + 2), _normal(rng, e, e), _normal(rng, 127, 127),
+                _normal(rng, e, e), _normal(rng, 127, 127))
+    # tiny sums that flush, with the sign of the exact sum
+    return tuple(_normal(rng, 1, 90 if i else 40) for i in range(5))
+
+
 CLASSES = dict(stats.CLASSES)
-CLASSES.update(special=gen_special, extreme=gen_extreme, edges=gen_edges)
+CLASSES.update(special=gen_special, extreme=gen_extreme, edges=gen_edges, cancel=gen_cancel)
 
 
 def main(argv=None) -> int:
