@@ -156,7 +156,7 @@ index d8d63be..7355fd4 100644
 +
  endmodule
 diff --git a/rtl/asu_regs.sv b/rtl/asu_regs.sv
-index 6327250..e55d138 100644
+index c3658fd..0f5ddec 100644
 --- a/rtl/asu_regs.sv
 +++ b/rtl/asu_regs.sv
 @@ -24,7 +24,7 @@ module asu_regs #(
@@ -195,16 +195,16 @@ index 6327250..e55d138 100644
    logic [31:0] copy_results;
    logic [31:0] copy_stall_cycles;
    logic [31:0] copy_conflict_cycles;
-@@ -113,7 +113,7 @@ module asu_regs #(
+@@ -119,7 +119,7 @@ module asu_regs #(
        ADDRESS_ID: read_value = ID_VALUE;
        ADDRESS_MODE: read_value = {26'd0, mode_lanes, 3'd0, mode_enable};
        ADDRESS_LIMITS: read_value = {18'd0, limit_max_count, 2'd0, limit_open_prims};
--      ADDRESS_STATUS: read_value = {14'd0, copy_idle, core_in_reset, 10'd0, status_sticky};
-+      ADDRESS_STATUS: read_value = {14'd0, copy_idle, core_in_reset, 9'd0, status_sticky};
-       ADDRESS_RESULTS: read_value = copy_results;
-       ADDRESS_STALL_CYCLES: read_value = copy_stall_cycles;
-       ADDRESS_CONFLICT_CYCLES: read_value = copy_conflict_cycles;
-@@ -206,11 +206,11 @@ module asu_regs #(
+-      ADDRESS_STATUS: read_value = {14'd0, copy_idle & copies_visible, core_in_reset, 10'd0, status_sticky};
++      ADDRESS_STATUS: read_value = {14'd0, copy_idle & copies_visible, core_in_reset, 9'd0, status_sticky};
+       ADDRESS_RESULTS: read_value = copy_results & {32{copies_visible}};
+       ADDRESS_STALL_CYCLES: read_value = copy_stall_cycles & {32{copies_visible}};
+       ADDRESS_CONFLICT_CYCLES: read_value = copy_conflict_cycles & {32{copies_visible}};
+@@ -212,11 +212,11 @@ module asu_regs #(
  
    // STATUS sticky bits
    // A capture and a clearing write at one edge leave the bit set.
@@ -220,7 +220,7 @@ index 6327250..e55d138 100644
  
    always_ff @(posedge pclk) begin
      if (prst)
-@@ -388,7 +388,7 @@ module asu_regs #(
+@@ -394,7 +394,7 @@ module asu_regs #(
    // Errors gather here between transfers. An error in the cycle that starts
    // a transfer stays for the next one.
    logic status_start;

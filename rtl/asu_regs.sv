@@ -106,6 +106,12 @@ module asu_regs #(
   logic        address_mapped;
   logic [31:0] read_value;
 
+  // The copies clear at the edge after core_in_reset rises, so the read path
+  // masks them with core_in_reset itself, as CORE_RESET and the error rule do.
+  logic copies_visible;
+
+  assign copies_visible = ~core_in_reset;
+
   always_comb begin
     address_mapped = 1'b1;
     read_value = '0;
@@ -113,10 +119,10 @@ module asu_regs #(
       ADDRESS_ID: read_value = ID_VALUE;
       ADDRESS_MODE: read_value = {26'd0, mode_lanes, 3'd0, mode_enable};
       ADDRESS_LIMITS: read_value = {18'd0, limit_max_count, 2'd0, limit_open_prims};
-      ADDRESS_STATUS: read_value = {14'd0, copy_idle, core_in_reset, 10'd0, status_sticky};
-      ADDRESS_RESULTS: read_value = copy_results;
-      ADDRESS_STALL_CYCLES: read_value = copy_stall_cycles;
-      ADDRESS_CONFLICT_CYCLES: read_value = copy_conflict_cycles;
+      ADDRESS_STATUS: read_value = {14'd0, copy_idle & copies_visible, core_in_reset, 10'd0, status_sticky};
+      ADDRESS_RESULTS: read_value = copy_results & {32{copies_visible}};
+      ADDRESS_STALL_CYCLES: read_value = copy_stall_cycles & {32{copies_visible}};
+      ADDRESS_CONFLICT_CYCLES: read_value = copy_conflict_cycles & {32{copies_visible}};
       default: address_mapped = 1'b0;
     endcase
   end

@@ -627,6 +627,98 @@ module asu_regs_tb;
     expect_read(ADDRESS_STATUS, 32'h0002_0000, "STATUS after core reset");
   endtask
 
+  // edge at which the APB side first sees the core in reset
+  realtime core_reset_seen = 0;
+  logic    core_in_reset_before = 1'b0;
+
+  always @(posedge pclk) begin
+    #(SAMPLE);
+    if (dut.core_in_reset && !core_in_reset_before)
+      core_reset_seen = $realtime - SAMPLE;
+    core_in_reset_before = dut.core_in_reset;
+  end
+
+  // back-to-back reads as the core reset falls
+  // Every read takes three pclk cycles, so the fall is swept over three pclk
+  // periods in quarter steps. The first cycle with core_in_reset set then
+  // meets the access cycle of a read from several points of the pclk cycle.
+  // Reads that complete in that cycle are counted, and every register must
+  // see at least one.
+  task automatic test_core_reset_reads();
+    logic [11:0] addresses[4];
+    logic [31:0] held[4];
+    string       names[4];
+    int          first_cycle_reads[4];
+    logic [31:0] in_reset;
+    realtime     fall_time;
+    realtime     since_seen;
+    bit          reading;
+    $display("  reads as the core reset falls");
+    addresses = '{ADDRESS_STATUS, ADDRESS_RESULTS, ADDRESS_STALL_CYCLES, ADDRESS_CONFLICT_CYCLES};
+    names = '{"STATUS", "RESULTS", "STALL_CYCLES", "CONFLICT_CYCLES"};
+    first_cycle_reads = '{0, 0, 0, 0};
+    for (int index = 0; index < 4; index++) begin
+      in_reset = (index == 0) ? 32'h0001_0000 : 32'd0;
+      for (int point = 0; point < 12; point++) begin
+        // deliver results, stalls and conflicts, then let the block rest
+        repeat (12) begin
+          clk_drive_point();
+          event_result_words = 3'd1 + 3'($urandom % 3);
+          event_stall = 1'b1;
+          event_conflict = 1'b1;
+        end
+        clk_drive_point();
+        event_result_words = '0;
+        event_stall = 1'b0;
+        event_conflict = 1'b0;
+        wait_ns(settle);
+        held = '{32'h0002_0000, 32'(model_results), 32'(model_stalls), 32'(model_conflicts)};
+        for (int k = 0; k < 4; k++)
+          expect_read(addresses[k], held[k], $sformatf("%s at rest before the core reset", names[k]));
+        check(held[1] != 0, "RESULTS not 0 before the core reset");
+
+        // read one register back to back while rst_n falls
+        reading = 1'b1;
+        pclk_drive_point();
+        fork
+          while (reading) begin
+            apb_access(1'b0, addresses[index], '0);
+            since_seen = sample_time - core_reset_seen;
+            if ((since_seen > pclk_period - 0.005) && (since_seen < pclk_period + 0.005))
+              first_cycle_reads[index]++;
+            if (response_error)
+              check((read_data == in_reset) && (wait_states == 1),
+                    $sformatf("%s read in core reset, fall at %0.2f pclk: read %h waits %0d, expected %h", names[index], 0.25 * point, read_data, wait_states, in_reset));
+            else
+              check((read_data == held[index]) && (wait_states == 1),
+                    $sformatf("%s read before the core reset is seen: read %h waits %0d, expected %h", names[index], read_data, wait_states, held[index]));
+          end
+          begin
+            #(0.25 * point * pclk_period);
+            rst_n = 1'b0;
+            fall_time = $realtime;
+            while (core_reset_seen < fall_time)
+              pclk_drive_point();
+            repeat (3)
+              pclk_drive_point();
+            reading = 1'b0;
+          end
+        join
+
+        // release the core reset
+        wait_ns(minimum_reset);
+        clk_drive_point();
+        rst_n = 1'b1;
+        wait_until_loaded();
+      end
+    end
+    $display("    reads in the first cycle: STATUS %0d, RESULTS %0d, STALL_CYCLES %0d, CONFLICT_CYCLES %0d",
+             first_cycle_reads[0], first_cycle_reads[1], first_cycle_reads[2], first_cycle_reads[3]);
+    for (int k = 0; k < 4; k++)
+      check(first_cycle_reads[k] > 0, $sformatf("%s read in the first pclk cycle of the core reset (%0d reads)", names[k], first_cycle_reads[k]));
+    expect_read(ADDRESS_STATUS, 32'h0002_0000, "STATUS after the core resets");
+  endtask
+
   // APB reset alone, with a write open
   // The reset falls either in the setup cycle, so that the write is performed
   // but never completes, or in the first access cycle, so that it completes at
@@ -818,6 +910,7 @@ module asu_regs_tb;
     test_unmapped();
     test_status();
     test_counters();
+    test_core_reset_reads();
     test_core_reset();
     test_apb_reset(1'b1);
     test_apb_reset(1'b0);
