@@ -84,14 +84,14 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 
 # core reset, timed from the clock edge so that the synchronizer's first stage has an arrival
 set_input_delay {*}$core 0 [get_ports rst_n]
-# Bound rst_n to one core period instead of timing it to a clock, because it asserts asynchronously and is released through the two-flop synchronizer.
+# Bound rst_n to one core period instead of timing it to a clock, because it is asynchronous and both its assertion and its release are sampled by the two-flop synchronizer.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # Drop hold on rst_n, because the synchronizer absorbs any arrival time.
 set_false_path -hold -from [get_ports rst_n]
 
 # APB reset, timed from the clock edge so that the synchronizer's first stage has an arrival
 set_input_delay {*}$apb 0 [get_ports presetn]
-# Bound presetn to one pclk period, because it asserts asynchronously and is released through the two-flop synchronizer.
+# Bound presetn to one pclk period, because it is asynchronous and both its assertion and its release are sampled by the two-flop synchronizer.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
 # Drop hold on presetn, because the synchronizer absorbs any arrival time.
 set_false_path -hold -from [get_ports presetn]
