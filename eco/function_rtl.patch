@@ -1,41 +1,3 @@
-diff --git a/doc/arithmetic.rst b/doc/arithmetic.rst
-index db084ed..1c70ed8 100644
---- a/doc/arithmetic.rst
-+++ b/doc/arithmetic.rst
-@@ -121,7 +121,9 @@ Sum and rounding
-    odd). An increment to 2^24 gives ``q = 2^23`` and ``n = n + 1``.
- 5. The biased exponent is ``e_r = n + E - 200``.
- 6. ``e_r >= 255`` gives the signed infinity, and ``e_r <= 0`` gives zero
--   with the result sign (output flush, judged after rounding).
-+   with the result sign (output flush, judged after rounding). The
-+   infinity is reported in STATUS.OVERFLOW (*Fowey-ASU interface*,
-+   section Registers).
- 7. Otherwise the result is ``{sign, e_r[7:0], q[22:0]}``.
- 
- Deviation from the correctly rounded sum
-diff --git a/doc/lane.rst b/doc/lane.rst
-index 3a1ad1c..8030110 100644
---- a/doc/lane.rst
-+++ b/doc/lane.rst
-@@ -31,6 +31,8 @@ Port               Direction  Meaning
- ``out_valid``      out        Stage 5 holds a result
- ``out_result``     out        FP32 result, combinational from the stage-4 register
- ``out_tag``        out        Tag of ``out_result``
-+``out_overflow``   out        ``out_result`` is a rounding overflow (valid result,
-+                              no bypass, exponent 255)
- =================  =========  ======================================================
- 
- The multipliers u and v arrive Booth encoded. The scheduler encodes them
-@@ -66,7 +68,8 @@ Stage  Work                                                                    R
- 3      Last 4:2 level, low 51 bits of the add, both sums of the high 51 bits           203
- 4      Carry select of the add, leading-digit count, normalizing shift by              155
-        multiples of 8
--5      Rest of the normalizing shift, rounding, exponent, special results         (FIFO)
-+5      Rest of the normalizing shift, rounding, exponent, special results,       (FIFO)
-+       overflow flag
- =====  ======================================================================  =========
- 
- The register column counts flip-flops per lane (1200 in all). Stage 5 has
 diff --git a/rtl/asu_lane.sv b/rtl/asu_lane.sv
 index d8d63be..7355fd4 100644
 --- a/rtl/asu_lane.sv
