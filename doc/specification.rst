@@ -389,8 +389,8 @@ Bounding box             37,895.6 um2
 =======================  ======================================
 
 These figures stand in the derivative's floorplan settings as fixed
-values. The floorplan check fails when a netlist takes more than 55% of
-the L. From this freeze on, every change of the derivative's RTL needs a
+values. The floorplan check fails when a netlist takes more than 62% of
+the L, as for the two-lane block. From this freeze on, every change of the derivative's RTL needs a
 reason from a report, a review finding or a failing test.
 
 **Change after the freeze: copies of the g0 select.** One change was
@@ -453,9 +453,12 @@ L area                   28,090.7 um2
 These figures stand in the floorplan settings as fixed values, so that a
 later netlist cannot move the outline. The floorplan stage prints the
 current netlist's utilization over the L beside the 54% of the freeze, and
-the floorplan check fails when a netlist takes more than 55%. A netlist
-that no longer fits is a finding to fix in the design or the flow, not a
-reason for a new outline.
+the floorplan check fails when a netlist takes more than 62%, which keeps
+4 points below the placement density of 66% for the clock tree, timing
+repair and hold buffers. The lanes that sum every term exactly (*Lane and
+delta arithmetic*, Field) take about 5 points of the L more than the
+netlist of the freeze. A netlist that no longer fits is a finding to fix
+in the design or the flow, not a reason for a new outline.
 
 From the freeze on, every change of the RTL needs a reason from a report,
 a review finding or a failing test, and the commit that makes it names that

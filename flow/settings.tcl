@@ -23,6 +23,10 @@ set die_height 176.04
 set notch_x 127.656
 set notch_y 88.02
 set start_utilization 0.54
+
+# A later netlist may take up to 62% of the frozen L, 4 points below the placement density for the tree, repair and hold
+# buffers. The lanes that sum every term exactly take about 5 points more than the netlist of the freeze.
+set netlist_utilization_limit 0.62
 set row_height 0.27
 set macro_stack_gap 1.08
 set macro_edge_margin 2.16

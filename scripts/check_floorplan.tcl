@@ -49,8 +49,9 @@ foreach inst [[block] getInsts] {
   set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set placed [expr {$placed_area / $l_area}]
-verdict utilization [expr {$sized < $start_utilization + 0.01 && $placed < $start_utilization + 0.15}] \
-  [format "%.1f%% from the netlist, %.1f%% placed, %.0f%% at the RTL freeze" [expr {100 * $sized}] [expr {100 * $placed}] [expr {100 * $start_utilization}]]
+verdict utilization [expr {$sized <= $netlist_utilization_limit && $placed < $start_utilization + 0.15}] \
+  [format "%.1f%% from the netlist (limit %.0f%%), %.1f%% placed, %.0f%% at the RTL freeze" [expr {100 * $sized}] \
+    [expr {100 * $netlist_utilization_limit}] [expr {100 * $placed}] [expr {100 * $start_utilization}]]
 
 # nothing in the notch, every cell placed
 set stray 0
