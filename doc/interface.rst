@@ -126,9 +126,11 @@ You must write a slot only after every reference to it has been returned.
 A beat for a slot whose count is above zero waits in the two-entry input
 buffer, with ``pw_ready`` low once the buffer is full, and sets
 ``STATUS.HELD_SLOT``. It is written once the slot's count reaches zero.
-``pw_ready`` is also low for up to a few cycles at a time while the
-scheduler's a0 read reserve is short, so that writes cannot starve the
-lanes.
+``pw_ready`` is also low for up to 19 cycles at a time at two lanes and 23
+at three while the scheduler's a0 read reserve is short or a parent bank
+read waits, so that writes cannot starve the lanes. With a beat offered in
+every cycle, a VERT still gives its first result within 12 edges (see
+Latency and rate).
 
 Results
 -------

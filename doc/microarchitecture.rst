@@ -84,6 +84,17 @@ of four beats. While the
 a0 fetch waits for the plane fetch, a write costs it nothing, so writes are
 not held then.
 
+The parent buffer also yields the banks to their readers (*Parent buffer*,
+Reads and priorities). The cycle that opens a PRIM, a read that a write
+refuses, and any read while issue waits hold the next beat back. Issue
+waits (``issue_waits``, a register) while a vertex takes pairs from the
+bypass or has no group ready. Without the yield, beats offered in every
+cycle kept the delta unit from ever reading, because ``write_hold`` needs a
+launched plane row and a primitive that is not yet formed gives none, so no
+result left while the writes went on. With it, a VERT that follows its PRIM
+at once gives its first result within 12 edges, and the yield by itself
+lowers ``pw_ready`` for at most 15 cycles in a row.
+
 Tags and formed flags
 ---------------------
 

@@ -24,6 +24,7 @@ Port                      Dir    Function
 ``pw_beat``               in     Beat k, components 8k to 8k+7
 ``pw_data``               in     Component 8k+j in bits 32j+31:32j
 ``write_hold``            in     Lowers ``pw_ready`` from the next cycle on
+``issue_waits``           in     Issue waits on the parent reads, so every read lowers ``pw_ready`` in the next cycle
 ``cr_valid``              in     Credit offered
 ``cr_ready``              out    Credit accepted when both are high (registered)
 ``cr_data``               in     Slot in bits 5:0, references in bits 7:6
@@ -70,9 +71,10 @@ reaches zero, and a later beat waits behind it. ``event_held_slot`` is high in
 the cycle after every cycle in which the head waits.
 
 ``pw_ready`` is a register. It is low in the cycle after ``write_hold`` is
-high, while both entries are full, and in reset. With one beat accepted and
-one written in every cycle, ``pw_ready`` stays high, so beats can arrive back
-to back.
+high, in the cycle after the banks are yielded to a reader (see Reads and
+priorities), while both entries are full, and in reset. With one beat accepted
+and one written in every cycle and no read waiting, ``pw_ready`` stays high, so
+beats can arrive back to back.
 
 A held slot is judged from the count registers, which take a PRIM's
 references at the end of the cycle after ``prim_open``. A beat therefore waits
@@ -100,6 +102,22 @@ ends the grant cycle, and the wrapper captures the word at the next edge.
 or ``read_valid_b[b]`` is high, two cycles after the grant. The wrapper
 register is clocked only in the cycle after a read, so ``read_data[b]`` keeps
 its row until the next read of that bank returns. It is never stalled.
+
+Beats offered in every cycle would keep both ports out of the banks, so the
+buffer yields the banks to the readers. ``pw_ready`` is low in the cycle after
+any of these:
+
+* ``prim_open`` is high, so that the PRIM's first delta read waits for one
+  write at most,
+* a write refuses a read on either port,
+* either port requests a read while ``issue_waits`` is high.
+
+The beat accepted in the cycle of a refusal is still written, so a refused
+read is granted two cycles after its first request unless port a takes the
+bank. Once ``pw_ready`` has been low for 15 cycles in a row, the readers get
+no further yield until it has been high for a cycle, so that a pass slowed by
+bank conflicts cannot hold the writes off by itself. ``write_hold`` and a full
+skid buffer still hold ``pw_ready`` low then.
 
 Slot counts
 -----------
@@ -139,6 +157,7 @@ Head waits for a held slot          ``event_held_slot`` high in c+1
 Read granted                        ``read_data`` and ``read_valid_a`` or
                                     ``read_valid_b`` in c+2
 ``write_hold`` high                 ``pw_ready`` low in c+1
+Yield to a reader                   ``pw_ready`` low in c+1
 ==================================  =====================================
 
 Errors
@@ -206,8 +225,8 @@ Unit testbench
 PRIMs and reads on both ports and compares every output in every cycle with a
 behavioural model, including ``read_data`` between reads. Its phases fill the
 banks, raise counts to 255 with credits held back, write held slots back to
-back, send bad credits, and reset the buffer in mid-traffic with every valid
-asserted. It prints a line per phase, the number of cycles that hit each
+back, send bad credits, offer a beat in every cycle while ``issue_waits`` is
+mostly high, and reset the buffer in mid-traffic with every valid asserted. It prints a line per phase, the number of cycles that hit each
 corner case (a missing one fails), and ``N passed, N failed``. ``+seed=N``
 gives the same traffic in every simulator. ``fakeram_tb.sv`` checks both macro
 models against overwrite, read before write and unknown read data.

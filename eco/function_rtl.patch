@@ -17,7 +17,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 index b6c736e..afad5e3 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -186,7 +186,7 @@ write is then ignored.
+@@ -188,7 +188,7 @@ write is then ignored.
  =======  ================  ======  ==========================================
  Address  Register          Access  Reset
  =======  ================  ======  ==========================================
@@ -26,7 +26,7 @@ index b6c736e..afad5e3 100644
  0x004    MODE              RW      0x0000_0021
  0x008    LIMITS            RW      0x0000_2020
  0x00C    STATUS            RW1C    0x0000_0000
-@@ -198,6 +198,8 @@ Address  Register          Access  Reset
+@@ -200,6 +200,8 @@ Address  Register          Access  Reset
  =================  ======  ====================================================
  Field              Bits    Meaning
  =================  ======  ====================================================
@@ -35,7 +35,7 @@ index b6c736e..afad5e3 100644
  MODE.ENABLE        0       Accept descriptors
  MODE.ACTIVE_LANES  5:4     Results per beat, 1 to ``LANES`` (0 and 3 act as ``LANES``)
  LIMITS.OPEN_PRIMS  5:0     Primitives the delta unit forms ahead of their VERTs, 1 to 32
-@@ -208,6 +210,7 @@ STATUS.COUNT       2       PRIM with count above MAX_COUNT dropped
+@@ -210,6 +212,7 @@ STATUS.COUNT       2       PRIM with count above MAX_COUNT dropped
  STATUS.CREDIT      3       Credit dropped (0 references or below zero)
  STATUS.HELD_SLOT   4       Parent beat waited for a held slot
  STATUS.PRIM_WAIT   5       PRIM waited for a parent beat of its slots
@@ -43,7 +43,7 @@ index b6c736e..afad5e3 100644
  STATUS.CORE_RESET  16      Core domain is in reset (read only)
  STATUS.IDLE        17      Core holds no descriptor, vertex or result (read only)
  RESULTS            31:0    Result words delivered, counting from the core reset
-@@ -217,9 +220,19 @@ CONFLICT_CYCLES    31:0    Cycles in which a bank conflict held up issue
+@@ -219,9 +222,19 @@ CONFLICT_CYCLES    31:0    Cycles in which a bank conflict held up issue
  
  A write of an out-of-range value to LIMITS is taken as the nearest value
  in range (0 gives 1, 33 to 63 give 32). The counters wrap at 2^32.
@@ -258,7 +258,7 @@ index f89010b..ed80dce 100644
    assign core_idle = scheduler_idle & output_idle & parent_idle;
  
    asu_regs #(
-@@ -258,6 +259,7 @@ module fowey_asu (
+@@ -260,6 +261,7 @@ module fowey_asu (
    logic [LANES-1:0][1:0]               lane_out_flags;
    logic [LANES-1:0]                    lane_out_first;
    logic [LANES-1:0]                    lane_out_last;
@@ -266,7 +266,7 @@ index f89010b..ed80dce 100644
  
    asu_scheduler #(
      .LANES (LANES)
-@@ -335,13 +337,24 @@ module fowey_asu (
+@@ -338,13 +340,24 @@ module fowey_asu (
        .in_tag      (lane_in_flags[lane]),
        .out_valid   (lane_out_valid[lane]),
        .out_result  (lane_out_result[lane]),

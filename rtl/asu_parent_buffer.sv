@@ -10,6 +10,7 @@ module asu_parent_buffer (
   input  logic [1:0]      pw_beat,
   input  logic [255:0]    pw_data,
   input  logic            write_hold,
+  input  logic            issue_waits,
   input  logic            cr_valid,
   output logic            cr_ready,
   input  logic [7:0]      cr_data,
@@ -43,6 +44,8 @@ module asu_parent_buffer (
   logic              read_pointer;
   logic              pw_ready_reg;
   logic              push;
+  logic              read_yield;
+  logic [3:0]        low_cycles;
 
   // head beat
   logic         head_valid;
@@ -115,9 +118,25 @@ module asu_parent_buffer (
       entry_valid <= entry_valid_next;
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ writing;
-      pw_ready_reg <= ~write_hold & ~&entry_valid_next;
+      pw_ready_reg <= ~write_hold & ~read_yield & ~&entry_valid_next;
       event_held_slot <= head_valid & head_held;
     end
+  end
+
+  // yield the banks to the readers
+  // A write takes every bank, so beats in every cycle would keep the delta
+  // unit out for good. The next beat waits after a PRIM opens, after a write
+  // refuses a read and after any read while issue waits, but not once
+  // pw_ready has been low for 15 cycles, so that a slow pass cannot hold the
+  // writes off for longer.
+  assign read_yield = ~&low_cycles
+                    & (prim_open | (|(a_request | b_request) & (writing | issue_waits)));
+
+  always_ff @(posedge clk) begin
+    if (rst | pw_ready_reg)
+      low_cycles <= 4'd0;
+    else if (~&low_cycles)
+      low_cycles <= low_cycles + 4'd1;
   end
 
   assign pw_ready = pw_ready_reg & ~rst;

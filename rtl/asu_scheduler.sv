@@ -27,6 +27,7 @@ module asu_scheduler #(
   input  logic [3:0]                          a_grant,
   input  logic [3:0][63:0]                    parent_data,
   output logic                                write_hold,
+  output logic                                issue_waits,
   output logic                                plane_read,
   output logic [7:0]                          plane_row,
   input  logic [127:0]                        plane_d1,
@@ -768,6 +769,14 @@ module asu_scheduler #(
       lane_beats <= lane_beats_next;
       idle <= (desc_count == 3'd0) & (vq_write == vq_issue) & (lane_beats == 3'd0);
     end
+  end
+
+  // tell the parent buffer that issue waits on the parent banks' readers
+  always_ff @(posedge clk) begin
+    if (rst)
+      issue_waits <= 1'b0;
+    else
+      issue_waits <= bypass_mode | issue_blocked;
   end
 
 endmodule

@@ -118,6 +118,7 @@ module fowey_asu (
   logic [2:0][5:0] open_slots;
   logic [4:0]      open_count;
   logic            write_hold;
+  logic            issue_waits;
   logic [3:0]      a_request;
   logic [3:0][7:0] a_row;
   logic [3:0]      a_grant;
@@ -136,6 +137,7 @@ module fowey_asu (
     .pw_beat            (pw_beat),
     .pw_data            (pw_data),
     .write_hold         (write_hold),
+    .issue_waits        (issue_waits),
     .cr_valid           (cr_valid),
     .cr_ready           (cr_ready),
     .cr_data            (cr_data),
@@ -286,6 +288,7 @@ module fowey_asu (
     .a_grant            (a_grant),
     .parent_data        (parent_data),
     .write_hold         (write_hold),
+    .issue_waits        (issue_waits),
     .plane_read         (plane_read),
     .plane_row          (plane_row),
     .plane_d1           (plane_d1),

@@ -14,6 +14,7 @@ module parent_buffer_tb;
   logic [1:0]       pw_beat = '0;
   logic [255:0]     pw_data = '0;
   logic             write_hold = 1'b0;
+  logic             issue_waits = 1'b0;
   logic             cr_valid = 1'b0;
   logic             cr_ready;
   logic [7:0]       cr_data = '0;
@@ -41,6 +42,7 @@ module parent_buffer_tb;
   // stimulus knobs, in percent
   int write_percent;
   int hold_percent;
+  int wait_percent;
   int held_write_percent;
   int credit_percent;
   int bad_credit_percent;
@@ -68,6 +70,7 @@ module parent_buffer_tb;
   bit           offer_counted;
   bit           write_taken = 1'b1;
   bit           pw_ready_state;
+  int           low_cycles;
   bit           cr_ready_state;
   bit           credit_error_state;
   bit           held_event_state;
@@ -87,6 +90,7 @@ module parent_buffer_tb;
   bit [3:0]     expect_b_grant;
   bit           expect_blocked_count;
   bit           expect_blocked_beat;
+  bit           expect_yield;
 
   // results and coverage
   int passed = 0;
@@ -100,6 +104,8 @@ module parent_buffer_tb;
   int seen_port_conflict = 0;
   int seen_write_conflict = 0;
   int seen_skid_full = 0;
+  int seen_yield = 0;
+  int seen_yield_limit = 0;
   int seen_full_count = 0;
   int seen_beat_beside_prim = 0;
   int beats_written = 0;
@@ -148,6 +154,8 @@ module parent_buffer_tb;
       expect_a_grant[b] = a_request[b] && !writing;
       expect_b_grant[b] = b_request[b] && !a_request[b] && !writing;
     end
+    expect_yield = low_cycles < 15 &&
+                   (prim_open || ((a_request | b_request) != 4'd0 && (writing || issue_waits)));
     expect_blocked_count = 1'b0;
     expect_blocked_beat = 1'b0;
     for (int i = 0; i < 3; i++) begin
@@ -232,6 +240,7 @@ module parent_buffer_tb;
       pending_valid = 1'b0;
       credit_valid = 1'b0;
       pw_ready_state = 1'b0;
+      low_cycles = 0;
       cr_ready_state = 1'b0;
       credit_error_state = 1'b0;
       held_event_state = 1'b0;
@@ -271,7 +280,8 @@ module parent_buffer_tb;
       skid_data[skid_size] = pw_data;
       skid_size++;
     end
-    pw_ready_state = !write_hold && skid_size < 2;
+    low_cycles = pw_ready_state ? 0 : (low_cycles < 15 ? low_cycles + 1 : 15);
+    pw_ready_state = !write_hold && !expect_yield && skid_size < 2;
 
     // register the PRIM and the credit
     pending_valid = prim_open;
@@ -304,6 +314,7 @@ module parent_buffer_tb;
       pw_data = random_beat();
     end
     write_hold = chance(hold_percent);
+    issue_waits = chance(wait_percent);
 
     // PRIM, opened only when the buffer allows it
     for (int j = 0; j < 3; j++)
@@ -344,6 +355,7 @@ module parent_buffer_tb;
     predict();
     if (chance(prim_percent) && !expect_blocked_count && !expect_blocked_beat)
       prim_open = 1'b1;
+    predict();
   endtask
 
   // note what this cycle covers
@@ -367,6 +379,10 @@ module parent_buffer_tb;
       seen_write_conflict++;
     if (skid_size == 2)
       seen_skid_full++;
+    if (expect_yield && !write_hold)
+      seen_yield++;
+    if (low_cycles == 15 && (prim_open || ((a_request | b_request) != 4'd0 && (writing || issue_waits))))
+      seen_yield_limit++;
     if (writing)
       beats_written++;
     if (prim_open)
@@ -402,9 +418,10 @@ module parent_buffer_tb;
   endtask
 
   task automatic set_traffic(int write, int hold, int held_write, int credit, int bad_credit,
-                             int prim, int read_a, int read_b, int slot_range);
+                             int prim, int read_a, int read_b, int slot_range, int issue_wait = 0);
     write_percent = write;
     hold_percent = hold;
+    wait_percent = issue_wait;
     held_write_percent = held_write;
     credit_percent = credit;
     bad_credit_percent = bad_credit;
@@ -461,8 +478,12 @@ module parent_buffer_tb;
     // fill every row once, then mixed traffic
     set_traffic(95, 0, 0, 0, 0, 0, 20, 20, 64);
     run_phase("fill", 1500);
-    set_traffic(60, 10, 5, 80, 5, 30, 40, 40, 64);
+    set_traffic(60, 10, 5, 80, 5, 30, 40, 40, 64, 20);
     run_phase("mixed", 6000);
+
+    // beats in every cycle while issue waits on the readers
+    set_traffic(100, 0, 0, 80, 5, 10, 10, 30, 64, 90);
+    run_phase("waiting issue", 1500);
 
     // hold credits back until counts reach 255, then drain
     set_traffic(20, 0, 0, 0, 0, 90, 30, 30, 2);
@@ -504,6 +525,8 @@ module parent_buffer_tb;
     cover_check("port conflict", seen_port_conflict);
     cover_check("write conflict", seen_write_conflict);
     cover_check("skid full", seen_skid_full);
+    cover_check("yield to a read", seen_yield);
+    cover_check("yield limit", seen_yield_limit);
     cover_check("count at 255", seen_full_count);
 
     $display("%0d passed, %0d failed", passed, failed);
