@@ -592,7 +592,8 @@ test-model:
 	python3 -m model.gen_cases --check
 	python3 -m pytest -q tests/test_model.py
 
-# unit testbenches of the lane, parent buffer, registers and delta unit, the last with traffic from 40 seeds
+# unit testbenches of the lane, parent buffer, registers and delta unit, the last with traffic from 40 seeds, and the
+# parent write test
 DELTA_SEEDS := $(shell seq 1 40)
 test-units:
 	$(call unit_sim,tests/lane/files.f,asu_lane_unit_tb,) | tee build/unit_lane.log | tail -3
@@ -605,6 +606,24 @@ test-units:
 	  $(call unit_sim,tests/delta/files.f,asu_delta_unit_tb,+seed=$$seed) > build/unit_delta_$$seed.log; \
 	  tail -1 build/unit_delta_$$seed.log | sed "s/^/delta seed $$seed: /"; \
 	  grep -q ' 0 failed' build/unit_delta_$$seed.log || exit 1; \
+	done
+	$(MAKE) --no-print-directory test-parent-writes
+
+# the block with a parent beat offered in every cycle while PRIMs wait for their rows, at two lanes and on the
+# three-lane derivative's sources
+PARENT_WRITES := build/parent_writes
+PARENT_WRITES_BENCH := tb/models/ICGx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v tb/models/fakeram_256x64.v \
+  tb/models/fakeram_256x128.v tb/fowey_asu_ref_pkg.sv tests/parent_writes/parent_writes_tb.sv
+design_sources = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+
+.PHONY: test-parent-writes
+test-parent-writes: $(DERIVATIVE)/design.json
+	@mkdir -p $(PARENT_WRITES)
+	printf '%s\n' $(call design_sources,design.json) $(PARENT_WRITES_BENCH) > $(PARENT_WRITES)/two_lane.f
+	printf '%s\n' $(call design_sources,$(DERIVATIVE)/design.json) $(PARENT_WRITES_BENCH) > $(PARENT_WRITES)/three_lane.f
+	for lanes in two three; do \
+	  $(call unit_sim,$(PARENT_WRITES)/$${lanes}_lane.f,parent_writes_tb,+seed=1) | tee $(PARENT_WRITES)/$${lanes}_lane.log || exit 1; \
+	  grep -q ' 0 failed' $(PARENT_WRITES)/$${lanes}_lane.log || exit 1; \
 	done
 
 # sign-off's lock, design, bench, coverage and mutant checks on the RTL
