@@ -126,7 +126,7 @@ index f89010b..ed80dce 100644
    assign core_idle = scheduler_idle & output_idle & parent_idle;
  
    asu_regs #(
-@@ -258,6 +259,7 @@ module fowey_asu (
+@@ -260,6 +261,7 @@ module fowey_asu (
    logic [LANES-1:0][1:0]               lane_out_flags;
    logic [LANES-1:0]                    lane_out_first;
    logic [LANES-1:0]                    lane_out_last;
@@ -134,7 +134,7 @@ index f89010b..ed80dce 100644
  
    asu_scheduler #(
      .LANES (LANES)
-@@ -335,13 +337,24 @@ module fowey_asu (
+@@ -338,13 +340,24 @@ module fowey_asu (
        .in_tag      (lane_in_flags[lane]),
        .out_valid   (lane_out_valid[lane]),
        .out_result  (lane_out_result[lane]),
