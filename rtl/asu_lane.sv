@@ -194,49 +194,57 @@ module asu_lane #(
     s2_bypass_result <= s1_bypass_result;
   end
 
-  // stage 3: the add in three carry-select parts
-  logic [51:0]  low_total;
-  logic         low_carry;
-  logic [49:0]  middle_total_carry_zero;
-  logic [49:0]  middle_total_carry_one;
-  logic         middle_carry_zero;
-  logic         middle_carry_one;
-  logic [49:0]  high_total_carry_zero;
-  logic [49:0]  high_total_carry_one;
+  // stage 3: the add in four carry-select parts
+  logic [37:0]      low_total;
+  logic             low_carry;
+  logic [2:0][37:0] part_total_carry_zero;
+  logic [2:0][37:0] part_total_carry_one;
+  logic [2:0]       part_carry_zero;
+  logic [2:0]       part_carry_one;
+  logic             third_carry_low_zero;
+  logic             third_carry_low_one;
 
-  // Split the add at field bits 52 and 102 and leave both carry selects to
-  // stage 4, so that stage 3 holds one 52-bit add.
-  assign {low_carry, low_total} = {1'b0, s2_sum[51:0]} + {1'b0, s2_carry[51:0]};
-  assign {middle_carry_zero, middle_total_carry_zero} = {1'b0, s2_sum[101:52]} + {1'b0, s2_carry[101:52]};
-  assign {middle_carry_one, middle_total_carry_one} = {1'b0, s2_sum[101:52]} + {1'b0, s2_carry[101:52]} + 51'd1;
-  assign high_total_carry_zero = s2_sum[151:102] + s2_carry[151:102];
-  assign high_total_carry_one = s2_sum[151:102] + s2_carry[151:102] + 50'd1;
+  // Split the add at field bits 38, 76 and 114. Every upper part is added
+  // with and without a carry in, and the carry into the top part is chosen
+  // here for either low carry, so that stage 4 selects every part by the
+  // low carry alone.
+  assign {low_carry, low_total} = {1'b0, s2_sum[37:0]} + {1'b0, s2_carry[37:0]};
 
-  logic [28:0]  s3_low_total;
-  logic         s3_low_sticky;
-  logic         s3_low_carry;
-  logic [49:0]  s3_middle_total_carry_zero;
-  logic [49:0]  s3_middle_total_carry_one;
-  logic         s3_middle_carry_zero;
-  logic         s3_middle_carry_one;
-  logic [49:0]  s3_high_total_carry_zero;
-  logic [49:0]  s3_high_total_carry_one;
-  logic [9:0]   s3_exponent_base;
-  logic [11:0]  s3_exponent_moved;
-  logic         s3_bypass;
-  logic [31:0]  s3_bypass_result;
+  for (genvar part = 0; part < 3; part++) begin : g_part
+    assign {part_carry_zero[part], part_total_carry_zero[part]} =
+      {1'b0, s2_sum[38 * part + 38 +: 38]} + {1'b0, s2_carry[38 * part + 38 +: 38]};
+    assign {part_carry_one[part], part_total_carry_one[part]} =
+      {1'b0, s2_sum[38 * part + 38 +: 38]} + {1'b0, s2_carry[38 * part + 38 +: 38]} + 39'd1;
+  end
+
+  assign third_carry_low_zero = part_carry_zero[0] ? part_carry_one[1] : part_carry_zero[1];
+  assign third_carry_low_one = part_carry_one[0] ? part_carry_one[1] : part_carry_zero[1];
+
+  logic [14:0]      s3_low_total;
+  logic             s3_low_sticky;
+  logic             s3_low_carry;
+  logic [2:0][37:0] s3_part_total_carry_zero;
+  logic [2:0][37:0] s3_part_total_carry_one;
+  logic             s3_second_carry_zero;
+  logic             s3_second_carry_one;
+  logic             s3_third_carry_zero;
+  logic             s3_third_carry_one;
+  logic [9:0]       s3_exponent_base;
+  logic [11:0]      s3_exponent_moved;
+  logic             s3_bypass;
+  logic [31:0]      s3_bypass_result;
 
   // Field bits below 23 lie under the window and leave only their sticky bit.
   always_ff @(posedge gated_clk) begin
-    s3_low_total <= low_total[51:23];
+    s3_low_total <= low_total[37:23];
     s3_low_sticky <= |low_total[22:0];
     s3_low_carry <= low_carry;
-    s3_middle_total_carry_zero <= middle_total_carry_zero;
-    s3_middle_total_carry_one <= middle_total_carry_one;
-    s3_middle_carry_zero <= middle_carry_zero;
-    s3_middle_carry_one <= middle_carry_one;
-    s3_high_total_carry_zero <= high_total_carry_zero;
-    s3_high_total_carry_one <= high_total_carry_one;
+    s3_part_total_carry_zero <= part_total_carry_zero;
+    s3_part_total_carry_one <= part_total_carry_one;
+    s3_second_carry_zero <= part_carry_zero[0];
+    s3_second_carry_one <= part_carry_one[0];
+    s3_third_carry_zero <= third_carry_low_zero;
+    s3_third_carry_one <= third_carry_low_one;
     s3_exponent_base <= s2_exponent_base;
     s3_exponent_moved <= s2_exponent_moved;
     s3_bypass <= s2_bypass;
@@ -244,13 +252,16 @@ module asu_lane #(
   end
 
   // stage 4: carry selects, leading-digit count and coarse normalizing shift
-  logic         high_carry;
+  logic         second_carry;
+  logic         third_carry;
   logic [128:0] stage4_total;
 
-  // select the middle part by the low carry and the high part by the middle carry
-  assign high_carry = s3_low_carry ? s3_middle_carry_one : s3_middle_carry_zero;
-  assign stage4_total = {high_carry ? s3_high_total_carry_one : s3_high_total_carry_zero,
-                         s3_low_carry ? s3_middle_total_carry_one : s3_middle_total_carry_zero,
+  // select every part by the low carry
+  assign second_carry = s3_low_carry ? s3_second_carry_one : s3_second_carry_zero;
+  assign third_carry = s3_low_carry ? s3_third_carry_one : s3_third_carry_zero;
+  assign stage4_total = {third_carry ? s3_part_total_carry_one[2] : s3_part_total_carry_zero[2],
+                         second_carry ? s3_part_total_carry_one[1] : s3_part_total_carry_zero[1],
+                         s3_low_carry ? s3_part_total_carry_one[0] : s3_part_total_carry_zero[0],
                          s3_low_total};
 
   logic         normalize_uniform;
@@ -265,7 +276,7 @@ module asu_lane #(
   );
 
   logic [127:0] s4_coarse;
-  logic [4:0]   s4_fine_shift;
+  logic [5:0]   s4_fine_shift;
   logic         s4_negative;
   logic         s4_sticky;
   logic [11:0]  s4_exponent;
@@ -284,7 +295,7 @@ module asu_lane #(
 
   always_ff @(posedge gated_clk) begin
     s4_coarse <= normalize_coarse;
-    s4_fine_shift <= normalize_count[4:0];
+    s4_fine_shift <= normalize_count[5:0];
     s4_negative <= stage4_total[128];
     s4_sticky <= s3_low_sticky;
     s4_exponent <= (normalize_count >= 7'd100) ? exponent_moved : exponent_plain;

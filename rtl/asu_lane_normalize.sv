@@ -36,13 +36,8 @@ module asu_lane_normalize (
 
   assign count = group_count[7][0];
 
-  // Shift by multiples of 32, the largest step first because its count bit
-  // settles first. The rounding stage takes the last five steps.
-  always_comb begin
-    coarse = total[127:0];
-    for (int step = 6; step >= 5; step--)
-      if (count[step])
-        coarse = coarse << (1 << step);
-  end
+  // Shift by 64 here, because its count bit settles first. The rounding
+  // stage takes the other six steps.
+  assign coarse = count[6] ? {total[63:0], 64'd0} : total[127:0];
 
 endmodule

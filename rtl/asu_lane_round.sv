@@ -2,7 +2,7 @@
 
 module asu_lane_round (
   input  logic [127:0] coarse,
-  input  logic [4:0]   fine_shift,
+  input  logic [5:0]   fine_shift,
   input  logic         negative,
   input  logic         sticky,
   input  logic [11:0]  exponent,
