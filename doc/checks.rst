@@ -233,4 +233,4 @@ Views signed off        final DEF equal to the one sign-off read             the
 Each demonstration failed as it must in the same run: a chain with one flop bypassed, the RTL with ``rst_n`` undriven, five faulty SRAM wrappers, every LVT logic cell swapped for SLVT (78.3%), a fan-out limit of 10 (410 flops over), a report with stage 3 moved 61 ps behind, an abstract with one pin in the notch, an SDC view that sources the budget procedures, a GDS with one SRAM reference removed, the FF view timed at SS, the SS view with one arc 10 ps late, an abstract without cut-outs, a routed top with one wire taken out, a supply strap off the block's straps and a sign-off report of another layout.
 Sign-off planted the own checks' bad inputs in copies of the build as well (``[[fault]]`` in the sign-off configuration), and each failed its check.
 
-The lane stages are balanced by the layout as much as by the RTL. Stage 3 holds the last 4:2 level and the low half and both high sums of the carry-select add, and stage 4 the carry select ahead of the leading-digit count. With setup repaired only to zero after the tree, one layout of the same RTL left stage 1 at +20.0 ps against stage 2's +100.5 ps, so the flow repairs setup to a 50 ps margin (*Implementation flow*, Clock tree).
+The lane stages are balanced by the layout as much as by the RTL. Stage 2 holds all four 4:2 levels, stage 3 the four 38-bit parts of the carry-select add, and stage 4 the carry selects ahead of the leading-digit count. With setup repaired only to zero after the tree, one layout of the same RTL left stage 1 at +20.0 ps against stage 2's +100.5 ps, so the flow repairs setup to a 50 ps margin (*Implementation flow*, Clock tree).

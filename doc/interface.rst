@@ -127,13 +127,12 @@ A beat for a slot whose count is above zero waits in the two-entry input
 buffer, with ``pw_ready`` low once the buffer is full, and sets
 ``STATUS.HELD_SLOT``. It is written once the slot's count reaches zero.
 ``pw_ready`` is also low while the scheduler's a0 read reserve is short
-or a parent bank read waits, so that writes cannot starve the lanes. The
-wait for a read lasts at most 15 cycles in a row. Together with the a0
-reserve, ``pw_ready`` stayed low for at most 19 cycles in a row at two
-lanes and 23 at three in the testbench's random traffic (40 seeds), and
-you should size primitive assembly's buffering for at least that. With a
-beat offered in every cycle, a VERT still gives its first result within
-12 edges (see Latency and rate).
+or a parent bank read waits, so that writes cannot starve the lanes, but
+for at most 15 cycles in a row at any lane count. Only the full input
+buffer of a held beat keeps it low for longer. Size primitive assembly's
+buffering for 15 cycles without an accepted beat. With a beat offered in
+every cycle, a VERT still gives its first result within 12 edges (see
+Latency and rate).
 
 Results
 -------

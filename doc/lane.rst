@@ -67,15 +67,15 @@ Stage  Work                                                                    R
        term places and exponent correction, placement of the smaller
        product's multiplicand, result exponent base
 2      Addend placement, Booth partial-product selection, four 4:2 levels            364
-3      The 152-bit add in three parts: low 52 bits, both sums of the middle          293
-       and high 50 bits
-4      Both carry selects, leading-digit count, normalizing shift by                 186
-       multiples of 32, result exponent
-5      Rest of the normalizing shift, rounding, special results, overflow       (FIFO)
-       flag
+3      The 152-bit add in four parts of 38 bits: the low sum, both sums of           309
+       the three upper parts and their carries for either low carry
+4      Carry selects, leading-digit count, normalizing shift by 64, result           187
+       exponent
+5      Rest of the normalizing shift (0 to 63), rounding, special results,      (FIFO)
+       overflow flag
 =====  ======================================================================  =========
 
-The register column counts flip-flops per lane (1339 in all). Stage 5 has
+The register column counts flip-flops per lane (1356 in all). Stage 5 has
 no register of its own, because the output FIFO entry captures it.
 
 Stage 1 compares the exponent sums ``E_1`` and ``E_2`` and swaps the
@@ -100,13 +100,13 @@ level, which gives the addend shifter one level of extra time. The rows
 are kept modulo 2^152, which is exact because ``|F| < 2^151``, and every
 term lies whole in the field, so no bit is dropped before the add.
 
-The add is split over stages 3 and 4 as a carry-select adder in three
-parts. Stage 3 adds field bits 51:0 and registers their carry out, the
-sticky bit of bits 22:0 (below the window) and bits 51:23. It also adds
-bits 101:52 and bits 151:102 twice, once without and once with a carry
-in, and registers both sums and the middle part's carry outs. Stage 4
-selects the middle part with the low carry and the high part with the
-selected middle carry, which gives exactly the total of a single add.
+The add is split over stages 3 and 4 as a carry-select adder in four
+parts of 38 bits. Stage 3 adds field bits 37:0 and registers their carry
+out, the sticky bit of bits 22:0 (below the window) and bits 37:23. It
+adds each upper part twice, once without and once with a carry in, and
+registers both sums, and it chooses the carries into the second and the
+top part for either low carry. Stage 4 selects every part by the low
+carry alone, which gives exactly the total of a single add.
 
 Stage 4 does not complement a negative total. It counts the leading digits
 of the 129-bit window from the bits that differ from their upper

@@ -92,8 +92,8 @@ bypass or has no group ready. Without the yield, beats offered in every
 cycle kept the delta unit from ever reading, because ``write_hold`` needs a
 launched plane row and a primitive that is not yet formed gives none, so no
 result left while the writes went on. With it, a VERT that follows its PRIM
-at once gives its first result within 12 edges, and the yield by itself
-lowers ``pw_ready`` for at most 15 cycles in a row.
+at once gives its first result within 12 edges. The yield and
+``write_hold`` together lower ``pw_ready`` for at most 15 cycles in a row.
 
 Tags and formed flags
 ---------------------

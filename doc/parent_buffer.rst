@@ -114,10 +114,10 @@ any of these:
 
 The beat accepted in the cycle of a refusal is still written, so a refused
 read is granted two cycles after its first request unless port a takes the
-bank. Once ``pw_ready`` has been low for 15 cycles in a row, the readers get
-no further yield until it has been high for a cycle, so that a pass slowed by
-bank conflicts cannot hold the writes off by itself. ``write_hold`` and a full
-skid buffer still hold ``pw_ready`` low then.
+bank. Once ``pw_ready`` has been low for 15 cycles in a row, neither a yield
+nor ``write_hold`` keeps it low until it has been high for a cycle, so that a
+pass slowed by bank conflicts or a long run of VERTs cannot hold the writes
+off. Only a full skid buffer still holds ``pw_ready`` low then.
 
 Slot counts
 -----------

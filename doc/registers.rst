@@ -126,6 +126,8 @@ core the current register values and sets ``cfg_loaded``. Until then
 
 While STATUS.CORE_RESET is set, the APB copies of the counters and IDLE
 read 0, and the first status transfer after the reset fills them again.
+IDLE reads 1 from the second transfer on, because the first one carries
+the scheduler's idle flag before it leaves its reset value.
 Errors gathered in the core but not yet sent when the core reset begins
 are lost, and the last snapshot before the reset can be delivered a
 second time.

@@ -128,7 +128,7 @@ module asu_lane_tree (
   assign level2[6] = level1[12];
   assign level2[7] = level1[13];
 
-  // level 3: 8 rows to 4, the last level follows the pipeline register
+  // level 3: 8 rows to 4, the lane's last 4:2 level follows
   for (genvar g = 0; g < 2; g++) begin : g_level3
     asu_lane_compress42 #(.WIDTH (FIELD)) u_compress (
       .in0   (level2[4 * g]),

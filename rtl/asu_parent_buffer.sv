@@ -45,6 +45,7 @@ module asu_parent_buffer (
   logic              pw_ready_reg;
   logic              push;
   logic              read_yield;
+  logic              low_limit;
   logic [3:0]        low_cycles;
 
   // head beat
@@ -118,7 +119,7 @@ module asu_parent_buffer (
       entry_valid <= entry_valid_next;
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ writing;
-      pw_ready_reg <= ~write_hold & ~read_yield & ~&entry_valid_next;
+      pw_ready_reg <= ~((write_hold | read_yield) & ~low_limit) & ~&entry_valid_next;
       event_held_slot <= head_valid & head_held;
     end
   end
@@ -126,11 +127,11 @@ module asu_parent_buffer (
   // yield the banks to the readers
   // A write takes every bank, so beats in every cycle would keep the delta
   // unit out for good. The next beat waits after a PRIM opens, after a write
-  // refuses a read and after any read while issue waits, but not once
-  // pw_ready has been low for 15 cycles, so that a slow pass cannot hold the
-  // writes off for longer.
-  assign read_yield = ~&low_cycles
-                    & (prim_open | (|(a_request | b_request) & (writing | issue_waits)));
+  // refuses a read and after any read while issue waits, and while the a0
+  // reserve is short, but never more than 15 cycles in a row, so that a slow
+  // pass or a long run of VERTs cannot hold the writes off for longer.
+  assign read_yield = prim_open | (|(a_request | b_request) & (writing | issue_waits));
+  assign low_limit = &low_cycles[3:1];
 
   always_ff @(posedge clk) begin
     if (rst | pw_ready_reg)

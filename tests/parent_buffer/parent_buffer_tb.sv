@@ -91,6 +91,7 @@ module parent_buffer_tb;
   bit           expect_blocked_count;
   bit           expect_blocked_beat;
   bit           expect_yield;
+  bit           expect_limit;
 
   // results and coverage
   int passed = 0;
@@ -154,8 +155,8 @@ module parent_buffer_tb;
       expect_a_grant[b] = a_request[b] && !writing;
       expect_b_grant[b] = b_request[b] && !a_request[b] && !writing;
     end
-    expect_yield = low_cycles < 15 &&
-                   (prim_open || ((a_request | b_request) != 4'd0 && (writing || issue_waits)));
+    expect_yield = prim_open || ((a_request | b_request) != 4'd0 && (writing || issue_waits));
+    expect_limit = low_cycles >= 14;
     expect_blocked_count = 1'b0;
     expect_blocked_beat = 1'b0;
     for (int i = 0; i < 3; i++) begin
@@ -281,7 +282,7 @@ module parent_buffer_tb;
       skid_size++;
     end
     low_cycles = pw_ready_state ? 0 : (low_cycles < 15 ? low_cycles + 1 : 15);
-    pw_ready_state = !write_hold && !expect_yield && skid_size < 2;
+    pw_ready_state = !((write_hold || expect_yield) && !expect_limit) && skid_size < 2;
 
     // register the PRIM and the credit
     pending_valid = prim_open;
@@ -379,9 +380,9 @@ module parent_buffer_tb;
       seen_write_conflict++;
     if (skid_size == 2)
       seen_skid_full++;
-    if (expect_yield && !write_hold)
+    if (expect_yield && !write_hold && !expect_limit)
       seen_yield++;
-    if (low_cycles == 15 && (prim_open || ((a_request | b_request) != 4'd0 && (writing || issue_waits))))
+    if (expect_limit && (write_hold || expect_yield))
       seen_yield_limit++;
     if (writing)
       beats_written++;

@@ -11,6 +11,9 @@ module parent_writes_tb;
   localparam int WRITE_FIRST_SLOT = 8;
   localparam int WRITE_LAST_SLOT = 55;
   localparam int COUNT = 16;
+  localparam int READY_LOW_LIMIT = 15;
+  localparam int RUN_COUNT = 2;
+  localparam int RUN_VERTS = 300;
 
   // clocks and ports
   logic         clk = 1'b0;
@@ -310,6 +313,8 @@ module parent_writes_tb;
           span > 0 && latency + span <= LATENCY_LIMIT + rate_limit);
     check($sformatf("%s: %0d beats in %0d cycles, below a third", name, stream_accepted, stream_cycles),
           3 * stream_accepted >= stream_cycles);
+    check($sformatf("%s: pw_ready low for %0d cycles in a row, above %0d", name, ready_low_longest, READY_LOW_LIMIT),
+          ready_low_longest <= READY_LOW_LIMIT);
 
     // stop the stream, let a late line finish and return the references
     stream = 1'b0;
@@ -329,9 +334,72 @@ module parent_writes_tb;
     repeat (20) @(negedge clk);
   endtask
 
+  // a long run of VERTs on a short primitive, with the stream running
+  task automatic vert_run(input string name, input int tag, input int s0, input int s1, input int s2);
+    longint taken;
+    int     waited;
+    logic [31:0] a0 [RUN_COUNT];
+    logic [31:0] d1 [RUN_COUNT];
+    logic [31:0] d2 [RUN_COUNT];
+
+    for (int c = 0; c < RUN_COUNT; c++) begin
+      a0[c] = slot_data[s0][c];
+      d1[c] = delta_sub(slot_data[s1][c], slot_data[s0][c]);
+      d2[c] = delta_sub(slot_data[s2][c], slot_data[s0][c]);
+    end
+    words_seen = 0;
+    stream_accepted = 0;
+    stream_cycles = 0;
+    ready_low_longest = 0;
+    stream = 1'b1;
+    repeat (20) @(negedge clk);
+
+    send({2'b01, 98'd0, 5'(RUN_COUNT - 1), 6'(s2), 6'(s1), 6'(s0), 5'(tag)}, taken);
+    for (int k = 0; k < RUN_VERTS; k++) begin
+      logic [31:0] u;
+      logic [31:0] v;
+      u = integer_word(k % 7 + 1) - 32'h0100_0000;
+      v = integer_word(k % 5 + 1) - 32'h0180_0000;
+      for (int c = 0; c < RUN_COUNT; c++) begin
+        word_t word;
+        word.value = lane(a0[c], u, d1[c], v, d2[c]);
+        word.first = (c == 0);
+        word.last = (k == RUN_VERTS - 1) && (c == RUN_COUNT - 1);
+        expected.push_back(word);
+      end
+      send({2'b10, 30'd0, v, u, 26'd0, (k == RUN_VERTS - 1), 5'(tag)}, taken);
+    end
+    @(negedge clk);
+    desc_valid = 1'b0;
+
+    // wait for the run with the stream still running
+    waited = 0;
+    while (expected.size() != 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    check($sformatf("%s: %0d words still missing after %0d cycles of writes", name, expected.size(), waited),
+          expected.size() == 0);
+    $display("%s: %0d VERTs, %0d beats in %0d cycles, pw_ready low at most %0d cycles",
+             name, RUN_VERTS, stream_accepted, stream_cycles, ready_low_longest);
+    check($sformatf("%s: pw_ready low for %0d cycles in a row, above %0d", name, ready_low_longest, READY_LOW_LIMIT),
+          ready_low_longest <= READY_LOW_LIMIT);
+
+    // stop the stream and return the references
+    stream = 1'b0;
+    expected.delete();
+    repeat (20) @(negedge clk);
+    credit(s0, 1 + int'(s1 == s0) + int'(s2 == s0));
+    if (s1 != s0)
+      credit(s1, 1 + int'(s2 == s1));
+    if (s2 != s0 && s2 != s1)
+      credit(s2, 1);
+    repeat (20) @(negedge clk);
+  endtask
+
   // watchdog
   initial begin
-    #100000;
+    #200000;
     $display("watchdog expired with %0d words missing", expected.size());
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
@@ -366,6 +434,9 @@ module parent_writes_tb;
     // VERTs that arrive while the delta unit forms their primitive, and after it
     line("joining the pass", 3, 5, 6, 7, 4);
     line("formed ahead", 4, 0, 6, 3, 40);
+
+    // a run of VERTs that keeps the a0 fetch behind the plane fetch
+    vert_run("long VERT run", 5, 1, 2, 4);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
