@@ -57,10 +57,10 @@ or layout run that covers it. Testbench runs are named by their
        were three binades apart (a0 = 0, u = 1.0, d1 = 1.0, v = 1.5,
        d2 = 0x3E000003 gave 0x3F980000 for 0x3F980001).
      - Serious
-     - A 100-column window (26 columns above the larger product, its 48,
-       26 below). The remaining deviations are listed in *Lane and delta
-       arithmetic*.
-     - ``fp`` (this case), the model's deviation count
+     - Every term lies whole in a 152-bit field and is summed exactly
+       (*Lane and delta arithmetic*, Field), so the result is the
+       correctly rounded sum.
+     - ``fp`` (this case), ``tests/test_model.py``
    * - R6
      - The next line's write beats took every parent bank for four cycles
        while delta reads outranked a0 reads, and a wide line took 25 to 30
@@ -119,9 +119,9 @@ or layout run that covers it. Testbench runs are named by their
      - a0 = 1, d1 = d2 = 2^100, u = 0.5, v = -0.5 gives 0, not 1, because
        the products cancel below the window.
      - Minor
-     - None in the hardware. The specification names the case and its
-       output.
-     - ``fp`` (this case)
+     - The products are summed exactly with a0 (*Lane and delta
+       arithmetic*, Term places), and the case gives 0x3F800000.
+     - ``fp`` (this case), ``tests/test_model.py``
    * - R15
      - The latency table put the first parent read one edge before the
        read rule allowed.

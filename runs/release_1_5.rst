@@ -1,0 +1,119 @@
+Release 1.5: correctly rounded lanes
+====================================
+
+Release 1.5 repairs three defects seen at the ports of every
+configuration and lays every configuration out again: the lane result
+was not the exact sum rounded once, back-to-back parent writes starved
+the delta unit, and STATUS.IDLE and the counters read their old values
+in the first ``pclk`` cycle of a core reset.
+
+Lane result
+-----------
+
+The lanes shifted the smaller product's multiplicand before the Booth
+rows and kept a sticky bit for the bits that fell off, and an addend
+below the 100-bit window became a sticky bit. Once the larger terms
+cancel, a sticky bit cannot stand for the bits it replaced, so the
+truncation acted as a second rounding.
+
+Every term now lies whole in a 152-bit field and the sum is exact. A term
+far below the others moves up to a fixed gap, which keeps its sign and
+whether it is zero; where the terms above it can cancel exactly it stops
+27 places below them and rounds alone when they do, and the exponent takes
+the move off (*Lane and delta arithmetic*, Term places). The model's
+``lane()`` follows the new procedure, and ``tests/test_model.py`` compares
+it with ``correctly_rounded()``.
+
+==============================================  ==============  ==============  ==============
+Case                                            Before          After           Exact
+==============================================  ==============  ==============  ==============
+a0 = 1, d1 = d2 = 2^100, u = 0.5, v = -0.5      0x00000000      0x3F800000      0x3F800000
+a0 = +0, 0x3FB605A5 / 0x2C44A498 as d1 / d2,    0x4035FCD3      0x4035FCD4      0x4035FCD4
+u = 0x3FFFF399, v = 0x3FE71551
+20,000 operands of ``_spread`` (test_model)     4,336 differ    0 differ
+==============================================  ==============  ==============  ==============
+
+The RTL matched the model on ``tests/cases/lane_vectors.hex`` (3,000),
+200,000 random vectors of every class (seed 7) and 150,000 vectors of the
+``cancel`` class (seed 3) of ``tests/lane/lane_random_vectors.py``, whose
+expected words all equal ``correctly_rounded()``. The locked bench passed
+its 16 tests on the base, with coverage and mutants (survivors 24 and 98
+in the delta unit).
+
+Placement trials of the lane's stages
+-------------------------------------
+
+The exact field widens the lane's add to 152 bits and the leading-digit
+count to the 129-bit window. Four partitions were placed on the base
+(``make place``); each row gives the worst setup slack of each lane stage
+after detailed placement (ps), the design's worst slack and the placed
+cells.
+
+=====  ==========================================================  ======  ======  ======  ======  ======  =====  ======
+Trial  Partition                                                   St. 1   St. 2   St. 3   St. 4   St. 5   WNS    Cells
+=====  ==========================================================  ======  ======  ======  ======  ======  =====  ======
+p1     last 4:2 in stage 3, add split 90 / 62                      +31.7   +77.9   +17.5   +80.7   +116.7  +17.5  70,047
+p2     add in three parts (52 / 50 / 50), step of 8 in stage 5     +33.4   +104.9  +38.1   +57.2   +105.1  +33.4  70,505
+p3     last 4:2 in stage 2, step of 16 in stage 5, stage-1         +72.0   +58.6   +45.7   +77.6   +126.2  +45.7  67,990
+       places by compares with constants
+p4     add in four parts of 38 bits, stage 4 shifts by 64 only     +58.9   +58.4   +41.7   +63.3   +126.6  +21.2  68,554
+=====  ==========================================================  ======  ======  ======  ======  ======  =====  ======
+
+p4 is the released partition. Placed at the same RTL, the 1.1 GHz grade
+gave +24.1, +24.5, +25.5, +43.1 and +13.4 ps (WNS +13.4 ps, 69,374 cells)
+and the derivative +66.4, +49.6, +53.0, +63.6 and +103.5 ps (WNS +48.0
+ps, 86,841 cells). Synthesis builds the 38-bit adds of stage 3 as ripple
+chains (38 cells deep in p4's worst path), because it trades spare time
+for area, so each stage's placed slack follows synthesis's estimate more
+than the partition. Stage 5's worst path (fine shift, rounding, FIFO
+entry) keeps about 126 ps on the base whatever work it takes.
+
+Utilization
+~~~~~~~~~~~
+
+The exact lanes take 1,300 um2 more of the base's standard cells. Over
+the frozen L the netlist takes 58.6% on the base, 58.8% on the grade and
+60.3% on the derivative, against 54% at the freeze. The outlines stay as
+frozen, and the floorplan check's ceiling for a netlist moves from 55% to
+62%, which keeps 4 points below the placement density of 66%.
+
+Parent writes
+-------------
+
+An accepted beat takes all four banks and the delta unit reads last, and
+the only throttle on writes followed a launched plane row. With a beat in
+every cycle and a PRIM waiting for its rows, the delta unit never read.
+The parent buffer now lowers ``pw_ready`` for the next beat after a PRIM
+opens, after a write refuses a read, and after any read while issue waits
+(the scheduler's new ``issue_waits``), for at most 15 cycles in a row.
+
+``tests/parent_writes/parent_writes_tb.sv`` (``make test-parent-writes``)
+offers a beat in every cycle to slots 8 to 55 under four lines.
+
+=========================  ==========================  ==========================
+Run                        Before                      After
+=========================  ==========================  ==========================
+Two lanes                  652 passed, 12 failed       664 passed, 0 failed
+Three-lane sources         620 passed, 12 failed       630 passed, 0 failed
+=========================  ==========================  ==========================
+
+The first failure before was ``bypass, two parents: 64 words still
+missing after 2000 cycles of writes``. After the repair the input of the
+defect gives its first result 12 edges after the first VERT and its line
+in 33 cycles at two lanes (25 at three). In the locked bench's random
+traffic (seeds 1 to 40 and the directed tests but ``fp``), ``pw_ready``
+stayed low for at most 19 cycles in a row at two lanes and 23 at three,
+against 15 and 22 before.
+
+Core reset reads
+----------------
+
+The APB copies of IDLE and the counters were cleared at the ``pclk``
+edge after ``core_in_reset`` first read 1, while STATUS.CORE_RESET and
+the error rule used ``core_in_reset`` at once. The read path now masks the
+copies with ``core_in_reset``. The register unit testbench reads STATUS,
+RESULTS, STALL_CYCLES and CONFLICT_CYCLES back to back while ``rst_n``
+falls at 12 points over three ``pclk`` periods, at five clock ratios:
+2,399 passed and 84 failed before (``STATUS read in core reset, fall at
+1.75 pclk: read 00030000 waits 1, expected 00010000``), 2,483 passed and
+0 failed after, also on the ECO, grade and three-lane copies.
