@@ -283,7 +283,7 @@ The three-lane derivative is a layout of its own, in an outline of its own.
 The rows, macro columns, pins, power grid, spare clusters, scan chains, clock gating, SRAM clock feed and repair margins follow from the outline as in the two-lane block.
 The scripts that check an abstract or a layout against the L read the outline from the same settings, so they judge each configuration against its own.
 The own checks, faults and records take ``VARIANT=3lane`` and write to ``build/checks_3lane``.
-``make derivative-bench`` runs sign-off's RTL checks on the derivative's sources, and ``make check`` runs its lock, design and bench checks.
+``make derivative-bench`` runs sign-off's RTL checks on the derivative's sources, and ``make check`` runs it.
 
 A register that the clock tree stage clones again finds the SI copy buffer of an earlier pass by the buffer's instance, because the tree stage sets net names apart from instance names and so renames the buffer's net.
 
