@@ -211,6 +211,25 @@ endef
 $(EQUIV_SYNTH_DIR)/pass: $(NETLIST) $(BUILD)/synth.sum
 	$(call prove_synthesis,$(EQUIV_SYNTH_DIR),$(NETLIST),$(SOURCES))
 
+# Sign-off's RTL checks of one configuration, in a folder of its own because every run empties its folder, with the
+# core count pinned. The verdict line is repeated at the end, so that a bench row held open by the pending list reads
+# plainly, and a run that prints no verdict fails.
+SIGNOFF := signoff run
+RTL_CHECKS := lock,design,bench,coverage,mutants
+RTL_JOBS := 4
+RTL_LOGS := build/signoff_rtl
+
+# $(call rtl_signoff,CONFIGURATION)
+define rtl_signoff
+	@mkdir -p $(RTL_LOGS)
+	@echo "rtl sign-off: $(1), $(RTL_CHECKS), $(RTL_JOBS) cores"
+	$(SIGNOFF) signoff/$(1).toml --only $(RTL_CHECKS) -j $(RTL_JOBS) --out build/signoff/$(1).rtl 2>&1 | tee $(RTL_LOGS)/$(1).log; \
+	  status=$$?; \
+	  grep -q '^SIGNOFF ' $(RTL_LOGS)/$(1).log || { echo "rtl sign-off: $(1) printed no verdict"; status=1; }; \
+	  grep '^SIGNOFF ' $(RTL_LOGS)/$(1).log | sed 's/; not run:.*//; s/^/rtl sign-off: /'; \
+	  exit $$status
+endef
+
 # Copy the sources and apply every ECO patch in name order. The copy is made again whenever a patch or a copied file changes.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPY := design.json $(shell find rtl tb model tests doc -type f -not -path '*/__pycache__/*' -not -name '*.pyc' | sort)
@@ -255,14 +274,14 @@ $(GRADE)/design.json: $(GRADE)/source.sum scripts/design_copy.py
 
 # sign-off's RTL checks on the grade's sources at its clock
 grade-bench: $(GRADE)/design.json
-	$(SIGNOFF) signoff/$(TOP)_1100.toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_1100.rtl
+	$(call rtl_signoff,$(TOP)_1100)
 
 # Sources of the three-lane derivative: the same copy with the ECO patches and then the derivative's own applied in
 # name order, which set the lane count, carry the changes that its rate needs and give its bench the values that
 # follow from the lane count.
 DERIVATIVE_PATCHES := $(sort $(wildcard three_lane/*.patch))
 
-.PHONY: derivative-source derivative-bench derivative-bench-quick
+.PHONY: derivative-source derivative-bench
 
 derivative-source: $(DERIVATIVE)/design.json
 
@@ -279,12 +298,9 @@ $(DERIVATIVE)/design.json: $(DERIVATIVE)/source.sum scripts/design_copy.py
 	done
 	python3 scripts/design_copy.py $(DERIVATIVE)/src/design.json $(DERIVATIVE)/src/ $@
 
-# sign-off's RTL checks on the derivative's sources, and the lock, design and bench alone, which continuous integration runs
+# sign-off's RTL checks on the derivative's sources
 derivative-bench: $(DERIVATIVE)/design.json
-	$(SIGNOFF) signoff/$(TOP)_3lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_3lane.rtl
-
-derivative-bench-quick: $(DERIVATIVE)/design.json
-	$(SIGNOFF) signoff/$(TOP)_3lane.toml --only lock,design,bench --out build/signoff/$(TOP)_3lane.bench
+	$(call rtl_signoff,$(TOP)_3lane)
 
 # synthesis of the patched sources, with the base's script and constraints, and its proof against them
 eco-synth: $(ECO_NETLIST)
@@ -302,7 +318,7 @@ $(ECO_EQUIV_SYNTH_DIR)/pass: $(ECO_NETLIST) $(ECO)/synth.sum
 
 # sign-off's RTL checks on the patched sources
 eco-bench: $(ECO)/design.json
-	$(SIGNOFF) signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP)_eco.rtl
+	$(call rtl_signoff,$(TOP)_eco)
 
 # Judge the build as it stands with AS_BUILT=1: the checks then rebuild none of their inputs,
 # as in the copies where sign-off plants the project's faults.
@@ -607,21 +623,25 @@ test-units:
 	  grep -q ' 0 failed' build/unit_delta_$$seed.log || exit 1; \
 	done
 
-# sign-off's lock, design, bench, coverage and mutant checks on the RTL
-SIGNOFF := signoff run
-
+# sign-off's RTL checks on the base's sources
 test-bench:
-	$(SIGNOFF) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).rtl
+	$(call rtl_signoff,$(TOP))
 
-# everything that continuous integration runs, each group to the end even where one fails, with a count
-CHECK_GROUPS := test-model test-units test-bench derivative-bench-quick place check-floorplan equiv-synth early
+# Everything that continuous integration runs, each group to the end even where one fails, with a count. The RTL
+# checks cover every delivered configuration: the base, the 1.0 GHz hand-off's ECO, the 1.1 GHz grade and the
+# three-lane derivative. Their verdicts are listed again before the count.
+CHECK_GROUPS := test-model test-units test-bench eco-bench grade-bench derivative-bench place check-floorplan equiv-synth early
 
 check:
-	@passed=0; failed=""; \
+	@rm -rf $(RTL_LOGS); \
+	passed=0; failed=""; \
 	for group in $(CHECK_GROUPS); do \
 	  echo "check: $$group"; \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$group; then passed=$$((passed + 1)); else failed="$$failed $$group"; fi; \
+	  echo "check: $$group took $$(( $$(date +%s) - start )) s"; \
 	done; \
+	grep -h '^SIGNOFF ' $(RTL_LOGS)/*.log 2>/dev/null | sed 's/; not run:.*//; s/^/check: /'; \
 	count=$$(echo $$failed | wc -w); \
 	echo "check: $$passed passed, $$count failed$${failed:+ (}$${failed# }$${failed:+)}"; \
 	test $$count -eq 0

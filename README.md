@@ -363,7 +363,7 @@ command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make check` | The test command, run by continuous integration: model tests, unit testbenches, sign-off's RTL checks with coverage and mutants, the three-lane derivative's lock, design and bench checks, the flow through detailed placement, the floorplan check, equivalence of the synthesized netlist and sign-off's early checks |
+| `make check` | The test command, run by continuous integration: model tests, unit testbenches, sign-off's lock, design, bench, coverage and mutant checks on the RTL of each delivered configuration (`make test-bench` for the base, `make eco-bench` for the 1.0 GHz hand-off, `make grade-bench` for the 1.1 GHz grade, `make derivative-bench` for the three-lane derivative), the base's flow through detailed placement, the floorplan check, equivalence of the synthesized netlist and sign-off's early checks |
 | `make place` | Synthesis to detailed placement |
 | `make eco` | The clock tree, routing and the ECO stage on the routed database |
 | `make views` | GDS, LEF, Liberty, timing and physical netlists, SPEF and SDC in `build/views/`, read back against the specification |
@@ -381,6 +381,14 @@ command, which is the project's sign-off.
 
 `build/` may be a link to a fast disk. Continuous integration runs
 `.ci/run`, which installs the Python packages and runs `make check`.
+Each sign-off group of `make check` fails on a verdict of FAIL or ERROR,
+and its verdict is printed again before the count of groups. A bench run
+that the pending list holds open is printed as open, but coverage and
+mutants need every bench run to pass, so they fail while it stays open.
+On four cores `make check` takes about 16 minutes from an empty `build/`,
+with a peak of 3.2 GB, while coverage and mutants stop at the failing bench
+run. With every bench run passing, each RTL sign-off run takes 5 to 7
+minutes, so the whole run takes about half an hour.
 
 ## Documents
 
