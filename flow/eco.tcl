@@ -37,6 +37,8 @@ if {!$setup_misses && !$hold_misses} {
 
   if {$setup_misses} {
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap
+    clone_registers $max_flop_fanout
+    separate_net_names
   }
   if {$hold_misses} {
     repair_hold $hold_target

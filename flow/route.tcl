@@ -25,6 +25,10 @@ if {$wns < $route_wns_floor} {
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap
+
+# Clone again any register that repair on global routes left over the fan-out limit.
+clone_registers $max_flop_fanout
+separate_net_names
 repair_hold $route_hold_margin
 detailed_placement
 check_placement -verbose
