@@ -369,10 +369,6 @@ $(ECO_LAYOUT)/metal_eco.odb: $(ECO_LAYOUT)/metal_eco.sum
 	$(METAL_ECO_ENV) $(PNR) flow/metal_eco.tcl > $(ECO_LAYOUT)/metal_eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/metal_eco.log; false; }
 	@grep -E '^metal eco: ([0-9]+ gates|group|router|[0-9]+ nets held)' $(ECO_LAYOUT)/metal_eco.log
 	python3 flow/def_splice.py $(ECO_LAYOUT)/patched.def $(ECO_LAYOUT)/routed_patch.def $(ECO_LAYOUT)/patch_nets.txt $(ECO_LAYOUT)/spliced.def
-	if [ -s $(ECO_LAYOUT)/again_nets.txt ]; then \
-	  python3 flow/def_splice.py $(ECO_LAYOUT)/spliced.def $(ECO_LAYOUT)/routed_again.def $(ECO_LAYOUT)/again_nets.txt \
-	    $(ECO_LAYOUT)/spliced_again.def && mv $(ECO_LAYOUT)/spliced_again.def $(ECO_LAYOUT)/spliced.def; \
-	fi
 	rm -f $(ECO_LAYOUT)/metal_eco.paths.rpt
 	$(METAL_ECO_ENV) $(PNR) flow/metal_eco_finish.tcl > $(ECO_LAYOUT)/finish.log 2>&1 || { tail -20 $(ECO_LAYOUT)/finish.log; false; }
 	@grep -E '^metal( eco|_eco): ' $(ECO_LAYOUT)/finish.log | grep -v registers

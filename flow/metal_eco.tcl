@@ -152,9 +152,10 @@ foreach {symbol spec} $cut_nets {
   puts "metal eco: $symbol is [$net getName]"
 }
 
-# spares by kind, unused in the base
+# spares by kind, unused in the base, less those the patch leaves out
 set free [dict create]
 foreach inst [[block] getInsts] {
+  if {[lsearch -exact $spares_left_out [$inst getName]] >= 0} continue
   if {[regexp {^spare_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind]} {
     dict lappend free $kind $inst
   }
@@ -471,55 +472,3 @@ global_route -allow_congestion
 route_patch_nets $eco_dir/route.drc.rpt
 puts "metal eco: router violations [router_violations $eco_dir/route.drc.rpt]"
 write_def $eco_dir/routed_patch.def
-
-# Route again, alone, one net of each marker between two patch nets, with every other net held, because the notch's
-# markers against its obstruction never clear and so end the first route's rounds with such a pair left.
-set again {}
-set report [open $eco_dir/route.drc.rpt]
-foreach line [split [read $report] \n] {
-  if {[regexp {srcs: net:(\S+) net:(\S+)\s*$} $line -> first second]} {
-    if {[dict exists $routed $first] && [dict exists $routed $second] && [lsearch -exact $again $first] < 0 \
-        && [lsearch -exact $again $second] < 0} {
-      lappend again $second
-    }
-  }
-}
-close $report
-set file [open $eco_dir/again_nets.txt w]
-puts $file [join [lsort $again] \n]
-close $file
-if {[llength $again]} {
-  foreach net [[block] getNets] {
-    if {[lsearch -exact $again [$net getName]] >= 0 || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set special [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set box [$via getBBox]
-        odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-      } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
-  }
-  foreach name $again {
-    set wire [[[block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -allow_congestion
-  route_patch_nets $eco_dir/route_again.drc.rpt
-  puts "metal eco: [llength $again] nets routed again ([join $again {, }]), router violations [router_violations $eco_dir/route_again.drc.rpt]"
-  write_def $eco_dir/routed_again.def
-}

@@ -1,5 +1,9 @@
 # Release 1.2 patch: STATUS.OVERFLOW and the ID revision
 
+# Spares the patch leaves unused. The A pin of spare_12_nor2_2 has no M2 access beside its neighbours once the patch's
+# other wires stand, and the router left three markers there with both inputs in use.
+set spares_left_out {spare_12_nor2_2}
+
 # Nets of the base layout that the patch reads or replaces, found by instance, pin or port.
 # pin: the net on a pin; tree: the net on a pin, or the net of the same polarity in its buffer and inverter tree
 # nearest each gate that reads it; leaf: the clock net on a pin, taken from the register nearest each flop that reads it
