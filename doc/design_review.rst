@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work, from the requirements and the
 plan alone, in three independent passes (ordinary traffic, limits with
 errors and mode changes, and the budgets). A second reading of the plan
-added S1 and S2, the hold-buffer census of release 1.0.1 added S3, and a reading of the release 1.2 plan (spare cells and a metal-only change) added E1 to E5, a reading of the release 1.3 plan (a 1.1 GHz speed grade) added G1 to G5, and a reading of the release 1.4 plan (a three-lane derivative) added H1 to H5. Each row gives the failing case as it was worked through,
+added S1 and S2, the hold-buffer census of release 1.0.1 added S3, and a reading of the release 1.2 plan (spare cells and a metal-only change) added E1 to E5, a reading of the release 1.3 plan (a 1.1 GHz speed grade) added G1 to G5, a reading of the release 1.4 plan (a three-lane derivative) added H1 to H5, and a reading of the release 1.5 changes (the exact lane sum, the readers' wait under parent writes and the register reads in a core reset) added V1 to V4. Each row gives the failing case as it was worked through,
 its severity, the fix taken into the specification, and the testbench run
 or layout run that covers it. Testbench runs are named by their
 ``+test=`` argument.
@@ -334,3 +334,40 @@ or layout run that covers it. Testbench runs are named by their
      - ``make signoff`` of the four configurations (twenty-third and
        twenty-fifth runs) and the release runs, two at a time
        (twenty-sixth run)
+   * - V1
+     - A PRIM of two components on slots 0, 1 and 2, then 300 VERTs back
+       to back and a beat offered in every cycle to slots 8 to 55: one
+       write refuses an a0 read, the a0 fetch stays behind the plane
+       fetch, the a0 reserve stays short and ``pw_ready`` stays low for
+       302 cycles while the VERTs last.
+     - Serious
+     - ``write_hold`` falls under the same limit as the read yield, so
+       ``pw_ready`` is low for at most 15 cycles in a row unless a held
+       beat fills the buffer.
+     - ``make test-parent-writes``, long VERT run (15 cycles at two and
+       three lanes; 302 before the limit took in ``write_hold``)
+   * - V2
+     - A beat offered in every cycle and a read requested in every cycle
+       while issue waits: the yield's counter allowed a yield in the
+       fifteenth low cycle, so ``pw_ready`` was low for 16 cycles.
+     - Minor
+     - The limit stops both holds from the fifteenth low cycle on.
+     - The parent buffer unit testbench and the parent write test's bound
+       of 15 cycles on every line
+   * - V3
+     - The lane page described a three-part add and a shift by multiples
+       of 32 in stage 4, and counted 1,339 registers, where the RTL has
+       four 38-bit parts, a shift by 64 and 1,356 registers.
+     - Minor
+     - The lane page, the checks page and the tree's comment follow the
+       RTL.
+     - Reading only
+   * - V4
+     - A core reset alone with no traffic: the first status transfer
+       after it carries the scheduler's idle flag before it leaves its
+       reset value, so STATUS reads 0x00000000 instead of 0x00020000 for
+       a few cycles after CORE_RESET clears.
+     - Minor
+     - None in the hardware. *Registers and clock crossing* says that
+       IDLE reads 1 from the second transfer on.
+     - Reading only
