@@ -242,22 +242,23 @@ accepted once the core holds the register values, which takes at most 8
 
 The clock insertion delay at the port registers (the registers that
 capture an input port or launch an output port) is given below. It was
-measured on the routed database of the sixteenth sign-off run's layout,
-commit ``62b6eec``, the layout of release 1.1, with that corner's
-parasitics, one corner per session, by ``make report-integration``.
+measured on the routed database of the 1.0 GHz hand-off in the
+twenty-eighth sign-off run, the layout of release 1.5, with that corner's
+parasitics, one corner per session, by ``make VARIANT=eco
+report-integration``.
 
 ======  ========  ==============  =========  ==============
 Corner  Clock     Port registers  Mean (ps)  Range (ps)
 ======  ========  ==============  =========  ==============
-SS      ``clk``   1,019           215.0      191.2 to 229.3
-SS      ``pclk``  57              127.0      125.8 to 128.5
-TT      ``clk``   1,019           159.7      141.4 to 173.6
-TT      ``pclk``  57              93.8       92.9 to 94.2
-FF      ``clk``   1,019           129.6      114.7 to 144.1
-FF      ``pclk``  57              75.2       74.6 to 75.7
+SS      ``clk``   1,021           213.5      201.0 to 225.9
+SS      ``pclk``  59              127.0      125.3 to 132.5
+TT      ``clk``   1,021           159.1      148.6 to 169.9
+TT      ``pclk``  59              93.8       92.4 to 98.5
+FF      ``clk``   1,021           130.1      119.9 to 140.2
+FF      ``pclk``  59              75.3       74.2 to 78.9
 ======  ========  ==============  =========  ==============
 
-Of the 13,098 flops, 12,524 (95.6%) are clocked through one of the
+Of the 13,509 flops, 12,872 (95.3%) are clocked through one of the
 block's clock gates, counted on the same database, so the block's clock
 power follows its activity.
 
