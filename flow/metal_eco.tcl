@@ -152,9 +152,10 @@ foreach {symbol spec} $cut_nets {
   puts "metal eco: $symbol is [$net getName]"
 }
 
-# spares by kind, unused in the base
+# spares by kind, unused in the base, less those the patch leaves out
 set free [dict create]
 foreach inst [[block] getInsts] {
+  if {[lsearch -exact $spares_left_out [$inst getName]] >= 0} continue
   if {[regexp {^spare_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind]} {
     dict lappend free $kind $inst
   }
