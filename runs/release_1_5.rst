@@ -72,8 +72,9 @@ Utilization
 ~~~~~~~~~~~
 
 The exact lanes take 1,300 um2 more of the base's standard cells. Over
-the frozen L the netlist takes 58.6% on the base, 58.8% on the grade and
-60.3% on the derivative, against 54% at the freeze. The outlines stay as
+the frozen L the netlist of p4 took 58.6% on the base, 58.8% on the grade
+and 60.3% on the derivative, and the released netlists take 58.7%, 58.9%
+and 60.7% (twenty-eighth run), against 54% at the freeze. The outlines stay as
 frozen, and the floorplan check's ceiling for a netlist moves from 55% to
 62%, which keeps 4 points below the placement density of 66%.
 
@@ -117,3 +118,77 @@ falls at 12 points over three ``pclk`` periods, at five clock ratios:
 2,399 passed and 84 failed before (``STATUS read in core reset, fall at
 1.75 pclk: read 00030000 waits 1, expected 00010000``), 2,483 passed and
 0 failed after, also on the ECO, grade and three-lane copies.
+
+Layout and sign-off
+-------------------
+
+A sign-off run of the base alone on its first routed layout of the exact
+lanes (``a9c0370``, before the parent-write limit of V1 in the
+design review) failed on ``record`` alone, as the figures had moved: setup
++52.9 ps, hold +6.3 ps, power 61.273 mW against release 1.2's 58.050 mW.
+
+Twenty-seventh run: ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of ``15e0fdb``. The base and the ECO laid out with the exact
+lanes, and the base's lane balance passed (26.1 ps), but the routed base
+had two registers over the fan-out limit, ``u_lane.s4_fine_shift[2]`` at
+26 loads and ``s1_small_two[11]`` at 25, left by setup repair on global
+routes; the ECO's sign-off failed on ``faults`` because the fan-out check
+failed on the clean copy. The base's sign-off run was stopped by the
+kernel's out-of-memory killer, and the grade's and the derivative's runs
+were stopped to free memory. The routing stage and the routed ECO now clone
+again any register over the limit, as the tree stage does.
+
+Twenty-eighth run: ``make signoff SIGNOFF_ARGS=--record`` on a clone of
+``2f2d5a7``, with the twenty-seventh run's build copied in for the
+stages whose inputs had not changed (synthesis to the clock tree), so
+every configuration was rebuilt from routing on.
+
+============================  ==================================================================
+Configuration                 Verdict
+============================  ==================================================================
+``fowey_asu``                 SIGNOFF PASS, 29 passed, record written; every own check passed
+``fowey_asu_eco``             SIGNOFF FAIL on ``routing`` alone: three M2 markers between two
+                              ECO nets
+``fowey_asu_1100``            SIGNOFF FAIL on ``goals`` alone: ``fail power_mw: 67.822 (at most
+                              65.9)``
+``fowey_asu_3lane``           SIGNOFF PASS, 29 passed, record written; goals 4 of 4
+============================  ==================================================================
+
+The ECO's markers were ``Lef58EolKeepOut``, ``Lef58SpacingEndOfLine``
+and ``Metal_Spacing`` on M2 between ``eco_select_id`` and
+``eco_prdata8_old_n`` at (24.83, 72.98) um, at the inputs of the spare
+NOR2 ``spare_12_nor2_2`` that took the patch's ``prdata8_next``. Three
+trials of the metal-only ECO stage followed, each on the twenty-eighth
+run's routed base:
+
+* routing the marked net again, alone, with every other net held, stopped
+  on ``No access point for spare_12_nor2_2/A``;
+* swapping the NOR2's inputs left the same three markers;
+* leaving ``spare_12_nor2_2`` out of the spares put ``prdata8_next`` on
+  ``spare_13_nor2_0``, and the patch route left only the notch's 260
+  in-flow markers, with 130 nets routed.
+
+The third is committed (``841f823``). Twenty-ninth run: on a clone of
+``841f823`` with the twenty-eighth run's build, ``make
+eco-signoff-inputs``, ``signoff run signoff/fowey_asu_eco.toml -j 6
+--record`` and ``make VARIANT=eco own-checks``. Its first sign-off run was
+stopped by the kernel's out-of-memory killer beside three other runs and
+was started again. @@E_VERDICT@@
+
+The grade's power limit follows the 1.0 GHz hand-off's power before the
+lanes summed every term exactly: 39.15 mW of switching power at 1.1 GHz
+with 5% more energy a result, 0.92 mW of leakage and 19.8 mW of SRAM.
+The same rule on the hand-off of this release (61.259 mW, of which
+0.963 mW leakage and 18 mW SRAM, twenty-eighth run) gives
+42.30 x 1.1 x 1.05 + 0.96 + 19.8 = 69.6 mW, and the grade draws 67.822 mW.
+``tb/pending`` lists the item with those figures.
+
+Continuous integration
+----------------------
+
+``make check`` now runs sign-off's lock, design, bench, coverage and
+mutant checks on the RTL of all four configurations. A dry run of
+``.ci/run`` with an empty ``HOME`` on a clone of ``2f2d5a7`` printed
+``ci: 10 passed, 0 failed`` in 70 minutes beside two sign-off runs. The
+commits after it change the metal-only ECO's scripts, the pending list,
+documents and records, which ``make check`` does not build.

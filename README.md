@@ -17,13 +17,24 @@ configuration and lays every configuration out again. The lanes now sum
 both products and the addend exactly in a 152-bit field and round once,
 so every result is the correctly rounded sum (*Lane and delta
 arithmetic*, Lane result). The parent buffer yields the banks to the delta
-unit and the a0 fetch under back-to-back writes, with ``pw_ready`` low for
+unit and the a0 fetch under back-to-back writes, with `pw_ready` low for
 at most 15 cycles in a row. The APB copies of IDLE and the counters read 0
-from the first ``pclk`` cycle of a core reset. `runs/release_1_5.rst` is
+from the first `pclk` cycle of a core reset. `runs/release_1_5.rst` is
 the record: causes, fixes, tests before and after, the lane's placement
 trials and the sign-off runs.
 
-@@STATUS@@
+The figures below come from the twenty-eighth run (base, grade and
+derivative) and the twenty-ninth (the 1.0 GHz hand-off alone), both
+`make signoff` steps with `--record` on clones of the release commits;
+`runs/release_1_5.rst` (Sign-off) gives their commands and lines.
+**Sign-off state:** the base signs off (SIGNOFF PASS, 29 passed, every own
+check passing). @@ECOSTATE@@ The 1.1 GHz grade fails one goal alone,
+`power_mw` at 67.822 mW against the locked 65.9 mW, which `tb/pending`
+lists: that limit follows the 1.0 GHz hand-off's power before the lanes
+summed every term exactly, and its own rule applied to the hand-off of
+this release gives 69.6 mW. Every other check of the grade passed, and
+so did its own checks. The three-lane derivative signs off (SIGNOFF PASS, 29 passed, goals 4 of 4 with 1,193.9 pJ a wide line against 1,282.3 pJ). No configuration of this release is
+signed off by `--release`.
 
 ## Configurations
 
@@ -43,11 +54,80 @@ the derivative's is 202.824 x 186.84 um with the corner at (135.216,
 
 ## Figures
 
-@@FIGURES@@
+| Target | Limit | Base | 1.0 GHz hand-off | 1.1 GHz grade | Three lanes |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 passed | @@E_V@@ | FAIL on `power_mw` alone (pending) | PASS, 29 passed |
+| Setup slack at SS, functional | at least 0 | +66.3 ps | @@E_S@@ | +19.0 ps at 0.909 ns | +76.1 ps |
+| Hold slack, worst corner and mode | at least 0 | +11.0 ps | @@E_H@@ | +8.8 ps | +8.6 ps |
+| Power on the workload | grade at most 65.9 mW; three lanes at most 1,282.3 pJ a line | 61.239 mW | @@E_P@@ | 67.822 mW | 72.269 mW, 1,193.9 pJ a line |
+| Static IR drop | 3% | 1.94% | @@E_IR@@ | 1.94% | 1.59% |
+| Die area | 33,709 um2; 37,896 um2 | 33,709 um2 | 33,709 um2 | 33,709 um2 | 37,895.6 um2 |
+| Cells, synthesized and placed | ceiling 100,000 | 65,139; 72,744 | @@E_C@@ | 65,677; 74,178 | 84,505; 91,723 |
+| Standard-cell area | | 11,761 um2 | 11,761 um2 | 11,918 um2 | 14,531 um2 |
+| Utilization over the L, from the netlist | at most 62% | 58.7% | 58.7% | 58.9% | 60.7% |
+| Wide line, first result | 64 / lanes + 0.67 cycles; 12 cycles | 32.00; 12 | 32.00; 12 | 32.00; 12 | 22.00; 12 |
+| Lane stage balance | 60 ps | 28.2 ps | 23.2 ps | 34.1 ps | 21.3 ps |
+| Flop fan-out after cloning | 24, with equivalence | 24 | 24 | 24 | 24 |
+| SLVT share | 32% | 12.7% | 12.7% | 16.3% | 12.9% |
+| Spare cells | 30 clusters, every site within 25 um | 30 of 30, 22.05 um | 30 of 30 | 30 of 30, 22.03 um | 30 of 30, 23.39 um |
+| Metal-only ECO | `nets_rerouted` at most 130, `frozen` | | @@E_N@@ | | |
+| Mutants, control mutants, line coverage | 85%, 70%, 90% | 96.7%, 90.0%, 99.7% | @@E_M@@ | 96.7%, 90.0% | 96.7%, 90.0% |
+| Scan shift, unknown outputs, SRAM reset, views, GDS, timing views, top trial | all pass | all pass (16 chains, 13,198 flops) | all pass (13,202 flops) | all pass (13,219 flops) | @@T_OWN@@ |
 
 ## Open items and known weaknesses
 
-@@OPEN@@
+* Lane arithmetic: the model's procedure was compared with the exact,
+  correctly rounded sum on random operands and on operands built for
+  exact cancellations, ties and far terms (`tests/test_model.py`, the
+  `cancel` class of `tests/lane/lane_random_vectors.py`), and the RTL with
+  the model on the vector files of the release record. Equality with the
+  correctly rounded sum rests on those runs and on the argument of *Lane
+  and delta arithmetic*, Term places; no formal proof was made. Verilator
+  was not run on the current lane.
+* Floorplan: the exact lanes take 58.7% of the two-lane L from the
+  netlist (60.7% on the derivative's), against 54% at the freeze. The
+  outlines stay as frozen, and the floorplan check's ceiling for a
+  netlist moved from 55% to 62%, so less room is left for later changes.
+* Lane stage balance after layout rests on synthesis, which builds the adds of stage 3 as ripple chains and fills every spare picosecond with area; the spreads of this release lie between 23 and 34.1 ps against 60 ps.
+* Parent writes: `pw_ready` is low for at most 15 cycles in a row unless a
+  held beat fills the input buffer, by the counter in the parent buffer;
+  the parent write test checks it on five lines, and the locked bench's
+  random runs were not measured again after the limit took in
+  `write_hold`. A read refused by a write waits up to 4 cycles right after
+  the limit releases.
+* STATUS.IDLE reads 0 in the first status transfer after a core reset,
+  because that transfer carries the scheduler's idle flag before it leaves
+  its reset value (*Registers and clock crossing*, Core reset alone).
+* Three-lane derivative, scheduler: a beat that would leave a lane idle
+  waits one cycle for the next group; with six VERTs of a five-component
+  primitive queued, 30 results took 12 cycles against 10 at full rate,
+  while the specification says the wait costs no cycle in a stream of
+  lines. No proof shows the patched scheduler at two lanes equal to the
+  released one; the two-lane configurations never apply it. Direct runs
+  of the parent write test at three lanes showed unknown values in the
+  lane selection (`from_g2` reading group data never loaded), which
+  sign-off's bench does not see.
+* Three-lane derivative, `rtl`: what a layout copy of
+  `u_scheduler.issue_seq[0]` trips inside sign-off's comparison is not
+  known; the RTL keeps three copies of that bit so that the layout copies
+  none (`runs/release_1_4.rst`).
+* Mutants: two mutants of the delta unit survive, 24 and 98 of sign-off's
+  draw, in code this release did not change. Three lines of the delta
+  unit are reached only by its unit testbench.
+* DRC: each layout's DRC rests on its own sign-off draw, a fifth of the
+  L's windows; no further seeds were drawn on the layouts of this release.
+* The equivalence tool gave no verdict on the placed, cloned netlist
+  within an hour in earlier releases; the cloned netlist rests on
+  sign-off's proof against the synthesized netlist, and that on the
+  project's proof against the RTL, which continuous integration runs.
+* The fakeram macros have typical Liberty only, so paths through them
+  are estimates with a 10% derate, and their power is what Liberty and
+  the limits state.
+* The router's in-flow count shows 260 markers where the descriptor pins
+  meet the notch, which it models as an obstruction; sign-off finds none.
+  The top-level trial's stand-in has no obstructions of its own.
+* The 1.1 GHz grade's testbench rounds the half period to 1 ps, so its
+  runs clock `clk` at 0.910 ns.
 
 ## Releases
 
