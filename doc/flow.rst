@@ -219,7 +219,7 @@ Routing
 
 Signals route on M2 to M7 and clock nets on M4 to M7, so no signal reaches M8 or M9, which carry the supply.
 The route stage stops after global routing when the router reports overflow, and also when setup at SS misses by more than 150 ps, since neither improves in detailed routing.
-Setup and hold are repaired once more on the global routes before the detailed route.
+Setup and hold are repaired once more on the global routes before the detailed route, and any register that setup repair left over the fan-out limit of 24 is cloned again in between, as in the tree stage; the routed ECO does the same after its setup repair.
 Every row is then filled with FILLER and FILLERxp5 cells of both flavours, the taps are kept, and the supply pins are connected again.
 
 The database and the DEF are written before extraction, because ``extract_parasitics`` drops the router's patches.
@@ -245,7 +245,7 @@ Release 1.2's change of function (STATUS.OVERFLOW and ID revision 2) is made on 
 
 The patch is written in ``flow/metal_eco_patch.tcl`` as gates on nets that the base holds, found by instance, pin or port, not as whole fan-in cones.
 Its cut nets are the lanes' exponent bits where they enter the result FIFO, the stage 4 valid and bypass flags, the FIFO's stall register, the core and APB resets, the status handshake nets, the APB ports, and the read data registers' D nets.
-``flow/metal_eco.tcl`` maps each gate onto the nearest free spare of its kind, and each lane's exponent compare onto one cluster, because the exponent arrives late at SS and a compare spread over clusters missed setup by 332 ps.
+``flow/metal_eco.tcl`` maps each gate onto the nearest free spare of its kind, less the spares that the patch leaves out (``spare_12_nor2_2``, whose A pin has no M2 access once the patch's other wires stand), and each lane's exponent compare onto one cluster, because the exponent arrives late at SS and a compare spread over clusters missed setup by 332 ps.
 A used spare flop takes its clock from a net of its own domain: the registered event and the gather bit from the ungated ``clk`` leaf of the nearest register with the same clock source, the held bit from the leaf of the other status hold registers, and the sticky bit from the ``pclk`` leaf of the other sticky bits.
 Each used flop joins the chain of its domain right after the register whose place it was given, so the chains keep their domains and grow by one flop each where a spare joined.
 

@@ -72,7 +72,7 @@ the derivative's is 202.824 x 186.84 um with the corner at (135.216,
 | Spare cells | 30 clusters, every site within 25 um | 30 of 30, 22.05 um | 30 of 30 | 30 of 30, 22.03 um | 30 of 30, 23.39 um |
 | Metal-only ECO | `nets_rerouted` at most 130, `frozen` | | @@E_N@@ | | |
 | Mutants, control mutants, line coverage | 85%, 70%, 90% | 96.7%, 90.0%, 99.7% | @@E_M@@ | 96.7%, 90.0% | 96.7%, 90.0% |
-| Scan shift, unknown outputs, SRAM reset, views, GDS, timing views, top trial | all pass | all pass (16 chains, 13,198 flops) | all pass (13,202 flops) | all pass (13,219 flops) | @@T_OWN@@ |
+| Scan shift, unknown outputs, SRAM reset, views, GDS, timing views, top trial | all pass | all pass (16 chains, 13,198 flops) | all pass (13,202 flops) | all pass (13,219 flops) | all pass (16 chains, 14,687 flops) |
 
 ## Open items and known weaknesses
 
@@ -139,7 +139,7 @@ the derivative's is 202.824 x 186.84 um with the corner at (135.216,
 | 1.2, spare cells and the metal-only ECO | `ff7584b` | `runs/release_1_2.rst` |
 | 1.3, 1.1 GHz grade | `66b4343` | `runs/release_1_3.rst` |
 | 1.4, three-lane derivative | `a04ba8b` | `runs/release_1_4.rst` |
-| 1.5, correctly rounded lanes | @@COMMIT@@ | `runs/release_1_5.rst` |
+| 1.5, correctly rounded lanes | `841f823`, record in the commit after it | `runs/release_1_5.rst` |
 
 Each record names the commit its figures come from. The layouts of
 releases before 1.5 hold the old lanes and are no longer built.
@@ -172,13 +172,9 @@ command, which is the project's sign-off.
 `build/` may be a link to a fast disk. Continuous integration runs
 `.ci/run`, which installs the Python packages and runs `make check`.
 Each sign-off group of `make check` fails on a verdict of FAIL or ERROR,
-and its verdict is printed again before the count of groups. A bench run
-that the pending list holds open is printed as open, but coverage and
-mutants need every bench run to pass, so they fail while it stays open.
-On four cores `make check` takes about 16 minutes from an empty `build/`,
-with a peak of 3.2 GB, while coverage and mutants stop at the failing bench
-run. With every bench run passing, each RTL sign-off run takes 5 to 7
-minutes, so the whole run takes about half an hour.
+and its verdict is printed again before the count of groups. A dry run of
+`.ci/run` with an empty `HOME` on `2f2d5a7` printed `ci: 10 passed, 0
+failed` after 70 minutes, beside two sign-off runs on the same machine.
 
 ## Documents
 
