@@ -57,7 +57,7 @@ Run                                      Stage reached  WNS (ps)     TNS (ps)  H
 ``release_1_5.rst``, twenty-eighth ECO   sign-off       +20.7        0         +9.6        0         3 (M2)        11,761
 ``release_1_5.rst``, twenty-eighth grade sign-off       +19.0        0         +8.8        0         0             11,918
 ``release_1_5.rst``, twenty-eighth 3lane sign-off       +76.1        0         +8.6        0         0             14,531
-@@E_ROW@@
+``release_1_5.rst``, twenty-ninth ECO    sign-off       +20.7        0         +9.6        0         0             11,761
 =======================================  =============  ===========  ========  ==========  ========  ============  ==========
 
 ``lanes.rst`` records the choice of the lane count from the first synthesis, which reached no layout.

@@ -173,7 +173,7 @@ The third is committed (``841f823``). Twenty-ninth run: on a clone of
 eco-signoff-inputs``, ``signoff run signoff/fowey_asu_eco.toml -j 6
 --record`` and ``make VARIANT=eco own-checks``. Its first sign-off run was
 stopped by the kernel's out-of-memory killer beside three other runs and
-was started again. @@E_VERDICT@@
+was started again. It gave SIGNOFF PASS, 30 passed, with ``frozen`` 5 of 5 and 130 nets rerouted, setup +20.7 ps, hold +9.6 ps and power 61.259 mW, and every own check of the hand-off passed (lane balance 23.2 ps, scan 16 of 16 with 13,202 flops, SLVT 12.7%, fan-out 24, views and timing views within 5 ps, top trial); ``check-signed-off`` passed on its report. Final DEF hashes: base ``89cade09``, hand-off ``0c2a8570``, grade ``a0fb0e41``, derivative ``e82f5aff``.
 
 The grade's power limit follows the 1.0 GHz hand-off's power before the
 lanes summed every term exactly: 39.15 mW of switching power at 1.1 GHz

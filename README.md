@@ -28,7 +28,7 @@ derivative) and the twenty-ninth (the 1.0 GHz hand-off alone), both
 `make signoff` steps with `--record` on clones of the release commits;
 `runs/release_1_5.rst` (Sign-off) gives their commands and lines.
 **Sign-off state:** the base signs off (SIGNOFF PASS, 29 passed, every own
-check passing). @@ECOSTATE@@ The 1.1 GHz grade fails one goal alone,
+check passing). The 1.0 GHz hand-off signs off (SIGNOFF PASS, 30 passed, twenty-ninth run, every own check passing, DEF `0c2a8570`); its routed base is the base layout (DEF `89cade09`). The 1.1 GHz grade fails one goal alone,
 `power_mw` at 67.822 mW against the locked 65.9 mW, which `tb/pending`
 lists: that limit follows the 1.0 GHz hand-off's power before the lanes
 summed every term exactly, and its own rule applied to the hand-off of
@@ -56,13 +56,13 @@ the derivative's is 202.824 x 186.84 um with the corner at (135.216,
 
 | Target | Limit | Base | 1.0 GHz hand-off | 1.1 GHz grade | Three lanes |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 passed | @@E_V@@ | FAIL on `power_mw` alone (pending) | PASS, 29 passed |
-| Setup slack at SS, functional | at least 0 | +66.3 ps | @@E_S@@ | +19.0 ps at 0.909 ns | +76.1 ps |
-| Hold slack, worst corner and mode | at least 0 | +11.0 ps | @@E_H@@ | +8.8 ps | +8.6 ps |
-| Power on the workload | grade at most 65.9 mW; three lanes at most 1,282.3 pJ a line | 61.239 mW | @@E_P@@ | 67.822 mW | 72.269 mW, 1,193.9 pJ a line |
-| Static IR drop | 3% | 1.94% | @@E_IR@@ | 1.94% | 1.59% |
+| Sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed (twenty-ninth run) | FAIL on `power_mw` alone (pending) | PASS, 29 passed |
+| Setup slack at SS, functional | at least 0 | +66.3 ps | +20.7 ps | +19.0 ps at 0.909 ns | +76.1 ps |
+| Hold slack, worst corner and mode | at least 0 | +11.0 ps | +9.6 ps | +8.8 ps | +8.6 ps |
+| Power on the workload | grade at most 65.9 mW; three lanes at most 1,282.3 pJ a line | 61.239 mW | 61.259 mW | 67.822 mW | 72.269 mW, 1,193.9 pJ a line |
+| Static IR drop | 3% | 1.94% | 1.94% | 1.94% | 1.59% |
 | Die area | 33,709 um2; 37,896 um2 | 33,709 um2 | 33,709 um2 | 33,709 um2 | 37,895.6 um2 |
-| Cells, synthesized and placed | ceiling 100,000 | 65,139; 72,744 | @@E_C@@ | 65,677; 74,178 | 84,505; 91,723 |
+| Cells, synthesized and placed | ceiling 100,000 | 65,139; 72,744 | 65,428; 72,744 | 65,677; 74,178 | 84,505; 91,723 |
 | Standard-cell area | | 11,761 um2 | 11,761 um2 | 11,918 um2 | 14,531 um2 |
 | Utilization over the L, from the netlist | at most 62% | 58.7% | 58.7% | 58.9% | 60.7% |
 | Wide line, first result | 64 / lanes + 0.67 cycles; 12 cycles | 32.00; 12 | 32.00; 12 | 32.00; 12 | 22.00; 12 |
@@ -70,8 +70,8 @@ the derivative's is 202.824 x 186.84 um with the corner at (135.216,
 | Flop fan-out after cloning | 24, with equivalence | 24 | 24 | 24 | 24 |
 | SLVT share | 32% | 12.7% | 12.7% | 16.3% | 12.9% |
 | Spare cells | 30 clusters, every site within 25 um | 30 of 30, 22.05 um | 30 of 30 | 30 of 30, 22.03 um | 30 of 30, 23.39 um |
-| Metal-only ECO | `nets_rerouted` at most 130, `frozen` | | @@E_N@@ | | |
-| Mutants, control mutants, line coverage | 85%, 70%, 90% | 96.7%, 90.0%, 99.7% | @@E_M@@ | 96.7%, 90.0% | 96.7%, 90.0% |
+| Metal-only ECO | `nets_rerouted` at most 130, `frozen` | | 130 nets, `frozen` 5 of 5 | | |
+| Mutants, control mutants, line coverage | 85%, 70%, 90% | 96.7%, 90.0%, 99.7% | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% |
 | Scan shift, unknown outputs, SRAM reset, views, GDS, timing views, top trial | all pass | all pass (16 chains, 13,198 flops) | all pass (13,202 flops) | all pass (13,219 flops) | all pass (16 chains, 14,687 flops) |
 
 ## Open items and known weaknesses
@@ -139,7 +139,7 @@ the derivative's is 202.824 x 186.84 um with the corner at (135.216,
 | 1.2, spare cells and the metal-only ECO | `ff7584b` | `runs/release_1_2.rst` |
 | 1.3, 1.1 GHz grade | `66b4343` | `runs/release_1_3.rst` |
 | 1.4, three-lane derivative | `a04ba8b` | `runs/release_1_4.rst` |
-| 1.5, correctly rounded lanes | `841f823`, record in the commit after it | `runs/release_1_5.rst` |
+| 1.5, correctly rounded lanes | `841f823` (RTL and scripts), its record in a later commit | `runs/release_1_5.rst` |
 
 Each record names the commit its figures come from. The layouts of
 releases before 1.5 hold the old lanes and are no longer built.
