@@ -33,8 +33,8 @@ check passing). The 1.0 GHz hand-off signs off (SIGNOFF PASS, 30 passed, twenty-
 lists: that limit follows the 1.0 GHz hand-off's power before the lanes
 summed every term exactly, and its own rule applied to the hand-off of
 this release gives 69.6 mW. Every other check of the grade passed, and
-so did its own checks. The three-lane derivative signs off (SIGNOFF PASS, 29 passed, goals 4 of 4 with 1,193.9 pJ a wide line against 1,282.3 pJ). No configuration of this release is
-signed off by `--release`.
+so did its own checks. The three-lane derivative signs off (SIGNOFF PASS, 29 passed, goals 4 of 4 with 1,193.9 pJ a wide line against 1,282.3 pJ). No `--release` run was made for this
+release.
 
 ## Configurations
 
