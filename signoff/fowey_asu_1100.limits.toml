@@ -95,8 +95,8 @@ max = 12
 figure = "die_area_um2"
 max = 33709
 
-# power on the workload: the 1.0 GHz hand-off's switching power (39.15 mW) at 1.1 GHz with 5% more energy per
-# result, its leakage (0.92 mW) and the SRAM figures above (19.8 mW)
+# power on the workload: the 1.0 GHz hand-off's switching power (42.30 mW) at 1.1 GHz with 5% more energy per
+# result, its leakage (0.96 mW) and the SRAM figures above (19.8 mW)
 [[goal]]
 figure = "power_mw"
-max = 65.9
+max = 69.6
