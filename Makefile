@@ -545,38 +545,17 @@ grade-signoff-inputs:
 derivative-signoff-inputs:
 	$(MAKE) VARIANT=3lane $(DERIVATIVE_SIGNOFF_INPUTS)
 
-# At most two sign-off runs go side by side, with SIGNOFF_JOBS jobs each, because a run takes 8 to 10 GB and three ran out
-# of memory: the two 1.0 GHz layouts first, then the grade and the derivative, each followed by its own checks, beside
-# the own checks of the first two. The base's and the ECO's own checks run one after the other, because both share the
-# base layout's stamp files, which two makes side by side would race on. Each log is in build/ and is printed when its
-# group has ended.
+# The sign-off runs and the own checks of the four layouts, scheduled by scripts/signoff_all.sh within the machine's
+# memory: one sign-off run takes 8 to 12 GB with the tools it starts, and two took more than 23 GB together. One lane
+# for every SIGNOFF_SLOT_GB of memory available when the runs start, at most two, each running one sign-off run or one
+# layout's own checks at a time (SIGNOFF_SLOTS=1 or 2 sets the count). Each log is in build/ and is printed at the end.
 SIGNOFF_LOGS := build/signoff_$(TOP)
-
-# $(call signoff_then_checks,CONFIGURATION,VARIANT,LOG_NAME): sign-off and then the own checks, their two exit codes in a status file
-signoff_then_checks = { signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(3).log 2>&1; run_verdict=$$?; \
-  $(MAKE) -k VARIANT=$(2) own-checks > $(SIGNOFF_LOGS)/own_checks_$(3).log 2>&1; \
-  echo "$$run_verdict $$?" > $(SIGNOFF_LOGS)/$(3).status; }
+SIGNOFF_SLOTS ?=
+SIGNOFF_SLOT_GB ?= 20
 
 signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass eco-signoff-inputs grade-signoff-inputs derivative-signoff-inputs
-	mkdir -p $(SIGNOFF_LOGS)
-	rm -f $(SIGNOFF_LOGS)/*.status
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
-	  signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
-	  wait $$base; verdict=$$?; wait $$eco; eco_verdict=$$?; \
-	  cat $(SIGNOFF_LOGS)/base.log $(SIGNOFF_LOGS)/eco.log; \
-	  $(call signoff_then_checks,$(TOP)_1100,g1100,grade) & grade_run=$$!; \
-	  $(call signoff_then_checks,$(TOP)_3lane,3lane,3lane) & derivative_run=$$!; \
-	  $(MAKE) -k own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1; checks=$$?; \
-	  $(MAKE) -k VARIANT=eco own-checks > $(SIGNOFF_LOGS)/own_checks_eco.log 2>&1; eco_checks=$$?; \
-	  wait $$grade_run; wait $$derivative_run; \
-	  read grade_verdict grade_checks < $(SIGNOFF_LOGS)/grade.status || grade_verdict=lost; \
-	  read derivative_verdict derivative_checks < $(SIGNOFF_LOGS)/3lane.status || derivative_verdict=lost; \
-	  cat $(SIGNOFF_LOGS)/grade.log $(SIGNOFF_LOGS)/3lane.log $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/own_checks_eco.log \
-	    $(SIGNOFF_LOGS)/own_checks_grade.log $(SIGNOFF_LOGS)/own_checks_3lane.log; \
-	  echo "signoff: base $$verdict, base own checks $$checks, ECO $$eco_verdict, ECO own checks $$eco_checks," \
-	    "1.1 GHz grade $$grade_verdict, grade own checks $$grade_checks, three-lane derivative $$derivative_verdict," \
-	    "derivative own checks $$derivative_checks (0 is a pass)"; \
-	  test "$$verdict $$checks $$eco_verdict $$eco_checks $$grade_verdict $$grade_checks $$derivative_verdict $$derivative_checks" = "0 0 0 0 0 0 0 0"
+	SIGNOFF_SLOTS="$(SIGNOFF_SLOTS)" SIGNOFF_SLOT_GB="$(SIGNOFF_SLOT_GB)" SIGNOFF_JOBS="$(SIGNOFF_JOBS)" \
+	  SIGNOFF_ARGS="$(SIGNOFF_ARGS)" MAKE="$(MAKE)" bash scripts/signoff_all.sh $(TOP) $(SIGNOFF_LOGS)
 
 # trials of the derivative's rtl item on a build of its first layout, each in a folder of build/rtl_trials
 .PHONY: rtl-trials
