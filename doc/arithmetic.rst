@@ -83,7 +83,7 @@ larger product's lowest bit, so that the larger product occupies places 0
 to 47. The smaller product lies ``h = E - E_small`` places lower, and the
 addend's lowest bit is at place ``k = e_a - E + 150``.
 
-If ``k >= 51``, both products together are below a quarter of the
+If a0 is nonzero and ``k >= 51``, both products together are below a quarter of the
 addend's unit in the last place, so the result is a0 exactly and the
 procedure stops here.
 

@@ -76,7 +76,7 @@ The unknown output and SRAM reset checks simulate the patched RTL and testbench.
 The clone report and the lane balance record still read the base's scan stitching, cloning and detailed placement databases, because the ECO keeps the base's placement.
 
 The layout tool's scripts and the view checks read the final stage's name and folder from ``FLOW_FINAL`` and ``FLOW_FINAL_DIR`` (``eco`` and ``build/flow`` when unset), which ``VARIANT=eco`` exports.
-``make signoff`` signs off the three layouts, runs the own checks of each, and fails if any of the six fails.
+``make signoff`` signs off the four layouts, runs the own checks of each, and fails if any of the eight fails.
 
 Checking the 1.1 GHz grade
 --------------------------

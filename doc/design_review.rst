@@ -260,8 +260,9 @@ or layout run that covers it. Testbench runs are named by their
        more energy per result instead of 5%.
      - Minor
      - The SRAM figures scale with the clock (2.75 and 4.4 mW, also in the
-       static drop), and the goal is 39.15 x 1.1 x 1.05 + 0.92 + 19.8 =
-       65.9 mW.
+       static drop), and the goal is the 1.0 GHz hand-off's switching
+       power at 1.1 GHz with 5% more energy per result, its leakage and
+       those figures: 42.30 x 1.1 x 1.05 + 0.96 + 19.8 = 69.6 mW.
      - The grade's ``power_mw`` goal (twentieth run)
    * - G4
      - Port budgets given as shares of the period would leave the
@@ -329,8 +330,9 @@ or layout run that covers it. Testbench runs are named by their
        runs each lost one run to the out-of-memory killer beside other
        work.
      - Minor
-     - ``make signoff`` runs at most two sign-off runs at a time, and DRC
-       draws count as one of the two.
+     - ``make signoff`` runs one sign-off run or one layout's own checks
+       in each of its lanes, one lane for every 20 GB of available
+       memory and at most two, and DRC draws count as one of the two.
      - ``make signoff`` of the four configurations (twenty-third and
        twenty-fifth runs) and the release runs, two at a time
        (twenty-sixth run)

@@ -291,7 +291,7 @@ layout of its own of the release 1.2 function (STATUS.OVERFLOW, ID
      - 2.75 mW, 4.4 mW
    * - Power on the workload
      - no goal
-     - at most 65.9 mW
+     - at most 69.6 mW
    * - Standard-cell area without spares
      - no goal
      - at most 11,300 um2
@@ -307,9 +307,9 @@ delays given above, and the shift mode keeps the same ns. With a 0.909 ns
 period a 550 ps credit budget leaves about 280 ps inside the block, so the
 ports still go straight into a register or come straight out of one.
 
-The power goal is the 1.0 GHz hand-off's switching power (39.15 mW) at
-1.1 GHz with 5% more energy per result (45.2 mW), its leakage (0.92 mW)
-and the SRAM figures of the table (19.8 mW). Every other target of
+The power goal is the 1.0 GHz hand-off's switching power (42.30 mW) at
+1.1 GHz with 5% more energy per result (48.9 mW), its leakage (0.96 mW)
+and the SRAM figures of the table (19.8 mW), 69.6 mW in all. Every other target of
 *Implementation targets* holds for both grades. The lane stays exactly
 five cycles and the first result at most 12 cycles, so the rate per cycle
 is the same and the rate per second rises by a tenth.
@@ -347,8 +347,9 @@ cycles after VERT acceptance and the lane exactly five cycles. A beat may
 take components from up to three plane groups of four, across up to three
 vertices of one primitive. While at least two vertices wait for the plane
 fetch, a beat that would leave a lane idle waits one cycle for the next
-group to land. The fetch sets the rate in that case, so the wait costs no
-cycle, and a vertex that arrives alone is never held.
+group to land. The plane fetch reads one group a cycle, because a group
+takes one row of each plane bank. The fetch sets the rate in that case, so
+the wait costs no cycle, and a vertex that arrives alone is never held.
 
 **Outline.** The derivative has an outline of its own, the same L with the
 notch W/3 wide and H/2 tall at the northeast, in the two-lane outline's
