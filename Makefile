@@ -546,12 +546,12 @@ derivative-signoff-inputs:
 	$(MAKE) VARIANT=3lane $(DERIVATIVE_SIGNOFF_INPUTS)
 
 # The sign-off runs and the own checks of the four layouts, scheduled by scripts/signoff_all.sh within the machine's
-# memory: one sign-off run takes 8 to 12 GB with the tools it starts, and two took more than 23 GB together. One lane
+# memory: one sign-off run with 6 jobs took up to 21 GB with the tools it starts, and two 41 GB together. One lane
 # for every SIGNOFF_SLOT_GB of memory available when the runs start, at most two, each running one sign-off run or one
 # layout's own checks at a time (SIGNOFF_SLOTS=1 or 2 sets the count). Each log is in build/ and is printed at the end.
 SIGNOFF_LOGS := build/signoff_$(TOP)
 SIGNOFF_SLOTS ?=
-SIGNOFF_SLOT_GB ?= 20
+SIGNOFF_SLOT_GB ?= 21
 
 signoff: $(GDS) $(VIEWS)/done $(EQUIV_SYNTH_DIR)/pass eco-signoff-inputs grade-signoff-inputs derivative-signoff-inputs
 	SIGNOFF_SLOTS="$(SIGNOFF_SLOTS)" SIGNOFF_SLOT_GB="$(SIGNOFF_SLOT_GB)" SIGNOFF_JOBS="$(SIGNOFF_JOBS)" \

@@ -4,7 +4,7 @@
 # usage: signoff_all.sh TOP LOG_FOLDER
 #   SIGNOFF_SLOTS  lanes side by side (1 or 2); when empty, one lane for every SIGNOFF_SLOT_GB of memory available
 #                  now (MemAvailable), at least one and at most two
-#   SIGNOFF_SLOT_GB  memory of one lane in GB (default 20)
+#   SIGNOFF_SLOT_GB  memory of one lane in GB (default 21)
 #   SIGNOFF_JOBS   jobs of one sign-off run (default 6)
 #   SIGNOFF_ARGS   further words of every sign-off run (for example --record)
 #   MAKE           the make that runs the own checks
@@ -18,7 +18,7 @@
 set -u
 top=$1
 logs=$2
-slot_gb=${SIGNOFF_SLOT_GB:-20}
+slot_gb=${SIGNOFF_SLOT_GB:-21}
 jobs=${SIGNOFF_JOBS:-6}
 make=${MAKE:-make}
 slots=${SIGNOFF_SLOTS:-}
