@@ -331,11 +331,11 @@ or layout run that covers it. Testbench runs are named by their
        work.
      - Minor
      - ``make signoff`` runs one sign-off run or one layout's own checks
-       in each of its lanes, one lane for every 20 GB of available
+       in each of its lanes, one lane for every 21 GB of available
        memory and at most two, and DRC draws count as one of the two.
-     - ``make signoff`` of the four configurations (twenty-third and
-       twenty-fifth runs) and the release runs, two at a time
-       (twenty-sixth run)
+     - ``make signoff`` of the four configurations (twenty-third,
+       twenty-fifth and thirtieth runs) and the release runs, two at a
+       time (twenty-sixth run)
    * - V1
      - A PRIM of two components on slots 0, 1 and 2, then 300 VERTs back
        to back and a beat offered in every cycle to slots 8 to 55: one

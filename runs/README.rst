@@ -58,6 +58,10 @@ Run                                      Stage reached  WNS (ps)     TNS (ps)  H
 ``release_1_5.rst``, twenty-eighth grade sign-off       +19.0        0         +8.8        0         0             11,918
 ``release_1_5.rst``, twenty-eighth 3lane sign-off       +76.1        0         +8.6        0         0             14,531
 ``release_1_5.rst``, twenty-ninth ECO    sign-off       +20.7        0         +9.6        0         0             11,761
+``release_1_5.rst``, thirtieth base      sign-off       +66.3        0         +11.0       0         0             11,761
+``release_1_5.rst``, thirtieth ECO       sign-off       +20.7        0         +9.6        0         0             11,761
+``release_1_5.rst``, thirtieth grade     sign-off       +19.0        0         +8.8        0         0             11,918
+``release_1_5.rst``, thirtieth 3lane     sign-off       +76.1        0         +8.6        0         0             14,531
 =======================================  =============  ===========  ========  ==========  ========  ============  ==========
 
 ``lanes.rst`` records the choice of the lane count from the first synthesis, which reached no layout.
@@ -71,4 +75,4 @@ Release 1.0's commit ``67b5774`` carries the tenth run's record in ``signoff.csv
 ``release_1_3.rst`` records release 1.3, the 1.1 GHz speed grade: the path class tables before any fix and at the end, the trials t0 to t2, the grade's figures beside the 1.2 hand-off's, power by class, the record run (twentieth), the clean run of the release commit (twenty-first) and the release runs of the three configurations. Its generated tables are in ``release_1_3/``, and ``drc_windows_1_2_handoff.txt`` holds the further DRC draws on the 1.2 hand-off's layout.
 ``release_1_4.rst`` records release 1.4, the three-lane derivative, from its RTL freeze and first full pass to its closure and release: its sources and bench patch, the shared-beat cause and fix, the rate, the cell count, the outline's derivation, the class tables and the fenced-lane trial (t1), and the first full pass (twenty-second run) by class. Its generated tables are in ``release_1_4/``, and ``drc_windows_1_4_handoff.txt`` holds the draws with seeds 18 to 22 on the 1.2 hand-off's layout beside the earlier ones.
 ``release_1_2.rst`` records release 1.2: spare cells in the base layers and the metal-only ECO of the overflow bit and the new ID, the record run (eighteenth), the clean run of the release commit (nineteenth) and the release runs of both configurations. Its generated tables are in ``release_1_2/``.
-``release_1_5.rst`` records release 1.5: the exact lane sum, the readers' wait under parent writes and the register reads in a core reset, with their tests before and after, the placement trials of the lane's stages (p1 to p4), the twenty-seventh to twenty-ninth runs and the metal-only ECO's spare choice.
+``release_1_5.rst`` records release 1.5: the exact lane sum, the readers' wait under parent writes and the register reads in a core reset, with their tests before and after, the placement trials of the lane's stages (p1 to p4), the twenty-seventh to twenty-ninth runs, the metal-only ECO's spare choice, and the thirtieth run, a plain ``make signoff`` of the final commit with its memory log.

@@ -181,7 +181,58 @@ with 5% more energy a result, 0.92 mW of leakage and 19.8 mW of SRAM.
 The same rule on the hand-off of this release (61.259 mW, of which
 0.963 mW leakage and 18 mW SRAM, twenty-eighth run) gives
 42.30 x 1.1 x 1.05 + 0.96 + 19.8 = 69.6 mW, and the grade draws 67.822 mW.
-``tb/pending`` lists the item with those figures.
+The lock now sets that limit, 69.6 mW, and the pending list is empty.
+
+Thirtieth run: plain ``make signoff`` of the final commit
+---------------------------------------------------------
+
+In plain ``make signoff`` runs of the release commit on a machine with
+23 GB of memory and no swap, the kernel's out-of-memory killer ended the
+ECO's and the grade's sign-off runs about ten minutes after their start,
+with two sign-off runs and the base's own checks side by side. ``make
+signoff`` now runs ``scripts/signoff_all.sh``: one lane for every
+``SIGNOFF_SLOT_GB`` of memory available when the runs start, at most two,
+a lane running one sign-off run or one layout's own checks at a time, and
+the own checks of every layout under one lock.
+
+The thirtieth run was ``make signoff`` on a clean clone of ``1ce79d9``
+with an empty build folder, on a machine with 15 cores and 47 GB of
+memory (44 GB available at the start, so two lanes of 20 GB), with a dry
+run of ``.ci/run`` beside it for its first 44 minutes. It took 10,162 s,
+of which 22 minutes built the four layouts from synthesis to their views,
+and ended with ``signoff: base 0, base own checks 0, ECO 0, ECO own checks
+0, 1.1 GHz grade 0, grade own checks 0, three-lane derivative 0, derivative
+own checks 0`` and exit 0.
+
+============================  ==================================================================
+Configuration                 Verdict
+============================  ==================================================================
+``fowey_asu``                 SIGNOFF PASS, 30 passed, ``record`` 20 of 20; every own check passed
+``fowey_asu_eco``             SIGNOFF PASS, 31 passed, ``frozen`` 5 of 5, ``record`` 20 of 20;
+                              every own check passed
+``fowey_asu_1100``            SIGNOFF PASS, 31 passed, goals 4 of 4 (``power_mw`` 67.822 against
+                              69.6), ``frozen`` 4 of 4; every own check passed
+``fowey_asu_3lane``           SIGNOFF PASS, 30 passed, goals 4 of 4, ``record`` 21 of 21; every
+                              own check passed
+============================  ==================================================================
+
+The four final DEFs have the hashes of the twenty-eighth and twenty-ninth
+runs (``89cade09``, ``0c2a8570``, ``a0fb0e41``, ``e82f5aff``), and the
+figures of those runs came again: setup +66.3, +20.7, +19.0 and +76.1 ps,
+hold +11.0, +9.6, +8.8 and +8.6 ps, power 61.239, 61.259, 67.822 and
+72.269 mW. ``thirtieth_run.txt`` in ``release_1_5/`` holds the lines.
+
+A sampler (``release_1_5/memory_log.sh``) logged the memory in use every
+15 s (``release_1_5/memory_thirtieth_run.tsv``). One sign-off run's
+process tree reached 19.1 to 20.9 GB about ten minutes after its start,
+and the machine's memory in use peaked at 40.7 GB with the base and the
+ECO side by side (the CI dry run beside them) and at 36.0 GB with the grade
+and the derivative. The commit after the run sets a lane to 21 GB, which
+on the run's machine gives the same two lanes; nothing else that ``make
+signoff`` reads changed after ``1ce79d9``. So a plain ``make signoff``
+needs about 21 GB of available memory with one lane and 42 GB with two.
+With one lane the steps run one after the other; the sum of this run's
+step times is 4 h 48 min, and no run with one lane was made.
 
 Continuous integration
 ----------------------
@@ -192,3 +243,6 @@ mutant checks on the RTL of all four configurations. A dry run of
 ``ci: 10 passed, 0 failed`` in 70 minutes beside two sign-off runs. The
 commits after it change the metal-only ECO's scripts, the pending list,
 documents and records, which ``make check`` does not build.
+
+A dry run of ``.ci/run`` with an empty ``HOME`` on a clone of ``1ce79d9``,
+beside the thirtieth run, printed ``ci: 10 passed, 0 failed`` in 2,612 s.

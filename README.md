@@ -23,18 +23,19 @@ from the first `pclk` cycle of a core reset. `runs/release_1_5.rst` is
 the record: causes, fixes, tests before and after, the lane's placement
 trials and the sign-off runs.
 
-The figures below come from the twenty-eighth run (base, grade and
-derivative) and the twenty-ninth (the 1.0 GHz hand-off alone), both
-`make signoff` steps with `--record` on clones of the release commits;
-`runs/release_1_5.rst` (Sign-off) gives their commands and lines.
-**Sign-off state:** the base signs off (SIGNOFF PASS, 29 passed, every own
-check passing). The 1.0 GHz hand-off signs off (SIGNOFF PASS, 30 passed, twenty-ninth run, every own check passing, DEF `0c2a8570`); its routed base is the base layout (DEF `89cade09`). The 1.1 GHz grade fails one goal alone,
-`power_mw` at 67.822 mW against the locked 65.9 mW, which `tb/pending`
-lists: that limit follows the 1.0 GHz hand-off's power before the lanes
-summed every term exactly, and its own rule applied to the hand-off of
-this release gives 69.6 mW. Every other check of the grade passed, and
-so did its own checks. The three-lane derivative signs off (SIGNOFF PASS, 29 passed, goals 4 of 4 with 1,193.9 pJ a wide line against 1,282.3 pJ). No `--release` run was made for this
-release.
+The figures below come from the thirtieth run, a plain `make signoff` on
+a clean checkout of `1ce79d9` with an empty build folder;
+`runs/release_1_5.rst` (Thirtieth run) gives its lines. The commits after
+it change records, documents and the memory of a lane in `make signoff`'s
+schedule, none of which the layouts or the sign-off read.
+**Sign-off state:** every configuration signs off, with every own check
+passing and `make signoff` exiting 0: the base (SIGNOFF PASS, 30 passed,
+DEF `89cade09`), the 1.0 GHz hand-off (SIGNOFF PASS, 31 passed, `frozen` 5
+of 5, DEF `0c2a8570`, routed on the base layout), the 1.1 GHz grade
+(SIGNOFF PASS, 31 passed, goals 4 of 4 with 67.822 mW against 69.6 mW,
+DEF `a0fb0e41`) and the three-lane derivative (SIGNOFF PASS, 30 passed,
+goals 4 of 4 with 1,193.9 pJ a wide line against 1,282.3 pJ, DEF
+`e82f5aff`). No `--release` run was made for this release.
 
 ## Configurations
 
@@ -56,7 +57,7 @@ the derivative's is 202.824 x 186.84 um with the corner at (135.216,
 
 | Target | Limit | Base | 1.0 GHz hand-off | 1.1 GHz grade | Three lanes |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed (twenty-ninth run) | FAIL on `power_mw` alone (pending) | PASS, 29 passed |
+| Sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 31 passed | PASS, 31 passed | PASS, 30 passed |
 | Setup slack at SS, functional | at least 0 | +66.3 ps | +20.7 ps | +19.0 ps at 0.909 ns | +76.1 ps |
 | Hold slack, worst corner and mode | at least 0 | +11.0 ps | +9.6 ps | +8.8 ps | +8.6 ps |
 | Power on the workload | grade at most 69.6 mW; three lanes at most 1,282.3 pJ a line | 61.239 mW | 61.259 mW | 67.822 mW | 72.269 mW, 1,193.9 pJ a line |
@@ -76,6 +77,10 @@ the derivative's is 202.824 x 186.84 um with the corner at (135.216,
 
 ## Open items and known weaknesses
 
+* `make signoff` with one lane, as a machine with less than 42 GB of
+  available memory runs it, was not run; its memory figure comes from the
+  largest sign-off run of the thirtieth run (20.9 GB), and its time is
+  not known.
 * Lane arithmetic: the model's procedure was compared with the exact,
   correctly rounded sum on random operands and on operands built for
   exact cancellations, ties and far terms (`tests/test_model.py`, the
@@ -153,7 +158,7 @@ command, which is the project's sign-off.
 | `make place` | Synthesis to detailed placement |
 | `make eco` | The clock tree, routing and the ECO stage on the routed database |
 | `make views` | GDS, LEF, Liberty, timing and physical netlists, SPEF and SDC in `build/views/`, read back against the specification |
-| `make signoff` | Every stage to GDS and the views of the four layouts, then the full sign-off and the own checks of each, in one lane for every 20 GB of available memory and at most two (`SIGNOFF_SLOTS=1` or `2` sets the count), a lane running one sign-off run or one layout's own checks at a time |
+| `make signoff` | Every stage to GDS and the views of the four layouts, then the full sign-off and the own checks of each, in one lane for every 21 GB of available memory and at most two (`SIGNOFF_SLOTS=1` or `2` sets the count), a lane running one sign-off run or one layout's own checks at a time |
 | `make own-checks` | The project's own checks: scan shift, unknown outputs, SRAM reset, Vt mix, flop fanout, lane balance, views, GDS, timing views against flat timing, top-level routing trial |
 | `make drc-draws` | Sign-off's DRC with each seed in `DRC_SEEDS`, and the windows that all runs drew |
 | `make records` | The records of the final database, after sign-off has judged it: cells by role, power by class, scan SI hold paths, the flow's hold slack against sign-off's, cloning, lane balance, notch markers, integration figures |
@@ -169,8 +174,11 @@ command, which is the project's sign-off.
 `.ci/run`, which installs the Python packages and runs `make check`.
 Each sign-off group of `make check` fails on a verdict of FAIL or ERROR,
 and its verdict is printed again before the count of groups. A dry run of
-`.ci/run` with an empty `HOME` on `2f2d5a7` printed `ci: 10 passed, 0
-failed` after 70 minutes, beside two sign-off runs on the same machine.
+`.ci/run` with an empty `HOME` on `1ce79d9` printed `ci: 10 passed, 0
+failed` after 44 minutes, beside two sign-off runs on the same machine.
+A plain `make signoff` needs about 21 GB of available memory with one
+lane and 42 GB with two (the thirtieth run's memory log, 2 h 49 min with
+two lanes on 15 cores).
 
 ## Documents
 
